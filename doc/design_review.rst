@@ -1,0 +1,161 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time from the plan alone. Each row
+below is a fault that was worked through a concrete case. The last column
+names the test or run that covers the fix, and says *open* where that test
+or run belongs to a later stage of the flow.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each vector used its own innovation variance although the three cells
+       of an antenna share one innovation. After an init with p0 = R/128 and
+       16 active codes each cell corrected 0.8 e, 2.4 e in all, and the taps
+       diverged.
+     - high
+     - One variance and one reciprocal per antenna, ``s = R + sum of t_v``
+       over the antenna's vectors (specification, Update of one symbol,
+       step 3). Vectors are dealt antenna by antenna.
+     - Model test of convergence with shared and with per-vector variances;
+       bench runs ``workload`` and ``latency`` against the model.
+   * - R2
+     - ``hresetn`` released through a synchronizer: a write in the first
+       ``hclk`` cycle after release was answered OKAY and lost.
+     - high
+     - ``hresetn`` is used directly in ``hclk`` and its release is timed.
+     - Bench run ``reset_ahb`` (write and read in the first cycle after
+       release, read back). Recovery and removal on ``hresetn``: open until
+       the routed sign-off.
+   * - R3
+     - A one-sided reset cleared the far half of a crossing at an arbitrary
+       moment: a waiting read never ended or ended OKAY with zero data, a
+       register write was corrupted, a phantom sample was popped.
+     - high
+     - Each half sees the other side's reset through a synchronizer; held
+       address and data have no reset; a waiting transfer ends with ERROR.
+     - Bench runs ``reset_core``, ``reset_fe``, ``reset_ahb``, ``reset_all``.
+   * - R4
+     - ``tap_ready`` held low in the last update of a slot: the next slot's
+       midamble overwrote taps not yet sent.
+     - high
+     - A vector's tap update waits for all beats of its previous taps, and
+       the midamble port waits for the slot's last beat.
+     - Bench run ``backpressure``.
+   * - R5
+     - An overrun slot dropped its samples but not its midamble and
+       decisions, and every later slot was misaligned.
+     - high
+     - A dropped slot consumes its midamble and decisions and answers with
+       the midamble taps; ``DROP_COUNT`` counts it.
+     - Bench run ``overrun``.
+   * - R6
+     - The floor 2^-k (k = 0 to 15) is not representable in a signed 16-bit
+       part.
+     - high
+     - Covariance LSB 2^-15, diagonal real part unsigned, negative diagonal
+       clamped to 0.
+     - Model tests at the format limits; lane unit test; B0 bench with
+       k = 0 and 15 (open until B0).
+   * - R7
+     - The sample FIFO, write control and read registers need more area than
+       a 50 um channel holds.
+     - high
+     - A strip about 100 um wide between the sample and covariance columns.
+     - Placement run: channel and strip utilization from the floorplan
+       script.
+   * - R8
+     - The sample and covariance channel pitches differ, so some sample
+       channels end against a covariance macro with only Metal5 left.
+     - high
+     - The same strip gives every channel an exit on Metal2 to Metal4.
+     - Global route with no overflow: open until routing.
+   * - R9
+     - Macro data inputs need up to 1.07 ns of hold at the slow corner and
+       missed by 0.15 to 0.3 ns with the macro clock 0.5 ns early.
+     - medium
+     - Macro clock pins tapped about 1.0 ns ahead of the register leaves;
+       delay cells at the fast corner.
+     - Hold at the slow and fast corners after the clock tree: open.
+   * - R10
+     - The cell limit of 62,000 is twice the estimate.
+     - medium
+     - None. The limit is a ceiling; the planned size is held by the first
+       synthesis count and the choice of ``LANES``.
+     - First synthesis count and the ``LANES`` choice in the run table.
+   * - N1
+     - The covariance init during a slot could collide with a lane's
+       write-back on port B.
+     - medium
+     - The command runs only between slots.
+     - Bench run ``regs`` (init command mid-slot).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A neighbor with no codes has x = 0, so its diagonal grows by q every
+       update. From p0 = 1 with q = 2^-10 it passes 2.0 after about 26
+       slots, and a wrapping diagonal would read 0, so the returning cell is
+       not followed.
+     - high
+     - Diagonal real parts saturate at 0xFFFF and every other part at its
+       signed limits (specification, Update of one symbol, step 6).
+     - Model test of an idle cell; bench run ``saturate``, which reaches the
+       limit in a few updates with a large q instead of 50 slots.
+   * - S2
+     - A one-sided reset reaches the far side through a synchronizer that
+       may be slower than the toggle or pointer it cleared, so the far side
+       sees a request or a non-empty FIFO and replays the last write or pops
+       stale words.
+     - high
+     - Toggles, Gray pointers and the dropped-sample count pass three
+       synchronizer stages, the far side's reset two, and requests, pops and
+       acknowledges are masked while the far reset is seen (specification,
+       Clocks, resets and modes).
+     - Bench runs ``reset_ahb`` and ``reset_fe`` with the reset swept over
+       every cycle of a crossing transfer. Randomized synchronizer delays in
+       simulation: not done.
+   * - S3
+     - A reset of one side in mid-slot left the midamble and decision ports
+       unable to tell where a slot starts, so decisions of one slot were
+       applied to the samples of the next, for good.
+     - high
+     - Ports ``mid_first`` and ``dec_first`` mark a slot's first beat and
+       word. After a reset, beats and words are discarded until the mark,
+       and a midamble that finds no slot record runs as a dropped slot
+       (specification, Slot pairing).
+     - Bench runs ``reset_core`` and ``reset_fe``.
+   * - S4
+     - Two gain buffers a lane cannot hold the three vectors of the
+       schedule: the third gain pass would overwrite a gain still in use,
+       or wait and stretch the update period to about 1,140 cycles and the
+       slot over 50,000.
+     - high
+     - One gain buffer per vector slot of a lane (three at ``LANES = 2``),
+       held until that vector's covariance pass ends, and ``w`` computed in
+       the covariance engine from ``g`` and the reciprocal, so no w buffer
+       (specification, Schedule and cycle budget).
+     - Bench runs ``workload`` (``FIGURE slot_cycles``) and ``latency``
+       (``FIGURE update_latency_cycles``).
