@@ -1,0 +1,252 @@
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import channel
+import chest_model as model
+import gen_cases
+from chest_model import (covariance_pass, gain_pass, identity, innovation, reciprocal,
+                         remodulate, sat16, scale, shift, tap_update, usat16)
+
+ZERO = [0] * 16
+
+
+def diagonal(pr):
+    return [pr[17 * i] for i in range(16)]
+
+
+# formulas at the format limits
+
+def test_saturation():
+    assert [sat16(z) for z in (-40000, -32768, 0, 32767, 40000)] == [-32768, -32768, 0, 32767, 32767]
+    assert [usat16(z) for z in (-1, 0, 65535, 65536)] == [0, 0, 65535, 65535]
+
+
+def test_shift():
+    assert shift(-5, 1) == -3
+    assert shift(-1, 15) == -1
+    assert shift(3, -2) == 12
+    assert shift(-3, -15) == -3 << 15
+    assert shift(7, 0) == 7
+
+
+def test_innovation():
+    x = ([1] + [0] * 15, ZERO)
+    assert innovation(0, 0, [x], [([1] + [0] * 15, ZERO)]) == (-1, 0)
+    assert innovation(2047, -2048, [x], [([-32768] + [0] * 15, ZERO)]) == (8700, -8192)
+    big = ([16] * 16, [16] * 16)
+    taps = ([32767] * 16, [-32768] * 16)
+    assert innovation(-2048, 0, [big, big, big], [taps] * 3) == (-32768, 12)
+
+
+def test_remodulate():
+    cfg = model.Config(code=[0x0001, 0x0000, 0xFFFF], q=[0, 0, 0])
+    chips = remodulate(0, cfg)
+    rotation = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+    assert [(chips[0][0][k], chips[0][1][k]) for k in range(16)] == [rotation[(15 - k) % 4] for k in range(16)]
+    assert chips[1] == (ZERO, ZERO)
+    assert max(max(abs(v) for v in part) for part in chips[2]) == 16
+
+    rng = random.Random(1)
+    for n in range(20):
+        cfg = model.Config(code=[rng.getrandbits(32) for c in range(3)])
+        word = rng.getrandbits(96)
+        chips = remodulate(word, cfg)
+        for c in range(3):
+            air = channel.air_chips(word >> (32 * c) & 0xFFFFFFFF, cfg.code_en(c), cfg.scramble(c))
+            assert [complex(chips[c][0][15 - q], chips[c][1][15 - q]) for q in range(16)] == air
+
+
+def test_gain_unsigned_diagonal():
+    pr, pi = identity(0xFFFF)
+    gr, gi, t = gain_pass(pr, pi, [16] * 16, ZERO)
+    assert gr == [16383] * 16 and gi == ZERO and t == 16 * 16 * 16383
+
+    pr = [32767] * 256
+    gr, gi, t = gain_pass(pr, [-32768] * 256, [16] * 16, ZERO)
+    assert gr == [32767] * 16 and gi == [-32768] * 16
+
+
+def test_reciprocal():
+    assert reciprocal(0, [-100]) == (1, 65535, -15)
+    assert reciprocal(0, [32768]) == (32768, 65535, 0)
+    assert reciprocal(0, [65535]) == (65535, 32768, 0)
+    assert reciprocal(0x400, [0]) == (0x8000, 65535, 0)
+    assert reciprocal(0xFFFF, [2 ** 27 - 1 - (0xFFFF << 5)]) == (2 ** 27 - 1, 32768, 11)
+    s, rm, es = reciprocal(0, [3 * 2 ** 20])
+    assert (es, rm) == (6, 43690)
+
+
+def test_scale():
+    assert scale(100, -100, 65535, -15) == (32767, -32768)
+    assert scale(1, -1, 40000, -5) == (1250, -1250)
+    assert scale(100, -100, 40000, 6) == (61, -62)
+    assert scale(32767, -32768, 32768, 11) == (511, -512)
+
+
+def test_tap_update():
+    h = ([3, -3, 32767, -32768] + [0] * 12, ZERO)
+    assert tap_update(*h, ZERO, ZERO, 0, 0, 1)[0][:4] == [2, -1, 16384, -16384]
+    assert tap_update(*h, ZERO, ZERO, 0, 0, 0)[0][:4] == [3, -3, 32767, -32768]
+    g = [32767] * 16
+    nr, ni = tap_update(*h, g, g, 32767, 32767, 0)
+    assert nr[2] == 32767 and ni == [32767] * 16
+    nr, ni = tap_update(*h, g, ZERO, -32768, 0, 0)
+    assert nr[3] == -32768 and nr[0] == 3 - 32767
+
+
+def test_covariance_limits():
+    # diagonal at full scale and with every floor value
+    pr, pi = identity(0xFFFF)
+    assert diagonal(covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 0, 100)[0]) == [0xFFFF] * 16
+    for k in range(16):
+        pr, pi = identity(0x8000 >> k)
+        nr, ni = covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 0, 0)
+        assert diagonal(nr) == [0x8000 >> k] * 16 and ni == [0] * 256
+
+    # negative diagonal and off-diagonal limits
+    g = [32767] * 16
+    nr, ni = covariance_pass(*identity(10), g, ZERO, g, ZERO, 0, 5)
+    assert diagonal(nr) == [0] * 16
+    assert nr[1] == -32766 and ni[1] == 0
+    nr, ni = covariance_pass([-32768] * 256, [-32768] * 256, g, g, g, g, 0, 0)
+    assert nr[1] == -32768 and nr[0] == 0 and ni[1] == -32768
+    nr, ni = covariance_pass([32767] * 256, [0] * 256, g, ZERO, [-32768] * 16, ZERO, 0, 0)
+    assert nr[1] == 32767 and diagonal(nr) == [65534] * 16
+
+
+def test_covariance_ar():
+    pr = [100] * 256
+    pi = [-100] * 256
+    nr, ni = covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 1, 7)
+    assert nr[0] == 25 + 7 and nr[1] == 25 and ni[0] == -25 and ni[1] == -25
+    nr, ni = covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 0, 7)
+    assert nr[0] == 107 and nr[1] == 100 and ni[1] == -100
+
+
+# tracking
+
+def tracking_errors(shared_variance, slots=5, seed=7):
+    air = channel.Air(seed)
+    cfg = air.registers()
+    tracker = model.Tracker(cfg.p0, shared_variance)
+    errors = []
+    for n in range(slots):
+        slot = air.slot(cfg)
+        updates = tracker.run_slot(cfg, slot.samples, slot.midamble, slot.decisions)
+        start = channel.error_db(*channel.tap_error(list(enumerate(slot.midamble)), slot.truth[0]))
+        end = channel.error_db(*channel.tap_error(updates[-1], slot.truth[-1]))
+        errors.append((start, end))
+    return errors
+
+
+def test_convergence():
+    errors = tracking_errors(True)
+    print("    shared variance, tap error at slot start and end (dB):",
+          " ".join("%.1f/%.1f" % e for e in errors))
+    assert all(end < start - 1 for start, end in errors)
+    assert max(end for start, end in errors) < errors[0][0]
+
+
+def test_variance_per_vector():
+    shared = tracking_errors(True)
+    single = tracking_errors(False)
+    print("    per-vector variance, tap error at slot start and end (dB):",
+          " ".join("%.1f/%.1f" % e for e in single))
+    assert sum(e for s, e in single) > sum(e for s, e in shared) + 3 * len(shared)
+
+
+def test_idle_cell():
+    air = channel.Air(3, shifts=(11, 11, 0))
+    cfg = air.registers(code_en=(0xFFFF, 0xFFFF, 0x0000))
+    cfg.q[2] = 0x4000
+    tracker = model.Tracker(cfg.p0)
+    slot = air.slot(cfg)
+    seen = []
+    for m in range(model.SYMBOLS):
+        taps = [(list(hr), list(hi)) for hr, hi in slot.midamble]
+        tracker.update(cfg, taps, slot.samples[model.measurement_chip(m)], slot.decisions[m])
+        seen.append(diagonal(tracker.cov[4][0]) + diagonal(tracker.cov[5][0]))
+    assert seen[1] == [0xC000] * 32
+    assert all(d == [0xFFFF] * 32 for d in seen[2:])
+
+
+def test_dropped_slot():
+    air = channel.Air(4)
+    cfg = air.registers(cell_en=0b110)
+    tracker = model.Tracker(cfg.p0)
+    tracker.run_slot(cfg, *prepared(air, cfg))
+    before = [(list(pr), list(pi)) for pr, pi in tracker.cov]
+    samples, midamble, decisions = prepared(air, cfg)
+    updates = tracker.run_slot(cfg, samples, midamble, decisions, dropped=True)
+    assert tracker.cov == before
+    assert len(updates) == 44
+    assert all(u == [(v, midamble[v]) for v in (2, 3, 4, 5)] for u in updates)
+
+
+def prepared(air, cfg):
+    slot = air.slot(cfg)
+    return slot.samples, slot.midamble, slot.decisions
+
+
+# generated cases
+
+def replay(folder):
+    jobs, words = gen_cases.read_case(folder)
+    out = gen_cases.run_jobs(jobs)
+    for name, digits, per_job in gen_cases.FILES:
+        for n, (a, b) in enumerate(zip(words[name], out[name])):
+            if a != b:
+                raise AssertionError("%s line %d: file %x, model %x" % (name, n + 1, a, b))
+    return jobs
+
+
+def test_cases_replay():
+    names = [name for name, make in gen_cases.CASES]
+    for name in names:
+        jobs = replay(os.path.join(gen_cases.CASES_DIR, name))
+        for job in jobs:
+            cfg = job.cfg
+            if job.flags & gen_cases.RESET_VALUES:
+                assert vars(cfg) == vars(gen_cases.reset_config())
+
+
+def test_replay_detects_change():
+    folder = "/tmp/model_replay_%d" % os.getpid()
+    jobs, words = gen_cases.read_case(os.path.join(gen_cases.CASES_DIR, "latency"))
+    words["taps.hex"][100] ^= 1 << 20
+    gen_cases.write_case(folder, words)
+    try:
+        replay(folder)
+    except AssertionError as error:
+        assert "taps.hex line 101" in str(error)
+    else:
+        raise AssertionError("a changed tap word passed")
+    finally:
+        for name, digits, per_job in gen_cases.FILES:
+            os.remove(os.path.join(folder, name))
+        os.rmdir(folder)
+
+
+def main():
+    tests = [(name, f) for name, f in globals().items() if name.startswith("test_")]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print("FAIL %s" % name)
+            traceback.print_exc()
+        else:
+            passed += 1
+            print("pass %s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
