@@ -1,0 +1,15 @@
+module chest_cg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_en)
+  );
+
+endmodule
