@@ -46,13 +46,6 @@ class Slot:
 
 
 class Air:
-    """Three cells seen by two antennas through fading 16-tap channels.
-
-    Taps are in ADC units per chip unit. Each cell's taps follow a first-order
-    AR process per 16 chips whose coefficient 1 - 2^-shift matches the AR
-    shift the tracker is given for that cell.
-    """
-
     def __init__(self, seed, noise_var=1024.0, powers_db=(0.0, -3.0, -6.0),
                  sample_rms=400.0, decay=4.0, shifts=(11, 11, 11)):
         self.rng = random.Random(seed)
@@ -71,6 +64,7 @@ class Air:
         self.midamble_code = [[self.rng.getrandbits(1) for n in range(MIDAMBLE_CHIPS)]
                               for c in range(model.CELLS)]
 
+    # fading per 16 chips with the coefficient the tracker assumes for the cell
     def coefficient(self, c):
         return 1.0 - 2.0 ** -self.shifts[c] if self.shifts[c] else 1.0
 
@@ -87,11 +81,12 @@ class Air:
         return min(65535, round(self.noise_var + 1 / 6))
 
     def p0_register(self):
-        # midamble error R/128 ADC^2 in steps of 2^-15 of 16 ADC^2, so 16 R
+        # the midamble error R/128 in steps of 2^-11 adc units squared (2^-15 of
+        # the covariance unit of 16 adc units squared) is 16 R
         return min(65535, 16 * self.noise_var_register())
 
     def q_register(self, c):
-        # growth of the mean tap variance per update, in steps of 2^-11 ADC^2
+        # growth of the mean tap variance in one update, same steps
         a = self.coefficient(c)
         mean = sum(self.profile[c]) / model.TAPS
         return min(65535, round((1 - a * a) * mean * 2 ** 11))

@@ -193,13 +193,8 @@ def identity(p0):
 
 
 class Tracker:
-    """Covariance state of the six vectors and the update of one slot.
-
-    With shared_variance False every vector uses its own variance
-    max(1, (R << 5) + t_v) instead of its antenna's; that variant exists only
-    to compare against and is not what the hardware does.
-    """
-
+    # shared_variance False gives every vector its own variance (R << 5) + t_v,
+    # a variant kept only to be compared with the hardware's shared one
     def __init__(self, p0=RESET_P0, shared_variance=True):
         self.shared_variance = shared_variance
         self.init(p0)
@@ -252,11 +247,6 @@ class Tracker:
                                               sc, cfg.q[c])
 
     def run_slot(self, cfg, samples, midamble, decisions, dropped=False):
-        """Return the taps of every active vector after each of the 44 updates.
-
-        samples holds 864 chips of (y0 I, y0 Q, y1 I, y1 Q), midamble the six
-        vectors as (I list, Q list), decisions the 44 words of 96 bits.
-        """
         taps = [(list(hr), list(hi)) for hr, hi in midamble]
         active = cfg.active_vectors()
         out = []

@@ -110,7 +110,6 @@ FILES = (
 
 
 def run_jobs(jobs):
-    """Run the tracker over the jobs and return the words of every file."""
     tracker = model.Tracker()
     out = {name: [] for name, _, _ in FILES}
     for job in jobs:
@@ -137,7 +136,6 @@ def write_case(folder, words):
 
 
 def read_case(folder):
-    """Return the jobs of a case folder and the words of its files."""
     words = {}
     for name, digits, per_job in FILES:
         with open(os.path.join(folder, name)) as f:
