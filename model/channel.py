@@ -63,6 +63,7 @@ class Air:
                      for v in range(model.VECTORS)]
         self.midamble_code = [[self.rng.getrandbits(1) for n in range(MIDAMBLE_CHIPS)]
                               for c in range(model.CELLS)]
+        self.scramble = [self.rng.getrandbits(16) for c in range(model.CELLS)]
 
     # fading per 16 chips with the coefficient the tracker assumes for the cell
     def coefficient(self, c):
@@ -92,8 +93,7 @@ class Air:
         return min(65535, round((1 - a * a) * mean * 2 ** 11))
 
     def registers(self, cell_en=0x7, code_en=(0xFFFF,) * 3, scramble=None):
-        if scramble is None:
-            scramble = [self.rng.getrandbits(16) for c in range(model.CELLS)]
+        scramble = scramble or self.scramble
         kalman_cfg = sum(self.shifts[c] << (4 * c) for c in range(model.CELLS))
         return model.Config(cell_en, self.noise_var_register(), self.p0_register(), kalman_cfg,
                             [code_en[c] | scramble[c] << 16 for c in range(model.CELLS)],

@@ -217,7 +217,7 @@ def case_regs(seed):
     # new noise, AR shifts and process noise, with P0 kept
     air.noise_var = 2600.0
     air.shifts = [9, 12, 10]
-    second = air.registers(scramble=[first.scramble(c) for c in range(model.CELLS)])
+    second = air.registers()
     second.p0 = first.p0
     jobs.append(Job(INIT, second, air.slot(second)))
     return jobs
