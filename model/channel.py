@@ -103,16 +103,17 @@ class Air:
         for p in range(periods):
             self.step()
 
-    def slot(self, cfg):
+    def slot(self, cfg, wrong_decisions=False):
         cells = cfg.cells()
         decisions = [self.rng.getrandbits(96) for m in range(model.SYMBOLS)]
+        sent = [self.rng.getrandbits(96) for m in range(model.SYMBOLS)] if wrong_decisions else decisions
 
         # transmitted chips
         streams = [[0j] * model.SLOT_CHIPS for c in range(model.CELLS)]
         for c in cells:
             for m in range(model.SYMBOLS):
                 start = 16 * symbol_period(m)
-                streams[c][start:start + 16] = air_chips(decisions[m] >> (32 * c) & 0xFFFFFFFF,
+                streams[c][start:start + 16] = air_chips(sent[m] >> (32 * c) & 0xFFFFFFFF,
                                                          cfg.code_en(c), cfg.scramble(c))
             for n, bit in enumerate(self.midamble_code[c]):
                 streams[c][MIDAMBLE_START + n] = MIDAMBLE_AMPLITUDE * (1 - 2 * bit) * 1j ** (n % 4)

@@ -230,6 +230,33 @@ def case_saturate(seed):
     return normal_jobs(air, cfg, 2)
 
 
+def case_corners(seed):
+    # variance below 32 with nonzero gains: one code, no noise term, unit prior
+    air = channel.Air(seed, powers_db=(0.0, -3.0, -60.0))
+    small = air.registers(cell_en=0b001, code_en=(0x0001, 0xFFFF, 0xFFFF))
+    small.noise_var = 0
+    small.p0 = 1
+    small.kalman_cfg = 0
+    small.q = [1, 1, 1]
+    jobs = [Job(INIT, small, air.slot(small))]
+
+    # overdriven input against wrong decisions, full-scale prior and process noise
+    air = channel.Air(seed + 1, noise_var=30000.0, sample_rms=8000.0, decay=100.0, shifts=(0, 1, 15))
+    large = air.registers()
+    large.noise_var = 0xFFFF
+    large.p0 = 0xFFFF
+    large.q = [0xFFFF, 0x8000, 0x0001]
+    jobs.append(Job(INIT, large, air.slot(large, wrong_decisions=True)))
+
+    # no noise term on that covariance
+    air = channel.Air(seed + 2, shifts=(0, 1, 15))
+    exact = air.registers()
+    exact.noise_var = 0
+    exact.q = [0xFFFF, 0x8000, 0x0001]
+    jobs.append(Job(0, exact, air.slot(exact)))
+    return jobs
+
+
 CASES = (
     ("workload", lambda: case_workload(101, 3)),
     ("latency", lambda: case_workload(102, 1)),
@@ -242,6 +269,7 @@ CASES = (
     ("cells", lambda: case_cells(109)),
     ("regs", lambda: case_regs(110)),
     ("saturate", lambda: case_saturate(111)),
+    ("corners", lambda: case_corners(112)),
 )
 
 
