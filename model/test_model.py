@@ -192,6 +192,15 @@ def prepared(air, cfg):
     return slot.samples, slot.midamble, slot.decisions
 
 
+def test_antennas_share_covariance():
+    air = channel.Air(5, shifts=(9, 11, 13))
+    cfg = air.registers(code_en=(0xFFFF, 0x0F0F, 0x0000))
+    tracker = model.Tracker(cfg.p0)
+    for n in range(2):
+        tracker.run_slot(cfg, *prepared(air, cfg))
+        assert all(tracker.cov[2 * c] == tracker.cov[2 * c + 1] for c in range(3))
+
+
 # generated cases
 
 def replay(folder):
