@@ -1,0 +1,136 @@
+module chest_sample_fifo (
+  input  logic        test_mode,
+
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        wr_en,
+  input  logic [48:0] wr_data,
+  output logic        wr_peer_reset,
+
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  output logic        rd_valid,
+  output logic [48:0] rd_data,
+  input  logic        rd_pop,
+  output logic        rd_peer_reset
+);
+
+  logic [48:0] word [8];
+  logic [7:0]  word_clk;
+
+  logic [3:0]  wr_bin;
+  logic [3:0]  wr_bin_next;
+  logic [3:0]  wr_gray;
+  logic [3:0]  rd_gray_wr;
+  logic        rd_alive_wr;
+  logic        full;
+  logic        push;
+
+  logic [3:0]  rd_bin;
+  logic [3:0]  rd_bin_next;
+  logic [3:0]  rd_gray;
+  logic [3:0]  wr_gray_rd;
+  logic        wr_alive_rd;
+  logic        pop;
+
+  // write side
+  chest_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_wr_peer_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_rst_n),
+    .q     (rd_alive_wr)
+  );
+
+  chest_sync #(
+    .WIDTH  (4),
+    .STAGES (3)
+  ) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_wr)
+  );
+
+  assign wr_peer_reset = ~rd_alive_wr;
+  assign full          = (wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]});
+  assign push          = wr_en & ~full & rd_alive_wr;
+  assign wr_bin_next   = wr_bin + 4'd1;
+
+  // The read side clears its pointer when it resets, so the write pointer
+  // follows it to zero while that reset is seen and no stale word is read again.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin  <= 4'd0;
+      wr_gray <= 4'd0;
+    end else if (!rd_alive_wr) begin
+      wr_bin  <= 4'd0;
+      wr_gray <= 4'd0;
+    end else if (push) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  // word store
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    chest_cg u_cg (
+      .clk     (wr_clk),
+      .enable  (push & (wr_bin[2:0] == i)),
+      .test_en (test_mode),
+      .gclk    (word_clk[i])
+    );
+
+    logic [48:0] data;
+
+    always_ff @(posedge word_clk[i]) begin
+      data <= wr_data;
+    end
+
+    assign word[i] = data;
+  end
+
+  // read side
+  chest_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_rd_peer_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_rst_n),
+    .q     (wr_alive_rd)
+  );
+
+  chest_sync #(
+    .WIDTH  (4),
+    .STAGES (3)
+  ) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_rd)
+  );
+
+  assign rd_peer_reset = ~wr_alive_rd;
+  assign rd_valid      = (rd_gray != wr_gray_rd) & wr_alive_rd;
+  assign rd_data       = word[rd_bin[2:0]];
+  assign pop           = rd_pop & rd_valid;
+  assign rd_bin_next   = rd_bin + 4'd1;
+
+  // words in flight when the write side resets are discarded with its pointer
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin  <= 4'd0;
+      rd_gray <= 4'd0;
+    end else if (!wr_alive_rd) begin
+      rd_bin  <= 4'd0;
+      rd_gray <= 4'd0;
+    end else if (pop) begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+endmodule
