@@ -64,7 +64,8 @@ rounding occurs anywhere in the tracker.
    * - Covariance entry ``P`` (re, im)
      - 16 bits; the real part of a diagonal entry is unsigned (0 to 65535),
        every other part signed
-     - 2^-15 of the covariance unit (16 tap LSB squared times 2^16)
+     - 2^-15 of the covariance unit, which is 16 ADC units squared per chip
+       squared (2^20 tap LSB squared)
    * - Gain vector ``g`` (re, im)
      - signed 16 bits
      - 2^-9 of the covariance unit times one chip
@@ -192,12 +193,12 @@ Slot-level behaviour
   of every active vector leave on the tap port in vector order, eight beats a
   vector, two taps a beat, ``tap_last`` on the last beat of the update.
 - The covariance matrices persist from slot to slot. The init command sets
-  every matrix to ``p0 I`` (diagonal real part ``p0``, all other parts 0). It
-  runs between slots. After a core reset it runs once by itself with the
-  reset value of ``P0``.
+  every matrix to ``p0 I`` (diagonal real part ``p0``, all other parts 0),
+  with the value of ``P0`` at the time it runs. It runs between slots. After
+  a core reset it runs once by itself with the reset value of ``P0``.
 - A dropped slot (see below) consumes its 48 midamble beats and 44 decision
-  words, answers each of its 44 updates with the midamble taps unchanged and
-  writes no covariance.
+  words, answers each of its 44 updates with the midamble taps of the active
+  vectors of its latched ``CELL_EN``, unchanged, and writes no covariance.
 
 Slot pairing
 ------------
