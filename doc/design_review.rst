@@ -159,3 +159,27 @@ Second review
        (specification, Schedule and cycle budget).
      - Bench runs ``workload`` (``FIGURE slot_cycles``) and ``latency``
        (``FIGURE update_latency_cycles``).
+
+Found while building the model
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The two antennas of a cell always hold equal covariance matrices. The
+       gain pass depends only on the matrix and the cell's chips, both
+       antennas start from ``p0 I``, and their shared variances are equal, so
+       every update keeps them equal. Half of the covariance memory, and half
+       of the gain and covariance passes, repeat work.
+     - low
+     - None in this revision. The six covariance memories are part of the
+       customer's memory list. One matrix a cell would halve the update
+       period and remove three macros in a later revision.
+     - Model test of equal covariances of a cell's two antennas.
