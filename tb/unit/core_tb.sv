@@ -1,0 +1,423 @@
+`timescale 1ns / 1ps
+
+module core_tb;
+
+  parameter int LANES = 2;
+
+  localparam int MAX_JOBS = 4;
+  localparam int CHIPS = 864;
+  localparam int BEATS = 48;
+  localparam int SYMBOLS = 44;
+  localparam int TAP_WORDS = 2112;
+  localparam int INIT = 1;
+  localparam int DROPPED = 2;
+  localparam int RESET_VALUES = 4;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        smp_valid = 1'b0;
+  logic [48:0] smp_data = '0;
+  logic        smp_pop;
+  logic        fe_reset_seen = 1'b0;
+  logic [95:0] dec_data = '0;
+  logic        dec_first = 1'b0;
+  logic        dec_valid = 1'b0;
+  logic        dec_ready;
+  logic [63:0] mid_data = '0;
+  logic        mid_first = 1'b0;
+  logic        mid_valid = 1'b0;
+  logic        mid_ready;
+  logic [63:0] tap_data;
+  logic        tap_last;
+  logic        tap_valid;
+  logic        tap_ready = 1'b1;
+  logic [2:0]  cfg_cell_en;
+  logic [15:0] cfg_noise_var;
+  logic [15:0] cfg_p0;
+  logic [11:0] cfg_ar_shift;
+  logic [47:0] cfg_code_en;
+  logic [47:0] cfg_scramble;
+  logic [47:0] cfg_q;
+  logic        init_req = 1'b0;
+  logic        init_done;
+  logic        slot_active;
+  logic        init_busy;
+  logic        slot_done;
+  logic        slot_drop;
+  logic        queue_overflow;
+  logic        seq_error;
+
+  logic [31:0] cfg_words [16*MAX_JOBS];
+  logic [47:0] sample_words [CHIPS*MAX_JOBS];
+  logic [63:0] mid_words [BEATS*MAX_JOBS];
+  logic [95:0] dec_words [SYMBOLS*MAX_JOBS];
+  logic [64:0] tap_words [TAP_WORDS*MAX_JOBS];
+
+  string       case_dir;
+  int          jobs;
+  int          stall;
+  int          latency_mode;
+  int          overrun_mode;
+  longint      cycle = 0;
+
+  logic [48:0] chip_queue [$];
+  int          chip_gap = 0;
+
+  int          slots_done = 0;
+  int          drops_seen = 0;
+  int          mid_started = 0;
+  int          samples_sent = 0;
+  int          resets_done = 0;
+  longint      slot_start [MAX_JOBS];
+  longint      slot_cycles [MAX_JOBS];
+  longint      word_cycle;
+  longint      last_tap_cycle = 0;
+  int          updates_out = 0;
+  longint      latency_max = 0;
+  longint      latency_sum = 0;
+  int          latency_count = 0;
+
+  int          check_job = 0;
+  int          check_beat = 0;
+  int          beats_checked = 0;
+  int          mismatches = 0;
+  int          failures = 0;
+
+  always #3.571 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  chest_core #(
+    .LANES (LANES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .smp_pop        (smp_pop),
+    .fe_reset_seen  (fe_reset_seen),
+    .dec_data       (dec_data),
+    .dec_first      (dec_first),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .mid_data       (mid_data),
+    .mid_first      (mid_first),
+    .mid_valid      (mid_valid),
+    .mid_ready      (mid_ready),
+    .tap_data       (tap_data),
+    .tap_last       (tap_last),
+    .tap_valid      (tap_valid),
+    .tap_ready      (tap_ready),
+    .cfg_cell_en    (cfg_cell_en),
+    .cfg_noise_var  (cfg_noise_var),
+    .cfg_p0         (cfg_p0),
+    .cfg_ar_shift   (cfg_ar_shift),
+    .cfg_code_en    (cfg_code_en),
+    .cfg_scramble   (cfg_scramble),
+    .cfg_q          (cfg_q),
+    .init_req       (init_req),
+    .init_done      (init_done),
+    .slot_active    (slot_active),
+    .init_busy      (init_busy),
+    .slot_done      (slot_done),
+    .slot_drop      (slot_drop),
+    .queue_overflow (queue_overflow),
+    .seq_error      (seq_error)
+  );
+
+  function automatic logic [31:0] cfg_word(int job, int index);
+    return cfg_words[16*job+index];
+  endfunction
+
+  task automatic apply_config(int job);
+    cfg_cell_en <= cfg_word(job, 1)[2:0];
+    cfg_noise_var <= cfg_word(job, 2)[15:0];
+    cfg_p0 <= cfg_word(job, 3)[15:0];
+    cfg_ar_shift <= cfg_word(job, 4)[11:0];
+    for (int c = 0; c < 3; c++) begin
+      cfg_code_en[16*c +: 16] <= cfg_word(job, 5+c)[15:0];
+      cfg_scramble[16*c +: 16] <= cfg_word(job, 5+c)[31:16];
+      cfg_q[16*c +: 16] <= cfg_word(job, 8+c)[15:0];
+    end
+  endtask
+
+  task automatic request_init();
+    init_req <= 1'b1;
+    @(posedge clk iff init_done);
+    init_req <= 1'b0;
+  endtask
+
+  // sample fifo read side at the front-end rate
+  always @(posedge clk) begin
+    if (smp_valid && smp_pop) begin
+      void'(chip_queue.pop_front());
+      chip_gap = (cycle % 9 < 5) ? 4 : 3;
+    end else if (chip_gap != 0) begin
+      chip_gap = chip_gap - 1;
+    end
+    smp_valid <= chip_queue.size() != 0 && chip_gap == 0;
+    smp_data <= chip_queue.size() != 0 ? chip_queue[0] : '0;
+  end
+
+  task automatic send_samples(int job, int count);
+    for (int n = 0; n < count; n++) begin
+      chip_queue.push_back({n == 0, sample_words[CHIPS*job+n]});
+    end
+    wait (chip_queue.size() == 0);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic reset_core();
+    rst_n <= 1'b0;
+    repeat (30) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk iff !init_busy);
+  endtask
+
+  // sample slots
+  initial begin
+    wait (rst_n);
+    for (int job = 0; job < jobs; job++) begin
+      logic [31:0] flags;
+
+      flags = cfg_word(job, 0);
+      if (flags & RESET_VALUES) begin
+        wait (resets_done > job - 1 && resets_done != 0);
+      end else if (job > 0 && !(overrun_mode && (flags & DROPPED))) begin
+        wait (mid_started >= job);
+      end
+      if ((flags & DROPPED) && !overrun_mode) begin
+        send_samples(job, 400);
+        fe_reset_seen <= 1'b1;
+        repeat (12) @(posedge clk);
+        fe_reset_seen <= 1'b0;
+        repeat (8) @(posedge clk);
+      end else begin
+        send_samples(job, CHIPS);
+      end
+      samples_sent = job + 1;
+    end
+  end
+
+  // configuration, init and midamble
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "tests/cases/workload";
+    end
+    if (!$value$plusargs("stall=%d", stall)) begin
+      stall = 0;
+    end
+    latency_mode = $test$plusargs("latency");
+    overrun_mode = $test$plusargs("overrun");
+    $readmemh({case_dir, "/cfg.hex"}, cfg_words);
+    $readmemh({case_dir, "/samples.hex"}, sample_words);
+    $readmemh({case_dir, "/mid.hex"}, mid_words);
+    $readmemh({case_dir, "/dec.hex"}, dec_words);
+    $readmemh({case_dir, "/taps.hex"}, tap_words);
+    jobs = int'(cfg_words[12]);
+    if ($test$plusargs("trace")) begin
+      $dumpfile("core_tb.vcd");
+      $dumpvars(0, core_tb);
+    end
+    $display("case %s: %0d jobs, stall %0d%s%s", case_dir, jobs, stall,
+             latency_mode ? ", paced decisions" : "", overrun_mode ? ", overrun" : "");
+
+    apply_config(0);
+    cfg_p0 <= 16'h4000;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk iff !init_busy);
+    apply_config(0);
+
+    for (int job = 0; job < jobs; job++) begin
+      logic [31:0] flags;
+
+      flags = cfg_word(job, 0);
+      if (flags & RESET_VALUES) begin
+        wait (slots_done == job);
+        reset_core();
+        apply_config(job);
+        resets_done = job + 1;
+      end
+      if (flags & INIT) begin
+        request_init();
+      end
+      wait (samples_sent > job);
+
+      for (int b = 0; b < BEATS; b++) begin
+        mid_data <= mid_words[BEATS*job+b];
+        mid_first <= b == 0;
+        mid_valid <= 1'b1;
+        if (stall != 0) begin
+          while ($urandom_range(99) < stall) begin
+            mid_valid <= 1'b0;
+            @(posedge clk);
+            mid_valid <= 1'b1;
+          end
+        end
+        @(posedge clk iff mid_ready);
+        if (b == 0) begin
+          slot_start[job] = cycle;
+          mid_started = job + 1;
+        end
+      end
+      mid_valid <= 1'b0;
+      mid_first <= 1'b0;
+
+      // next job's registers during this slot
+      if (job + 1 < jobs && !(cfg_word(job+1, 0) & RESET_VALUES)) begin
+        @(posedge clk);
+        apply_config(job + 1);
+        if (cfg_word(job+1, 0) & INIT) begin
+          init_req <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (init_done) begin
+      init_req <= 1'b0;
+    end
+  end
+
+  // decisions
+  initial begin
+    for (int job = 0; job < jobs; job++) begin
+      wait (mid_started > job);
+      if (latency_mode) begin
+        repeat (300) @(posedge clk);
+      end
+      for (int m = 0; m < SYMBOLS; m++) begin
+        if (latency_mode && m > 0) begin
+          wait (updates_out == SYMBOLS*job + m);
+          repeat (2000) @(posedge clk);
+        end
+        dec_data <= dec_words[SYMBOLS*job+m];
+        dec_first <= m == 0;
+        dec_valid <= 1'b1;
+        if (stall != 0) begin
+          while ($urandom_range(99) < stall) begin
+            dec_valid <= 1'b0;
+            @(posedge clk);
+            dec_valid <= 1'b1;
+          end
+        end
+        @(posedge clk iff dec_ready);
+        word_cycle = cycle;
+      end
+      dec_valid <= 1'b0;
+      dec_first <= 1'b0;
+    end
+  end
+
+  // tap port
+  always @(posedge clk) begin
+    if (stall != 0) begin
+      tap_ready <= $urandom_range(99) >= stall;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tap_valid && tap_ready && rst_n) begin
+      logic [64:0] expected;
+
+      while (check_job < jobs && cfg_word(check_job, 11) == 0) begin
+        check_job++;
+      end
+      if (check_job >= jobs) begin
+        $display("%0d: tap beat after the last expected one", cycle);
+        mismatches++;
+      end else begin
+        expected = tap_words[TAP_WORDS*check_job+check_beat];
+        if ({tap_last, tap_data} !== expected) begin
+          if (mismatches < 20) begin
+            $display("%0d: job %0d beat %0d: got %017h expected %017h", cycle, check_job, check_beat,
+                     {tap_last, tap_data}, expected);
+          end
+          mismatches++;
+        end
+        beats_checked++;
+        check_beat++;
+        if (check_beat == int'(cfg_word(check_job, 11))) begin
+          slot_cycles[check_job] = cycle - slot_start[check_job] + 1;
+          check_job++;
+          check_beat = 0;
+        end
+      end
+      if (tap_last) begin
+        last_tap_cycle = cycle;
+        if (latency_mode) begin
+          latency_sum += cycle - word_cycle;
+          latency_count++;
+          if (cycle - word_cycle > latency_max) begin
+            latency_max = cycle - word_cycle;
+          end
+        end
+        updates_out++;
+      end
+    end
+    if (slot_done) begin
+      slots_done++;
+    end
+    if (slot_drop) begin
+      drops_seen++;
+    end
+  end
+
+  // end of run
+  initial begin
+    int expected_beats;
+    int expected_drops;
+    longint timeout;
+
+    wait (jobs != 0);
+    timeout = 200000 * jobs + (latency_mode ? 150000 * jobs : 0);
+    fork
+      wait (slots_done == jobs);
+      wait (cycle == timeout);
+    join_any
+    repeat (50) @(posedge clk);
+
+    expected_beats = 0;
+    expected_drops = 0;
+    for (int job = 0; job < jobs; job++) begin
+      expected_beats += int'(cfg_word(job, 11));
+      expected_drops += (cfg_word(job, 0) & DROPPED) != 0;
+      if (slot_cycles[job] != 0) begin
+        $display("job %0d: %0d cycles from the first midamble beat to the last tap beat", job, slot_cycles[job]);
+      end
+    end
+    if (latency_count != 0) begin
+      $display("update latency: max %0d, mean %0d cycles over %0d updates", latency_max,
+               latency_sum / latency_count, latency_count);
+    end
+
+    if (slots_done != jobs) begin
+      $display("FAIL: %0d of %0d slots done by cycle %0d", slots_done, jobs, cycle);
+      failures++;
+    end
+    if (beats_checked != expected_beats) begin
+      $display("FAIL: %0d of %0d tap beats", beats_checked, expected_beats);
+      failures++;
+    end
+    if (mismatches != 0) begin
+      $display("FAIL: %0d tap beats differ from the model", mismatches);
+      failures++;
+    end
+    if (drops_seen != expected_drops) begin
+      $display("FAIL: %0d dropped slots, expected %0d", drops_seen, expected_drops);
+      failures++;
+    end
+    if (failures == 0) begin
+      $display("PASS: %0d tap beats of %0d jobs match", beats_checked, jobs);
+    end else begin
+      $fatal(1, "%0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
