@@ -43,8 +43,14 @@ Fixed-point formats
 
 All arithmetic is two's complement integer arithmetic. ``>>>`` is an
 arithmetic shift right, which rounds toward minus infinity. ``sat16(z)``
-limits z to [-32768, 32767] and ``usat16(z)`` to [0, 65535]. No other
-rounding occurs anywhere in the tracker.
+limits z to [-32768, 32767] and ``usat16(z)`` to [0, 65535]. Two steps round
+to nearest, because a floor there would bias the covariance and the taps
+upward at every update::
+
+   round15(p)  = (p + 2^14) >>> 15
+   decay(t, n) = t - ((t + 2^(n-1)) >>> n)   for n = 1..15,   decay(t, 0) = t
+
+No other rounding occurs anywhere in the tracker.
 
 .. list-table::
    :header-rows: 1
@@ -152,29 +158,30 @@ this order of data dependence. All sums are exact.
       shift(p, n) = p >>> n  for n >= 0,   p << -n  for n < 0     (exact before saturation)
 
    ``u_a = scale(e_a)`` and, for vector v, ``w_j = scale(conj(g_j))``.
+   Since ``rm`` is at least 2^15, a shift left (``es < -10``) saturates every
+   nonzero product, so an implementation needs no left shifter.
 
 5. Tap update of each active vector v = (c, a), with the cell's AR shift
    ``sc`` (``KALMAN_CFG``)::
 
-      dh_k = (g_k * u_a) >>> 15        (complex product, I and Q apart)
-      t    = h_k + dh_k
-      h_k' = sat16(t - (t >>> sc))     for sc = 1..15
-      h_k' = sat16(t)                  for sc = 0
+      dh_k = round15(g_k * u_a)        (complex product, I and Q apart)
+      h_k' = sat16(decay(h_k + dh_k, sc))
 
 6. Covariance pass of each active vector, entries in row-major order
    (address 16i + j)::
 
-      d   = P_ij - ((g_i * w_j) >>> 15)              (complex, I and Q apart)
-      t   = d - (d >>> sc),  f = t - (t >>> sc)      (f = d for sc = 0)
-      f   = f + q_c                                  (real part of diagonal entries only)
-      P_ij' = usat16(Re f) for the real part of a diagonal entry,
-              sat16 for every other part
+      d   = P_ij - round15(g_i * w_j)                (complex, I and Q apart)
+      f   = decay(decay(d, sc), sc)
+      P_ij' = usat16(Re f + q_c) + j 0   for a diagonal entry (i = j)
+      P_ij' = sat16(Re f) + j sat16(Im f) otherwise
 
    The AR model is ``h <- a h`` with ``a = 1 - 2^-sc``, so the covariance is
    scaled by ``a^2`` in two steps of shifts and subtractions. ``sc = 0``
    means ``a = 1``. The saturation of the diagonal at 65535 keeps a covariance
    that grows without observations (a cell with no active codes) at its
-   maximum instead of wrapping to zero.
+   maximum instead of wrapping to zero. The imaginary part of a diagonal
+   entry is written as 0, since the matrix is Hermitian; rounding alone would
+   let it drift without limit at ``sc = 0``.
 
 A derivation of the constants: with the covariance unit of 16 tap-LSB squared
 at 2^16, ``g`` at 2^-9, ``e`` at 2^-2 and ``s`` at 2^-5, the Kalman gain step

@@ -148,15 +148,23 @@ def scale(zr, zi, rm, es):
     return sat16(shift(zr * rm, 10 + es)), sat16(shift(zi * rm, 10 + es))
 
 
+HALF_LSB = 1 << 14
+
+
+def decay(t, sc):
+    if sc == 0:
+        return t
+    return t - ((t + (1 << (sc - 1))) >> sc)
+
+
 def tap_update(hr, hi, gr, gi, ur, ui, sc):
     nr = [0] * TAPS
     ni = [0] * TAPS
     for k in range(TAPS):
-        tr = hr[k] + ((gr[k] * ur - gi[k] * ui) >> 15)
-        ti = hi[k] + ((gr[k] * ui + gi[k] * ur) >> 15)
-        if sc:
-            tr -= tr >> sc
-            ti -= ti >> sc
+        tr = hr[k] + ((gr[k] * ur - gi[k] * ui + HALF_LSB) >> 15)
+        ti = hi[k] + ((gr[k] * ui + gi[k] * ur + HALF_LSB) >> 15)
+        tr = decay(tr, sc)
+        ti = decay(ti, sc)
         nr[k] = sat16(tr)
         ni[k] = sat16(ti)
     return nr, ni
@@ -170,18 +178,16 @@ def covariance_pass(pr, pi, gr, gi, wr, wi, sc, q):
         a = gr[i]
         b = gi[i]
         for j in range(TAPS):
-            dr = pr[row + j] - ((a * wr[j] - b * wi[j]) >> 15)
-            di = pi[row + j] - ((a * wi[j] + b * wr[j]) >> 15)
-            if sc:
-                dr -= dr >> sc
-                dr -= dr >> sc
-                di -= di >> sc
-                di -= di >> sc
+            dr = pr[row + j] - ((a * wr[j] - b * wi[j] + HALF_LSB) >> 15)
+            di = pi[row + j] - ((a * wi[j] + b * wr[j] + HALF_LSB) >> 15)
+            dr = decay(decay(dr, sc), sc)
+            di = decay(decay(di, sc), sc)
             if i == j:
                 nr[row + j] = usat16(dr + q)
+                ni[row + j] = 0
             else:
                 nr[row + j] = sat16(dr)
-            ni[row + j] = sat16(di)
+                ni[row + j] = sat16(di)
     return nr, ni
 
 

@@ -89,7 +89,7 @@ def test_scale():
 
 def test_tap_update():
     h = ([3, -3, 32767, -32768] + [0] * 12, ZERO)
-    assert tap_update(*h, ZERO, ZERO, 0, 0, 1)[0][:4] == [2, -1, 16384, -16384]
+    assert tap_update(*h, ZERO, ZERO, 0, 0, 1)[0][:4] == [1, -2, 16383, -16384]
     assert tap_update(*h, ZERO, ZERO, 0, 0, 0)[0][:4] == [3, -3, 32767, -32768]
     g = [32767] * 16
     nr, ni = tap_update(*h, g, g, 32767, 32767, 0)
@@ -122,7 +122,7 @@ def test_covariance_ar():
     pr = [100] * 256
     pi = [-100] * 256
     nr, ni = covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 1, 7)
-    assert nr[0] == 25 + 7 and nr[1] == 25 and ni[0] == -25 and ni[1] == -25
+    assert nr[0] == 25 + 7 and nr[1] == 25 and ni[0] == 0 and ni[1] == -25
     nr, ni = covariance_pass(pr, pi, ZERO, ZERO, ZERO, ZERO, 0, 7)
     assert nr[0] == 107 and nr[1] == 100 and ni[1] == -100
 
