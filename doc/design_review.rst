@@ -183,3 +183,15 @@ Found while building the model
        customer's memory list. One matrix a cell would halve the update
        period and remove three macros in a later revision.
      - Model test of equal covariances of a cell's two antennas.
+   * - M2
+     - Every rounding step of the covariance correction and the AR decay was
+       a floor, so each entry gained about half an LSB per update, and the
+       decay left positive values below 2^sc untouched. The matrix drifted
+       away from Hermitian: at AR shift 0 the imaginary part of the diagonal
+       grew by about 22 LSB a slot without limit.
+     - medium
+     - The correction, the tap gain and the decay round to nearest, and the
+       diagonal's imaginary part is written as 0 (specification,
+       Fixed-point formats and Update of one symbol).
+     - Model tests of the decay and the covariance pass; every bench run
+       against the model.
