@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/unit/run.sh [unit ...]   (units: remod innov tapmem covmem decring samplebuf)
+# usage: tb/unit/run.sh [bench ...]   (benches: remod innov tapmem covmem covmem3 decring samplebuf)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,7 +7,7 @@ out=$root/build/units
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cell=$kit/sg13g2_stdcell/verilog
-units=${*:-remod innov tapmem covmem decring samplebuf}
+units=${*:-remod innov tapmem covmem covmem3 decring samplebuf}
 
 models=(
   -DFUNCTIONAL
@@ -31,11 +31,13 @@ python3 "$root/tb/unit/gen_vectors.py" "$out/vectors" || exit 1
 
 status=0
 for unit in $units; do
-  dut=("$root/rtl/chest_$unit.sv")
+  bench=$unit
   extra=()
-  case $unit in
-    covmem) extra=(-GLANES="${LANES:-2}") ;;
-  esac
+  if [ "$unit" = covmem3 ]; then
+    unit=covmem
+    extra=(-GLANES=3)
+  fi
+  dut=("$root/rtl/chest_$unit.sv")
 
   # lint of the unit alone
   verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module "chest_$unit" \
@@ -49,14 +51,14 @@ for unit in $units; do
 
   # elaboration in yosys
   parameters=""
-  [ "$unit" = covmem ] && parameters="-G LANES=${LANES:-2}"
-  if ! yosys -q -l "$out/yosys_$unit.log" -p "$libs; read_slang $parameters --top chest_$unit ${dut[*]} ${wrappers[*]}; hierarchy -check -top chest_$unit; proc" > /dev/null 2>&1; then
-    echo "chest_$unit: yosys elaboration failed, see $out/yosys_$unit.log"
+  [ "$bench" = covmem3 ] && parameters="-G LANES=3"
+  if ! yosys -q -l "$out/yosys_$bench.log" -p "$libs; read_slang $parameters --top chest_$unit ${dut[*]} ${wrappers[*]}; hierarchy -check -top chest_$unit; proc" > /dev/null 2>&1; then
+    echo "chest_$unit: yosys elaboration failed, see $out/yosys_$bench.log"
     status=1
   fi
 
   # build and run
-  obj=$out/tb_$unit
+  obj=$out/tb_$bench
   rm -rf "$obj"
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module "tb_$unit" -Mdir "$obj" -o "tb_$unit" "${extra[@]}" \
