@@ -373,7 +373,8 @@ module chest_gain (
 
   // tap store, one clock gate a tap; a read word fills two taps, a result one
   for (genvar k = 0; k < 16; k++) begin : g_tap
-    logic loaded;
+    logic        loaded;
+    logic [31:0] tap;
 
     assign loaded = tm_rvalid && words_received[2:0] == k / 2;
 
@@ -385,8 +386,10 @@ module chest_gain (
     );
 
     always_ff @(posedge tap_clk[k]) begin
-      taps[k] <= loaded ? tm_rdata[32 * (k % 2) +: 32] : {new_im, new_re};
+      tap <= loaded ? tm_rdata[32 * (k % 2) +: 32] : {new_im, new_re};
     end
+
+    assign taps[k] = tap;
   end
 
 endmodule

@@ -144,7 +144,8 @@ module chest_lane #(
   // gain buffers, one ring a slot: a gain write shifts in at the top, and each entry of a
   // covariance pass turns the ring by one so that g_j always stands at entry 0
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic turn;
+    logic              turn;
+    logic [15:0][31:0] ring;
 
     assign turn = cp_rd_valid && cp_slot_q == s;
 
@@ -156,8 +157,10 @@ module chest_lane #(
     );
 
     always_ff @(posedge slot_clk[s]) begin
-      gain[s] <= {turn ? gain[s][0] : {g_im, g_re}, gain[s][15:1]};
+      ring <= {turn ? ring[0] : {g_im, g_re}, ring[15:1]};
     end
+
+    assign gain[s] = ring;
 
     assign tvar[s * 32 +: 32] = {{6{t_sum[s][25]}}, t_sum[s]};
   end
