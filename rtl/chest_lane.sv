@@ -52,7 +52,10 @@ module chest_lane #(
   logic                           g1_valid;
   logic                           g2_valid;
   logic                           gain_write;
-  logic                           t_valid;
+  logic                           t_busy;
+  logic                           t_odd;
+  logic [1:0]                     t_digit;
+  logic                           t_last;
 
   // gain engine datapath
   logic [1:0]                     gp_slot_q;
@@ -76,9 +79,17 @@ module chest_lane #(
   logic [15:0]                    g_im;
   logic signed [15:0]             t_g_re;
   logic signed [15:0]             t_g_im;
-  logic signed [5:0]              t_x_re;
-  logic signed [5:0]              t_x_im;
+  logic [5:0]                     t_x_re;
+  logic [5:0]                     t_x_im;
   logic [3:0]                     t_row;
+  logic signed [15:0]             t_g;
+  logic [6:0]                     t_x;
+  logic [2:0]                     t_booth;
+  logic signed [16:0]             t_multiple;
+  logic signed [25:0]             t_shifted;
+  logic                           t_negative;
+  logic signed [25:0]             t_addend;
+  logic signed [25:0]             t_carry;
   logic signed [25:0]             t_base;
 
   // covariance engine control
@@ -186,7 +197,7 @@ module chest_lane #(
         gp_rd_addr <= 8'd0;
         gp_rd_macro <= gp_macro;
       end else begin
-        if (t_valid && t_row == 4'd15)
+        if (t_last && t_row == 4'd15)
           gp_busy <= 1'b0;
         if (gp_rd_ce) begin
           gp_rd_ce <= gp_rd_addr != 8'd255;
@@ -201,15 +212,25 @@ module chest_lane #(
       gp_received <= 8'd0;
       g1_valid <= 1'b0;
       g2_valid <= 1'b0;
-      t_valid <= 1'b0;
+      t_busy <= 1'b0;
+      t_odd <= 1'b0;
+      t_digit <= 2'd0;
       gp_done <= 1'b0;
     end else begin
       if (gp_rd_valid)
         gp_received <= gp_received + 8'd1;
       g1_valid <= gp_rd_valid;
       g2_valid <= g1_valid;
-      t_valid <= gain_write;
-      gp_done <= t_valid && t_row == 4'd15;
+      if (gain_write) begin
+        t_busy <= 1'b1;
+        t_odd <= 1'b0;
+        t_digit <= 2'd0;
+      end else if (t_busy) begin
+        t_busy <= !t_last;
+        t_odd <= t_odd ^ (t_digit == 2'd2);
+        t_digit <= t_digit == 2'd2 ? 2'd0 : t_digit + 2'd1;
+      end
+      gp_done <= t_last && t_row == 4'd15;
     end
   end
 
@@ -262,19 +283,31 @@ module chest_lane #(
   assign g_im = acc_im[25:21] == {5{acc_im[25]}} ? acc_im[21:6] : {acc_im[25], {15{~acc_im[25]}}};
 
   always_ff @(posedge gain_clk) begin
-    t_g_re <= g_re;
-    t_g_im <= g_im;
-    t_x_re <= x_row[5:0];
-    t_x_im <= x_row[11:6];
-    t_row <= g2_index[7:4];
+    if (gain_write) begin
+      t_g_re <= g_re;
+      t_g_im <= g_im;
+      t_x_re <= x_row[5:0];
+      t_x_im <= x_row[11:6];
+      t_row <= g2_index[7:4];
+    end
   end
 
-  // t = sum of Re(x_i * g_i)
-  assign t_base = t_row == 4'd0 ? 26'sd0 : t_sum[gp_slot_q];
+  // t = sum of Re(x_i * g_i), one radix-4 digit of x a cycle: three digits of xr * gr, then
+  // three of xi * gi subtracted; a row leaves at least 16 cycles for its six
+  assign t_last = t_busy && t_odd && t_digit == 2'd2;
+  assign t_g = t_odd ? t_g_im : t_g_re;
+  assign t_x = {t_odd ? t_x_im : t_x_re, 1'b0};
+  assign t_booth = t_x[2 * t_digit +: 3];
+  assign t_multiple = t_booth == 3'b011 || t_booth == 3'b100 ? t_g <<< 1 : t_booth == 3'b000 || t_booth == 3'b111 ? 17'sd0 : t_g;
+  assign t_shifted = t_multiple <<< (2 * t_digit);
+  assign t_negative = t_booth[2] ^ t_odd;
+  assign t_addend = t_negative ? ~t_shifted : t_shifted;
+  assign t_carry = t_negative ? 26'sd1 : 26'sd0;
+  assign t_base = t_row == 4'd0 && !t_odd && t_digit == 2'd0 ? 26'sd0 : t_sum[gp_slot_q];
 
   always_ff @(posedge gain_clk) begin
-    if (t_valid)
-      t_sum[gp_slot_q] <= t_base + t_x_re * t_g_re - t_x_im * t_g_im;
+    if (t_busy)
+      t_sum[gp_slot_q] <= t_base + t_addend + t_carry;
   end
 
   // covariance engine requests

@@ -52,6 +52,8 @@ module gain_tb;
   int          read_queue_due [$];
   int          read_last_due = 0;
   int          gated_edges = 0;
+  int          grant_share = 60;
+  int          read_latency = 0;
 
   chest_gain u_dut (
     .clk         (clk),
@@ -97,7 +99,7 @@ module gain_tb;
   always @(posedge clk) begin
     int due;
     cycle <= cycle + 1;
-    available <= $urandom_range(0, 99) < 60;
+    available <= $urandom_range(0, 99) < grant_share;
 
     if (last_waiting && !(tm_req && tm_we == last_we && tm_addr == last_addr && (!tm_we || tm_wdata == last_wdata))) begin
       errors++;
@@ -111,7 +113,7 @@ module gain_tb;
     if (tm_req && tm_gnt && tm_we)
       tap_mem[tm_addr] <= tm_wdata;
     if (tm_req && tm_gnt && !tm_we) begin
-      due = cycle + $urandom_range(1, 4);
+      due = cycle + (read_latency != 0 ? read_latency : $urandom_range(1, 4));
       if (due <= read_last_due)
         due = read_last_due + 1;
       read_last_due = due;
@@ -233,6 +235,8 @@ module gain_tb;
     int count;
     if (!$value$plusargs("vectors=%s", path))
       path = "build/arith/gain_cases.hex";
+    void'($value$plusargs("grant=%d", grant_share));
+    void'($value$plusargs("latency=%d", read_latency));
     $readmemh(path, vectors);
     count = vectors[0];
     for (int n = 0; n < 64; n++)

@@ -114,8 +114,12 @@ module lane_tb #(
   always @(posedge u_dut.cov_clk)
     gated_edges++;
 
+  int fixed_latency = 0;
+
   function automatic int latency(int k);
     int r;
+    if (fixed_latency != 0)
+      return fixed_latency;
     r = $urandom_range(0, 99);
     if (k % 5 == 4)
       return 3;
@@ -287,6 +291,7 @@ module lane_tb #(
     int count;
     if (!$value$plusargs("vectors=%s", path))
       path = "build/arith/lane_cases.hex";
+    void'($value$plusargs("latency=%d", fixed_latency));
     $readmemh(path, vectors);
     count = vectors[0];
     for (int m = 0; m < 6; m++)
