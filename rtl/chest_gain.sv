@@ -31,11 +31,11 @@ module chest_gain (
   input  logic [63:0] tm_rdata
 );
 
-  localparam logic [4:0] RECIP_LOAD = 5'd5;
-  localparam logic [4:0] RECIP_LAST = 5'd22;
-  localparam logic [4:0] PRODUCT_LOAD = 5'd6;
-  localparam logic [4:0] PRODUCT_FIRST = 5'd7;
-  localparam logic [4:0] RC_LAST = 5'd24;
+  localparam logic [4:0] RECIP_LOAD = 5'd6;
+  localparam logic [4:0] RECIP_LAST = 5'd23;
+  localparam logic [4:0] PRODUCT_LOAD = 5'd7;
+  localparam logic [4:0] PRODUCT_FIRST = 5'd8;
+  localparam logic [4:0] RC_LAST = 5'd25;
 
   logic               gated_clk;
   logic [15:0]        tap_clk;
@@ -51,9 +51,8 @@ module chest_gain (
   logic signed [31:0] t0_q;
   logic signed [31:0] t1_q;
   logic signed [31:0] t2_q;
-  logic signed [21:0] noise_term;
-  logic signed [32:0] sum_a;
-  logic signed [32:0] sum_b;
+  logic signed [33:0] sum_base;
+  logic signed [31:0] sum_term;
   logic signed [33:0] sum;
   logic [27:0]        s_q;
   logic [4:0]         zeros;
@@ -150,16 +149,13 @@ module chest_gain (
     end
   end
 
-  // variance
-  assign noise_term = {1'b0, noise_var_q, 5'd0};
+  // variance, one t a cycle
+  assign sum_base = rc_step == 5'd1 ? {13'd0, noise_var_q, 5'd0} : sum;
+  assign sum_term = rc_step == 5'd1 ? t0_q : rc_step == 5'd2 ? t1_q : t2_q;
 
   always_ff @(posedge gated_clk) begin
-    sum_a <= noise_term + t0_q;
-    sum_b <= t1_q + t2_q;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    sum <= sum_a + sum_b;
+    if (rc_step != 5'd0 && rc_step <= 5'd3)
+      sum <= sum_base + sum_term;
   end
 
   // the lanes bound each t to 2^24, so s stays below 2^28; a larger sum is held at 2^28 - 1
