@@ -76,11 +76,10 @@ module chest_ahb (
   assign size_ok = (hsize == 3'b010);
   assign done    = issued & (ack_seen == req_toggle);
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      req_write <= 1'b0;
-      req_addr  <= '0;
-    end else if (accept) begin
+  // The request fields keep their values through hresetn: a toggle that was
+  // already on its way still reaches the core with the fields it was sent with.
+  always_ff @(posedge hclk) begin
+    if (accept) begin
       req_write <= hwrite;
       req_addr  <= haddr[11:2];
     end
@@ -141,10 +140,8 @@ module chest_ahb (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      req_wdata <= '0;
-    end else if ((state == WAIT) & ~issued & settled) begin
+  always_ff @(posedge hclk) begin
+    if ((state == WAIT) & ~issued & settled) begin
       req_wdata <= hwdata;
     end
   end

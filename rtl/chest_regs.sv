@@ -124,12 +124,8 @@ module chest_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_write <= 1'b0;
-      cap_addr  <= '0;
-      cap_wdata <= '0;
-    end else if (take) begin
+  always_ff @(posedge clk) begin
+    if (take) begin
       cap_write <= req_write;
       cap_addr  <= req_addr;
       cap_wdata <= req_wdata;
@@ -257,10 +253,10 @@ module chest_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-    end else if (access) begin
+  // The read data keep their value through a core reset: an acknowledge
+  // already on its way to hclk still returns the data it was sent with.
+  always_ff @(posedge clk) begin
+    if (access) begin
       ack_rdata <= rdata;
     end
   end
