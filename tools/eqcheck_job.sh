@@ -1,0 +1,50 @@
+#!/bin/sh
+# eqcheck_job.sh NETLIST STAGES THREADS LIB..: writes eq_in/netlist.v without scan_out and prints the job
+set -e
+netlist=$1
+stages=$2
+threads=$3
+shift 3
+
+awk '
+  /^module chest[ (]/ { in_ports = 1 }
+  in_ports && /^ *scan_out[,)]/ { sub(/scan_out/, ""); if ($0 ~ /^ *\);/) { sub(/,[ \t]*$/, "", previous) } else if ($0 ~ /^ *,/) next }
+  in_ports && /\);/ { in_ports = 0 }
+  /^ *output \[7:0\] scan_out;/ { sub(/output/, "wire") }
+  NR > 1 { print previous }
+  { previous = $0 }
+  END { print previous }
+' "$netlist" > eq_in/netlist.v
+grep -q "wire \[7:0\] scan_out;" eq_in/netlist.v
+
+# where the reference leaves values open, an x of it may take any value, as gatesyn help ref advises
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' eq_in/reference.findings; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' eq_in/reference.findings >&2
+fi
+
+libraries=""
+for lib in "$@"; do
+  libraries="$libraries${libraries:+, }'$lib'"
+done
+cat <<JOB
+input_paths:
+  - ['eq_in/reference.v', 'eq_in/reference.v.boxes']
+  - ['eq_in/netlist.v', 'eq_in/reference.v.boxes']
+verilog_design1_top: 'chest'
+verilog_design2_top: 'chest'
+liberty_files: [$libraries]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk_core', 'hclk', 'clk_fe']
+control_rule: off
+constants: {scan_en: 0}
+reset: {core_rst_n: 0, fe_rst_n: 0, hresetn: 0}
+reset_cycles: 4
+hints: ['$stages']
+threads: $threads
+budget_wall_s: 900
+report_json: 'eqcheck.json'
+JOB

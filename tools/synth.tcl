@@ -1,0 +1,38 @@
+# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC LIB.. ; the liberty list ends with the macros
+lassign $argv out_dir file_list sdc
+set libraries [lrange $argv 3 end]
+
+set_thread_count $::env(SYNTH_THREADS)
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# the scan swap adds scan flops, lockup latches and tie cells by name after the floorplan
+set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_dllr* sg13g2_dlhr* sg13g2_dlhq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+
+set sources {}
+foreach line [split [string trim [read [set channel [open $file_list]]]] \n] {
+  if {[string trim $line] ne ""} {
+    lappend sources [string trim $line]
+  }
+}
+close $channel
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+read_rtl -top chest {*}$sources
+
+read_sdc -read_dir /opt/signoff $sdc
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/synth.v
+report_results > $out_dir/synth_results.txt
+report_cell_usage -flat > $out_dir/synth_cells.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+write_register_record $out_dir/synth_registers.txt
