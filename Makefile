@@ -1,0 +1,91 @@
+include tools/tools.mk
+
+FLOW ?= build/flow
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell cat $(RTL_LIST))
+SDC_FUNC := constraints/chest_func.sdc
+SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
+SETUP := flow/setup.tcl
+
+.PHONY: all synth floorplan scan_swap pdn place picture eqcheck early check-floorplan check-floorplan-bad ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(FLOW):
+	mkdir -p $@
+
+# a stage reruns when the content of its inputs changes: each key holds their hashes and is rewritten only when these differ
+KEY_synth = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES)
+KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+
+$(FLOW)/%.key: FORCE | $(FLOW)
+	@sha256sum $(KEY_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth.v: $(FLOW)/synth.key
+	rm -rf $(FLOW)/stages
+	$(call synthesize,$(FLOW),$(RTL_LIST),$(SDC_FUNC))
+	grep -E '^(cells|registers|area)' $(FLOW)/synth_results.txt
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.key
+	$(call run_stage,floorplan,$(FLOW),$(SDC_FUNC))
+	grep '^floorplan:' $(FLOW)/floorplan.log
+
+$(FLOW)/scan_swap.odb: $(FLOW)/scan_swap.key
+	$(call run_stage,scan_swap,$(FLOW),$(SDC_FUNC))
+	grep '^scan swap:' $(FLOW)/scan_swap.log
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.key
+	$(call run_stage,pdn,$(FLOW),$(SDC_FUNC))
+
+$(FLOW)/place.odb: $(FLOW)/place.key
+	$(call run_stage,place,$(FLOW),$(SDC_FUNC))
+	grep '^place:' $(FLOW)/place.log
+
+$(FLOW)/placed.def: $(FLOW)/scan_stitch.key
+	$(call run_stage,scan_stitch,$(FLOW),$(SDC_FUNC))
+	grep -E '^(scan stitch|placed):' $(FLOW)/scan_stitch.log
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+scan_swap: $(FLOW)/scan_swap.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/placed.def
+
+# picture of the placed layout
+picture: $(FLOW)/placed.png
+$(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
+	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=placed.def PICTURE_PNG=placed.png \
+	  openroad -no_init -exit $(abspath flow/picture.tcl) > picture.log 2>&1
+
+# the placed netlist against the rtl, with scan_en held at 0
+eqcheck: $(FLOW)/eqcheck.done
+$(FLOW)/eqcheck.done: $(FLOW)/placed.def $(RTL_FILES) $(EQ_TOOL_FILES)
+	$(call equivalence,$(FLOW),$(RTL_FILES),placed.v,stages)
+	touch $@
+
+early: $(FLOW)/placed.def
+	signoff run signoff/chest.toml --early $(FLOW)/placed.def
+
+# floorplan and scan targets held against the placed design, and a broken copy that must fail them
+check-floorplan: $(FLOW)/placed.def
+	FLOW_DIR=$(abspath $(FLOW)) PLACED_DEF=$(abspath $(FLOW)/placed.def) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW)/placed.def
+	sh tests/cases/floorplan/run.sh $(FLOW)
+
+ci:
+	signoff run signoff/chest.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+clean:
+	rm -rf $(FLOW)

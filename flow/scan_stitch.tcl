@@ -1,0 +1,356 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] place_settings.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+read_db $build/place.odb
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set chain_limit 1000
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock domain of a register: the clock port behind its clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan stitch: [[$iterm getInst] getName] has a clock that reaches no clock port"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# registers, their domains and places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    lappend flops $inst
+    dict set domain $inst [clock_port [$inst findITerm CLK]]
+    dict set place $inst [center $inst]
+  }
+}
+if {[llength $flops] > $chain_count * $chain_limit} {
+  error "scan stitch: [llength $flops] flip-flops do not fit $chain_count chains of $chain_limit"
+}
+
+# synchronizer stages: data from a register of another domain, or a reset straight from an asynchronous reset port
+set asynchronous {}
+foreach inst $flops {
+  set net [[$inst findITerm D] getNet]
+  set from [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  if {$from ne "" && [dict exists $domain [$from getInst]] && [dict get $domain [$from getInst]] ne [dict get $domain $inst]} {
+    dict set asynchronous $inst 1
+  }
+  set reset [[$inst findITerm RESET_B] getNet]
+  set ports [expr {$reset eq "NULL" ? {} : [lmap port [$reset getBTerms] { $port getName }]}]
+  if {"core_rst_n" in $ports || "fe_rst_n" in $ports} {
+    dict set asynchronous $inst 1
+  }
+}
+
+# eight regions of equal count by alternate cuts in x and y
+proc split_regions {members axis parts} {
+  global place
+  if {$parts == 1} {
+    return [list $members]
+  }
+  set sorted [lsort -command [list apply {{axis a b} {
+    global place
+    expr {[lindex [dict get $place $a] $axis] - [lindex [dict get $place $b] $axis]}
+  }} $axis] $members]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  concat [split_regions [lrange $sorted 0 $half-1] [expr {1 - $axis}] [expr {$parts / 2}]] \
+         [split_regions [lrange $sorted $half end] [expr {1 - $axis}] [expr {$parts / 2}]]
+}
+set regions [split_regions $flops 0 $chain_count]
+
+# order inside a region: bands of four rows, alternate direction
+proc serpentine {members} {
+  global place dbu
+  set band_height [expr {round(4 * 3.78 * $dbu)}]
+  set keyed {}
+  foreach inst $members {
+    lassign [dict get $place $inst] x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# a chain runs through its core registers, and each other domain's registers sit between two core stretches,
+# so that every crossing is one between the core and another domain
+proc chain_order {members} {
+  global domain asynchronous
+  set core {}
+  set other {}
+  foreach inst [serpentine $members] {
+    if {[dict get $domain $inst] eq "clk_core"} {
+      lappend core $inst
+    } else {
+      dict lappend other [dict get $domain $inst] $inst
+    }
+  }
+  set stretches [expr {[dict size $other] + 1}]
+  set order {}
+  set start 0
+  set index 0
+  foreach clock [concat [lsort [dict keys $other]] {{}}] {
+    incr index
+    set end [expr {[llength $core] * $index / $stretches}]
+    lappend order {*}[lrange $core $start $end-1]
+    set start $end
+    if {$clock ne ""} {
+      lappend order {*}[dict get $other $clock]
+    }
+  }
+
+  # the last register is no synchronizer stage
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {![dict exists $asynchronous [lindex $order $i]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "scan stitch: a chain holds only synchronizer stages"
+  }
+  concat [lreplace $order $i $i] [list [lindex $order $i]]
+}
+
+# chains numbered west to east, as the scan pins lie on the north edge
+proc region_x {members} {
+  global place
+  set sum 0
+  foreach inst $members {
+    incr sum [lindex [dict get $place $inst] 0]
+  }
+  expr {$sum / [llength $members]}
+}
+set regions [lsort -command [list apply {{a b} { expr {[region_x $a] - [region_x $b]} }}] $regions]
+set scan_inputs {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend scan_inputs "scan_in\[$k\]"
+}
+set scan_inputs [lsort -command [list apply {{a b} {
+  set block [ord::get_db_block]
+  expr {[[[$block findBTerm $a] getBBox] xMin] - [[[$block findBTerm $b] getBBox] xMin]}
+}}] $scan_inputs]
+
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  $iterm getNet
+}
+
+proc place_near {inst other} {
+  lassign [center $other] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# the scan outputs lose the constant that synthesis gave them
+proc free_output {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && ![$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+        set readers [lmap other [$input getITerms] { expr {[$other isOutputSignal] ? [continue] : $other} }]
+        if {[llength $readers] == 0 && [llength [$input getBTerms]] == 0} {
+          set tie [driver_of $input]
+          if {$tie ne ""} {
+            odb::dbInst_destroy [$tie getInst]
+          }
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  return $net
+}
+
+# stitch
+set lockup [$db findMaster sg13g2_dllrq_1]
+set tie_high [$db findMaster sg13g2_tiehi]
+set port_buffer [$db findMaster sg13g2_buf_2]
+set summary [open $build/scan_chains.txt w]
+set latches 0
+foreach members $regions pin_in $scan_inputs {
+  set k [string range $pin_in 8 end-1]
+  set order [chain_order $members]
+  set net [[$block findBTerm $pin_in] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$k"]
+    [$block findBTerm $pin_in] connect $net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$k"]
+  [$buffer findITerm A] connect $net
+  set net [output_net $buffer X "scan_in_buffered_$k"]
+  place_near $buffer [lindex $order 0]
+  set previous ""
+  set crossings {}
+  foreach inst $order {
+    if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
+      # lockup latch on the launching clock, open while that clock is low
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_[llength $crossings]"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set tie [odb::dbInst_create $block $tie_high "scan_lockup_tie_${k}_[llength $crossings]"]
+      [$latch findITerm RESET_B] connect [output_net $tie L_HI "scan_lockup_high_${k}_[llength $crossings]"]
+      place_near $latch $previous
+      place_near $tie $previous
+      set net [output_net $latch Q "scan_lockup_q_${k}_[llength $crossings]"]
+      lappend crossings "[dict get $domain $previous]>[dict get $domain $inst]"
+      incr latches
+    }
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst Q "scan_q_[$inst getId]"]
+    set previous $inst
+  }
+  set pin_out "scan_out\[$k\]"
+  set out [free_output $pin_out]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  place_near $buffer $previous
+  puts $summary "chain $k: [llength $order] flip-flops, crossings {$crossings}, first [[lindex $order 0] getName], last [[lindex $order end] getName]"
+}
+close $summary
+puts "scan stitch: $chain_count chains, [llength $flops] flip-flops, $latches lockup latches"
+
+# scan enable tree of buffers with at most eight loads each, built bottom up by place
+proc bisect {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 $half-1]] [bisect [lrange $sorted $half end]]
+}
+
+# buffers and inverters that placement put on scan_en go first
+unset_dont_touch scan_en
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads {}
+set old_buffers {}
+set nets [list $enable_net 0]
+while {[llength $nets]} {
+  lassign $nets net inverted
+  set nets [lrange $nets 2 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+      lappend old_buffers $inst
+      set output [expr {$kind eq "buf" ? "X" : "Y"}]
+      lappend nets [[$inst findITerm $output] getNet] [expr {$kind eq "buf" ? $inverted : !$inverted}]
+    } elseif {$inverted} {
+      error "scan stitch: [$inst getName] takes scan_en inverted"
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set loads [lmap iterm $loads {
+  lassign [center [$iterm getInst]] x y
+  list $iterm $x $y
+}]
+set tree_buffer [$db findMaster sg13g2_buf_4]
+set level 0
+set buffers 0
+while {[llength $loads] > 8} {
+  set next {}
+  foreach group [bisect $loads] {
+    set name "scan_enable_${level}_[llength $next]"
+    set buffer [odb::dbInst_create $block $tree_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $enable_net
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr buffers
+  }
+  set loads $next
+  incr level
+}
+puts "scan stitch: scan_en drives [llength $loads] loads through $buffers buffers in $level levels"
+
+# later repairs keep the stitch as built
+set_dont_touch [lmap inst [$block getInsts] {
+  expr {[string match scan_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+
+# new cells on the grid, then placement again from the present places
+global_connect
+global_placement -incremental -timing_driven -density $placement_density -random_seed $placement_seed
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage placed
+
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

@@ -1,0 +1,31 @@
+# slack figures of one stage, and the failing constraints that stop the flow
+proc report_stage {stage {unstitched 0}} {
+  global build
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $stage \
+    [expr {min(0.0, $setup * 1e9)}] [expr {$tns * 1e9}] [expr {min(0.0, $hold * 1e9)}]]
+  report_design_area
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout} -digits 3 > $build/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $build/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_limits.rpt
+
+  # before the stitch every scan data pin is open, so only those may be missing
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/${stage}_check_setup.rpt
+  set gaps 0
+  set report [open $build/${stage}_check_setup.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "  *" $line]} {
+      if {!($unstitched && [string match */SCD $line])} {
+        incr gaps
+      }
+    } elseif {[string match "Warning: *" $line] && ![string match "Warning: There are * unconstrained endpoints." $line]} {
+      incr gaps
+    }
+  }
+  close $report
+  if {$gaps} {
+    error "$stage: constraints leave $gaps gaps, see ${stage}_check_setup.rpt"
+  }
+}
