@@ -1,0 +1,335 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef] {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok text} {
+  global failures
+  puts [format "%-14s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $text]
+  if {!$ok} {
+    incr failures
+  }
+}
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+
+# outline and utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+verdict outline [expr {abs($die_width / $die_height - 1.5) < 0.01}] [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+verdict utilization [expr {$utilization >= 55.5 && $utilization <= 65.0}] [format "%.1f%% of the core after placement, from 56%% at the floorplan" $utilization]
+
+# macros: orientation, clearances, spacing
+set bad {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend bad "[$inst getName] [$inst getOrient]"
+  }
+}
+verdict orientation [expr {![llength $bad]}] "[llength $macros] macros, R0 or MX only [join $bad {, }]"
+
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad "[$inst getName] outside the core"
+  }
+  if {[regexp {u_(tapmem|decring)\.} [$inst getName]]} {
+    set clearance [um [tcl::mathfunc::min [$box xMin] [$box yMin] [expr {[$die xMax] - [$box xMax]}] [expr {[$die yMax] - [$box yMax]}]]]
+    if {$clearance < 30.0} {
+      lappend bad [format "%s %.2f um from the die edge" [$inst getName] $clearance]
+    }
+  }
+}
+verdict clearance [expr {![llength $bad]}] "tap and decision macros 30 um or more from the die edges [join $bad {, }]"
+
+# neighbours: facing pins need a channel, backs need 10 um under a hard blockage
+proc overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]}
+}
+proc blocked {x1 y1 x2 y2} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 &&
+        [$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set bad {}
+set pairs 0
+foreach lower $macros {
+  set a [$lower getBBox]
+  foreach upper $macros {
+    set b [$upper getBBox]
+    if {$lower eq $upper || ![overlap $a $b] || [$b yMin] < [$a yMin]} continue
+    if {[$b yMin] < [$a yMax]} {
+      lappend bad "[$lower getName] overlaps [$upper getName]"
+      continue
+    }
+    set gap [um [expr {[$b yMin] - [$a yMax]}]]
+    if {$gap > 300} continue
+    if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"} {
+      incr pairs
+      if {$gap < 40.0} {
+        lappend bad [format "channel of %.2f um between %s and %s" $gap [$lower getName] [$upper getName]]
+      }
+    } elseif {$gap < 10.0} {
+      lappend bad [format "%.2f um between the backs of %s and %s" $gap [$lower getName] [$upper getName]]
+    } elseif {$gap < 40.0 && ![blocked [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]} {
+      lappend bad "no hard blockage between [$lower getName] and [$upper getName]"
+    }
+  }
+}
+verdict spacing [expr {![llength $bad] && $pairs == 7}] "$pairs face-to-face pairs, backs 10 um apart under blockages [join $bad {, }]"
+
+# halos: no cell within 5 um of a macro
+set halo [expr {round(5.0 * $dbu) - 1}]
+set bad 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[$box xMin] < [$m xMax] + $halo && [$box xMax] > [$m xMin] - $halo &&
+        [$box yMin] < [$m yMax] + $halo && [$box yMax] > [$m yMin] - $halo} {
+      incr bad
+    }
+  }
+}
+verdict halo [expr {!$bad}] "$bad cells within 5 um of a macro"
+
+set mouths 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    incr mouths
+  }
+}
+verdict mouths [expr {$mouths == 10}] "$mouths channel mouths at partial density, 4 sample and 6 covariance"
+
+# pins: sides by interface, none south, the sample stream at a sample channel
+proc side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+  lindex [lsort -integer -stride 2 -index 0 $distances] 1
+}
+set bad {}
+set counts {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set wanted [expr {[regexp {^(fe_|clk_fe$)} $name] ? "west" : [regexp {^(dec_|mid_|tap_)} $name] ? "east" : "north"}]
+  set actual [side $bterm]
+  dict incr counts $actual
+  if {$actual ne $wanted} {
+    lappend bad "$name $actual"
+  }
+  if {$wanted eq "west"} {
+    set y [um [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]]
+    set inside 0
+    foreach macro $macros {
+      set m [$macro getBBox]
+      if {[$macro getOrient] ne "MX" || [um [$m xMin]] > 50} continue
+      foreach other $macros {
+        set o [$other getBBox]
+        if {[$other getOrient] eq "R0" && [$o xMin] == [$m xMin] && [$o yMin] > [$m yMax] && [um [expr {[$o yMin] - [$m yMax]}]] < 100 &&
+            $y > [um [$m yMax]] && $y < [um [$o yMin]]} {
+          set inside 1
+        }
+      }
+    }
+    if {!$inside} {
+      lappend bad "$name outside the sample channels"
+    }
+  }
+}
+verdict pins [expr {![llength $bad] && ![dict exists $counts south]}] "by side $counts [join [lrange $bad 0 9] {, }]"
+
+# layers: signal pins and wires on Metal1 to Metal5, supply pins on TopMetal1, and the flow's routing setting
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set bad {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set allowed [expr {[$bterm getSigType] in {POWER GROUND} ? {TopMetal1} : $signal_layers}]
+      if {$layer ni $allowed} {
+        lappend bad "[$bterm getName] on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni $signal_layers} {
+      lappend bad "[$net getName] wired on $layer"
+    }
+  }
+}
+foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
+  set text [read [set channel [open $script]]]
+  close $channel
+  foreach {line top} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+\S+-(\S+)} $text] {
+    if {$top ni $signal_layers} {
+      lappend bad "[file tail $script] routes signals up to $top"
+    }
+  }
+}
+verdict layers [expr {![llength $bad]}] "signals on Metal1 to Metal5, supply pins on TopMetal1 [join [lrange $bad 0 9] {, }]"
+
+# scan chains: traced from each scan_in through buffers, flip-flops and lockup latches to its scan_out
+# loads of a chain net behind buffers and inverter pairs; an odd number of inverters shows as its own kind
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [expr {$inverted ? "inverted" : "port"}] $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet] $inverted
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      } elseif {$pin eq "SCD"} {
+        lappend found [list [expr {$inverted ? "inverted" : "flop"}] $iterm]
+      } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
+        lappend found [list [expr {$inverted ? "inverted" : "latch"}] $iterm]
+      }
+    }
+  }
+  return $found
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_(dfrbp|dlh)} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+set bad {}
+set lengths {}
+set stitched 0
+for {set k 0} {$k < 8} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set previous ""
+  set previous_clock ""
+  set end ""
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend bad "chain $k branches or ends after $length flip-flops ([llength $loads] scan loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "inverted"} {
+      lappend bad "chain $k is inverted after $length flip-flops"
+      break
+    }
+    if {$kind eq "port"} {
+      set end [$load getName]
+      break
+    }
+    set inst [$load getInst]
+    set clock [clock_port $inst]
+    if {$kind eq "flop"} {
+      incr length
+      if {$previous eq "flop" && $clock ne $previous_clock} {
+        lappend bad "chain $k crosses from $previous_clock to $clock without a lockup latch"
+      }
+    } elseif {$previous ne "flop" || $clock ne $previous_clock} {
+      lappend bad "lockup latch [$inst getName] does not follow a register of its own clock"
+    }
+    set previous $kind
+    set previous_clock $clock
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$end ne "scan_out\[$k\]"} {
+    lappend bad "chain $k ends at {$end}"
+  }
+  if {$length > 1000} {
+    lappend bad "chain $k holds $length flip-flops"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+if {$stitched != $scan_flops} {
+  lappend bad "$stitched of $scan_flops scan flip-flops on the chains"
+}
+if {$plain_flops} {
+  lappend bad "$plain_flops flip-flops or latches without scan"
+}
+verdict chains [expr {![llength $bad]}] "lengths $lengths [join [lrange $bad 0 9] {, }]"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks pass"

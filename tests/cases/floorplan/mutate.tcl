@@ -1,0 +1,51 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef] {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+
+switch $::env(MUTATION) {
+  orientation {
+    set macro [$block findInst u_core.u_covmem.u_ram0.u_macro]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R180
+  }
+  south_pin {
+    set pin [lindex [[$block findBTerm hsel] getBPins] 0]
+    set box [$pin getBBox]
+    set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create [$block findBTerm hsel]]
+    odb::dbBox_create $pin $layer 1000000 0 1000280 600
+    $pin setPlacementStatus FIRM
+  }
+  halo {
+    set macro [[$block findInst u_core.u_covmem.u_ram2.u_macro] getBBox]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} {
+        $inst setLocation [expr {[$macro xMax] + 480}] [$macro yMin]
+        break
+      }
+    }
+  }
+  broken_chain {
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] ne "NULL"} {
+        [$inst findITerm SCD] disconnect
+        break
+      }
+    }
+  }
+  long_chain {
+    set out [[$block findBTerm "scan_out\[0\]"] getNet]
+    set in [[$block findBTerm "scan_in\[1\]"] getNet]
+    foreach iterm [$in getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+}
+write_def $::env(BAD_DEF)
