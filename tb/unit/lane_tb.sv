@@ -63,6 +63,8 @@ module lane_tb #(
   int                  cp_expected_addr = 0;
   int                  cp_written = 0;
   int                  gated_edges = 0;
+  int                  gain_finished = 0;
+  int                  cov_finished = 0;
 
   chest_lane #(
     .SLOTS (SLOTS)
@@ -228,7 +230,6 @@ module lane_tb #(
     slot = vectors[b];
     for (int n = 0; n < 18; n++)
       chips[32 * n +: 32] = vectors[b + 8 + n];
-    tick();
     gp_start <= 1'b1;
     gp_slot <= slot[1:0];
     gp_cell <= vectors[b + 1][1:0];
@@ -254,7 +255,6 @@ module lane_tb #(
     int b;
     int start;
     b = base(k);
-    tick();
     cp_start <= 1'b1;
     cp_slot <= vectors[b][1:0];
     cp_macro <= vectors[b + 2][2:0];
@@ -281,7 +281,6 @@ module lane_tb #(
       check("g", k, index, gb_rd_data, vectors[b + 282 + index]);
     end
     cov_cycles = cycle - start;
-    tick();
     for (int n = 0; n < 256; n++)
       check("P'", k, n, mem[vectors[b + 2]][n], vectors[b + 299 + n]);
   endtask
@@ -302,24 +301,27 @@ module lane_tb #(
     rst_n <= 1'b1;
     repeat (3) tick();
 
-    // gain pass of case k beside the covariance pass of case k - 1
-    for (int k = 0; k <= count; k++) begin
-      case_index = k;
-      if (k < count)
+    // gain passes back to back, each covariance pass as soon as its gain pass is done, and a slot
+    // taken again once its covariance pass has ended; a start may come in the cycle of the done pulse
+    fork
+      for (int k = 0; k < count; k++) begin
+        while (cov_finished < k - SLOTS + 1)
+          tick();
+        case_index = k;
         load_case(k);
-      fork
-        if (k < count)
-          gain_pass(k);
-        if (k > 0)
-          cov_pass(k - 1);
-      join
-      if (k == 1 || k == count)
-        $display("case %0d: gain pass %0d cycles, covariance pass %0d cycles", k, gain_cycles, cov_cycles);
-      if (cp_busy || gp_busy) begin
-        errors++;
-        $display("ERROR engine busy after its pass");
+        gain_pass(k);
+        gain_finished = k + 1;
       end
-    end
+      for (int k = 0; k < count; k++) begin
+        while (gain_finished <= k)
+          tick();
+        cov_pass(k);
+        cov_finished = k + 1;
+        if (k == 0 || k == count - 1)
+          $display("case %0d: gain pass %0d cycles, covariance pass %0d cycles", k, gain_cycles, cov_cycles);
+      end
+    join
+    tick();
 
     // an idle lane stops both datapath clocks
     begin
