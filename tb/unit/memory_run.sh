@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: tb/unit/run.sh [bench ...]   (benches: remod innov tapmem covmem covmem3 decring samplebuf)
+# usage: tb/unit/memory_run.sh [bench ...]; memory, remodulator and innovation benches
+# (remod innov tapmem covmem covmem3 decring samplebuf)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -27,7 +28,7 @@ for macro in 1P_256x48 1P_256x32 1P_64x64 2P_256x32; do
 done
 
 mkdir -p "$out"
-python3 "$root/tb/unit/gen_vectors.py" "$out/vectors" || exit 1
+python3 "$root/tb/unit/gen_memory_vectors.py" "$out/vectors" || exit 1
 
 status=0
 for unit in $units; do
