@@ -149,8 +149,30 @@ module chest_core #(
   logic [3*LANES-1:0]     cp_wr_macro;
   logic [32*LANES-1:0]    cp_wr_data;
   logic [SLOTS*32-1:0]    tvar [LANES];
+  logic [3:0][31:0]       tvar_slots [LANES];
   logic [31:0]            lane_gb_rd_data [LANES];
   logic [1:0]             gb_lane;
+
+  function automatic logic [1:0] field_of(input logic [11:0] fields, input logic [2:0] v);
+    logic [7:0][1:0] padded;
+
+    padded = 16'(fields);
+    return padded[v];
+  endfunction
+
+  function automatic logic [3:0] shift_of(input logic [11:0] shifts, input logic [1:0] index);
+    logic [3:0][3:0] padded;
+
+    padded = 16'(shifts);
+    return padded[index];
+  endfunction
+
+  function automatic logic [15:0] q_of(input logic [47:0] values, input logic [1:0] index);
+    logic [3:0][15:0] padded;
+
+    padded = 64'(values);
+    return padded[index];
+  endfunction
 
   chest_seq #(
     .LANES (LANES),
@@ -359,22 +381,22 @@ module chest_core #(
       logic [1:0] lane;
       logic [1:0] s;
 
-      v = 3'(2 * c) | {2'b00, rc_antenna};
-      lane = vector_lane[2*v +: 2];
-      s = vector_slot[2*v +: 2];
+      v = {2'(c), rc_antenna};
+      lane = field_of(vector_lane, v);
+      s = field_of(vector_slot, v);
       rc_t[32*c +: 32] = '0;
       for (int l = 0; l < LANES; l++) begin
         if (lane == 2'(l)) begin
-          rc_t[32*c +: 32] = tvar[l][32*s +: 32];
+          rc_t[32*c +: 32] = tvar_slots[l][s];
         end
       end
     end
   end
 
   // tap update operands of the vector
-  assign tu_shift = ar_shift[4*tu_vector[2:1] +: 4];
-  assign tu_slot = vector_slot[2*tu_vector +: 2];
-  assign gb_lane = vector_lane[2*tu_vector +: 2];
+  assign tu_shift = shift_of(ar_shift, tu_vector[2:1]);
+  assign tu_slot = field_of(vector_slot, tu_vector);
+  assign gb_lane = field_of(vector_lane, tu_vector);
 
   always_comb begin
     gb_rd_data = '0;
@@ -424,6 +446,7 @@ module chest_core #(
 
     assign gv = gp_vector[3*l +: 3];
     assign cv = cp_vector[3*l +: 3];
+    assign tvar_slots[l] = 128'(tvar[l]);
 
     chest_lane #(
       .SLOTS (SLOTS)
@@ -449,8 +472,8 @@ module chest_core #(
       .cp_macro    (cv),
       .cp_rm       (cv[0] ? rm1 : rm0),
       .cp_es       (cv[0] ? es1 : es0),
-      .cp_shift    (ar_shift[4*cv[2:1] +: 4]),
-      .cp_q        (q[16*cv[2:1] +: 16]),
+      .cp_shift    (shift_of(ar_shift, cv[2:1])),
+      .cp_q        (q_of(q, cv[2:1])),
       .cp_busy     (cp_busy[l]),
       .cp_done     (cp_done[l]),
       .cp_rd_ce    (cp_rd_ce[l]),

@@ -107,6 +107,7 @@ module chest_seq #(
   logic [5:0]  update;
   logic [5:0]  sent;
   logic        symbol_wait;
+  logic        symbol_held;
   logic        chips_ready;
   logic        sample_ready;
   logic        innov_busy;
@@ -122,36 +123,39 @@ module chest_seq #(
 
   logic [LANES-1:0]       gain_busy;
   logic [LANES-1:0]       cov_busy;
-  logic [2*LANES-1:0]     gain_pointer;
-  logic [2*LANES-1:0]     cov_pointer;
+  logic [LANES-1:0][1:0]  gain_pointer;
+  logic [LANES-1:0][1:0]  cov_pointer;
   logic                   unit_busy;
   logic                   out_busy;
   logic [2:0]             out_pointer;
 
-  logic [LANES*SLOTS*3-1:0] lane_vector;
-  logic [LANES*SLOTS-1:0]   lane_used;
-  logic [2:0]               first_vector;
-  logic [2:0]               last_vector;
-  logic [2:0]               next_vector;
+  logic [LANES-1:0][3:0][2:0] lane_vector;
+  logic [LANES-1:0][3:0]      lane_used;
+  logic [2:0]                 first_vector;
+  logic [2:0]                 last_vector;
+  logic [2:0]                 next_vector;
 
   logic        accept;
   logic        fetch;
+  logic        drop_fetch;
+  logic        remod_go;
   logic        front_done;
   logic        innov_go;
   logic        slot_end;
   logic [1:0]  recip_want;
   logic [5:0]  tap_want;
+  logic        unit_free;
   logic        unit_go;
   logic [2:0]  tap_pick;
   logic        out_go;
   logic [9:0]  chip;
 
-  logic [LANES-1:0]   gain_go;
-  logic [LANES-1:0]   cov_go;
-  logic [3*LANES-1:0] gain_candidate;
-  logic [3*LANES-1:0] cov_candidate;
-  logic [2*LANES-1:0] gain_pointer_next;
-  logic [2*LANES-1:0] cov_pointer_next;
+  logic [LANES-1:0]       gain_go;
+  logic [LANES-1:0]       cov_go;
+  logic [LANES-1:0][2:0]  gain_candidate;
+  logic [LANES-1:0][2:0]  cov_candidate;
+  logic [LANES-1:0][1:0]  gain_pointer_next;
+  logic [LANES-1:0][1:0]  cov_pointer_next;
 
   logic [5:0]  gain_start_mask;
   logic [5:0]  gain_done_mask;
@@ -160,31 +164,50 @@ module chest_seq #(
   logic [5:0]  taps_done_mask;
   logic [5:0]  taps_sent_mask;
 
+  logic [5:0]  gain_done_now;
+  logic [5:0]  recip_done_now;
+  logic [5:0]  cov_done_now;
+  logic [5:0]  taps_done_now;
+  logic [5:0]  taps_owed_now;
+  logic        chips_ready_now;
+  logic        innov_ready_now;
+
+  function automatic logic bit_of(input logic [5:0] flags, input logic [2:0] v);
+    logic [7:0] padded;
+
+    padded = {2'b00, flags};
+    return padded[v];
+  endfunction
+
   // vector dealing
   always_comb begin
     logic [2:0] rank;
-    logic [2:0] entry_vector [6];
+    logic [5:0][2:0] entry_vector;
     logic [2:0] vector;
 
     rank = '0;
     vector_lane = '0;
     vector_slot = '0;
-    for (int e = 0; e < 6; e++) begin
-      entry_vector[e] = '0;
-    end
+    entry_vector = '0;
     for (int position = 0; position < 6; position++) begin
       vector = 3'(2 * (position % 3) + position / 3);
       if (cell_en[position % 3]) begin
         vector_lane[2*vector +: 2] = 2'(rank % 3'(LANES));
         vector_slot[2*vector +: 2] = 2'(rank / 3'(LANES));
-        entry_vector[rank] = vector;
+        for (int e = 0; e < 6; e++) begin
+          if (rank == 3'(e)) begin
+            entry_vector[e] = vector;
+          end
+        end
         rank = rank + 3'd1;
       end
     end
+    lane_vector = '0;
+    lane_used = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        lane_vector[(lane*SLOTS+s)*3 +: 3] = entry_vector[s*LANES+lane];
-        lane_used[lane*SLOTS+s] = 3'(s * LANES + lane) < rank;
+        lane_vector[lane][s] = entry_vector[s*LANES+lane];
+        lane_used[lane][s] = 3'(s * LANES + lane) < rank;
       end
     end
   end
@@ -195,7 +218,6 @@ module chest_seq #(
   always_comb begin
     first_vector = '0;
     last_vector = '0;
-    next_vector = first_vector;
     for (int v = 5; v >= 0; v--) begin
       if (active[v]) begin
         first_vector = 3'(v);
@@ -284,7 +306,7 @@ module chest_seq #(
       rec_pop <= 1'b0;
       ml_we <= 1'b0;
 
-      if (state == WAIT && state_next == INIT_START || state == RUN && state_next == INIT_START) begin
+      if (state_next == INIT_START && (state == WAIT || state == RUN)) begin
         init_command <= 1'b1;
       end else if (state == INIT_WAIT && cov_init_done) begin
         init_command <= 1'b0;
@@ -336,10 +358,55 @@ module chest_seq #(
     end
   end
 
+  // scoreboard events
+  always_comb begin
+    gain_start_mask = '0;
+    gain_done_mask = '0;
+    cov_done_mask = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int v = 0; v < 6; v++) begin
+        if (gain_go[lane] && gain_candidate[lane] == 3'(v)) begin
+          gain_start_mask[v] = 1'b1;
+        end
+        if (gp_done[lane] && gain_busy[lane] && gp_vector[3*lane +: 3] == 3'(v)) begin
+          gain_done_mask[v] = 1'b1;
+        end
+        if (cp_done[lane] && cov_busy[lane] && cp_vector[3*lane +: 3] == 3'(v)) begin
+          cov_done_mask[v] = 1'b1;
+        end
+      end
+    end
+    recip_done_mask = '0;
+    if (rc_done && unit_busy) begin
+      recip_done_mask = rc_antenna ? 6'b101010 : 6'b010101;
+    end
+    taps_done_mask = '0;
+    taps_sent_mask = '0;
+    for (int v = 0; v < 6; v++) begin
+      if (tu_done && unit_busy && tu_vector == 3'(v)) begin
+        taps_done_mask[v] = 1'b1;
+      end
+      if (to_done && out_busy && to_vector == 3'(v)) begin
+        taps_sent_mask[v] = 1'b1;
+      end
+    end
+  end
+
+  // a start may follow the done pulse that frees it by one cycle
+  assign gain_done_now = gain_done | gain_done_mask;
+  assign recip_done_now = recip_done | recip_done_mask;
+  assign cov_done_now = cov_done | cov_done_mask;
+  assign taps_done_now = taps_done | taps_done_mask;
+  assign taps_owed_now = (taps_owed & ~taps_sent_mask) | taps_done_mask;
+  assign chips_ready_now = chips_ready || remod_done;
+  assign innov_ready_now = innov_ready || innov_done;
+
   // update front
-  assign front_done = innov_ready && &(gain_issued | ~active) && &(gain_done | ~active);
-  assign fetch = state == RUN && update != 6'(UPDATES) && sym_avail && !symbol_wait
-               && (kalman ? front_done : ~|taps_owed);
+  assign front_done = innov_ready_now && &(gain_issued | ~active) && &(gain_done_now | ~active);
+  assign fetch = state == RUN && update != 6'(UPDATES) && sym_avail && !symbol_wait && !symbol_held
+               && (kalman || ~|taps_owed_now);
+  assign drop_fetch = fetch && !kalman;
+  assign remod_go = state == RUN && kalman && (symbol_held || sym_valid && symbol_wait) && front_done;
   assign chip = update < 6'd22 ? {update, 4'hf} : {update, 4'hf} + 10'd144;
   assign innov_go = state == RUN && kalman && chips_ready && sample_ready && !innov_busy && !innov_ready
                   && &(gain_issued | taps_done | ~active);
@@ -348,6 +415,7 @@ module chest_seq #(
     if (!rst_n) begin
       update <= '0;
       symbol_wait <= 1'b0;
+      symbol_held <= 1'b0;
       sym_req <= 1'b0;
       sample_req <= 1'b0;
       sample_buffer <= 1'b0;
@@ -360,13 +428,13 @@ module chest_seq #(
       innov_ready <= 1'b1;
     end else begin
       sym_req <= fetch;
-      sample_req <= fetch && kalman;
-      remod_start <= sym_valid && symbol_wait && kalman;
+      sample_req <= remod_go;
+      remod_start <= remod_go;
       innov_start <= innov_go;
 
       if (state == LOAD) begin
         update <= '0;
-      end else if (fetch) begin
+      end else if (remod_go || drop_fetch) begin
         update <= update + 6'd1;
       end
 
@@ -376,18 +444,24 @@ module chest_seq #(
         symbol_wait <= 1'b0;
       end
 
-      if (fetch) begin
+      if (state == LOAD || remod_go) begin
+        symbol_held <= 1'b0;
+      end else if (sym_valid && symbol_wait && kalman) begin
+        symbol_held <= 1'b1;
+      end
+
+      if (remod_go) begin
         sample_buffer <= record_buffer;
         sample_chip <= chip;
       end
 
-      if (state == LOAD || fetch) begin
+      if (state == LOAD || remod_go) begin
         chips_ready <= 1'b0;
       end else if (remod_done) begin
         chips_ready <= 1'b1;
       end
 
-      if (state == LOAD || fetch) begin
+      if (state == LOAD || remod_go) begin
         sample_ready <= 1'b0;
       end else if (sample_valid) begin
         sample_ready <= 1'b1;
@@ -401,7 +475,7 @@ module chest_seq #(
 
       if (state == LOAD) begin
         innov_ready <= 1'b1;
-      end else if (fetch) begin
+      end else if (remod_go) begin
         innov_ready <= 1'b0;
       end else if (innov_done) begin
         innov_ready <= 1'b1;
@@ -417,50 +491,20 @@ module chest_seq #(
       logic [2:0] gv;
       logic [2:0] cv;
 
-      gp = gain_pointer[2*lane +: 2];
-      cp = cov_pointer[2*lane +: 2];
-      gv = lane_vector[(lane*SLOTS+int'(gp))*3 +: 3];
-      cv = lane_vector[(lane*SLOTS+int'(cp))*3 +: 3];
-      gain_candidate[3*lane +: 3] = gv;
-      cov_candidate[3*lane +: 3] = cv;
-      gain_go[lane] = state == RUN && kalman && chips_ready && lane_used[lane*SLOTS+int'(gp)]
-                    && !gain_busy[lane] && !gp_busy[lane]
-                    && !gain_issued[gv] && cov_done[gv] && taps_done[gv];
-      cov_go[lane] = state == RUN && kalman && lane_used[lane*SLOTS+int'(cp)]
-                   && !cov_busy[lane] && !cp_busy[lane]
-                   && recip_done[cv] && !cov_done[cv];
-      gain_pointer_next[2*lane +: 2] = int'(gp) + 1 < SLOTS && lane_used[lane*SLOTS+int'(gp)+1] ? gp + 2'd1 : 2'd0;
-      cov_pointer_next[2*lane +: 2] = int'(cp) + 1 < SLOTS && lane_used[lane*SLOTS+int'(cp)+1] ? cp + 2'd1 : 2'd0;
-    end
-  end
-
-  // scoreboard events
-  always_comb begin
-    gain_start_mask = '0;
-    gain_done_mask = '0;
-    cov_done_mask = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (gain_go[lane]) begin
-        gain_start_mask[gain_candidate[3*lane +: 3]] = 1'b1;
-      end
-      if (gp_done[lane] && gain_busy[lane]) begin
-        gain_done_mask[gp_vector[3*lane +: 3]] = 1'b1;
-      end
-      if (cp_done[lane] && cov_busy[lane]) begin
-        cov_done_mask[cp_vector[3*lane +: 3]] = 1'b1;
-      end
-    end
-    recip_done_mask = '0;
-    if (rc_done && unit_busy) begin
-      recip_done_mask = rc_antenna ? 6'b101010 : 6'b010101;
-    end
-    taps_done_mask = '0;
-    if (tu_done && unit_busy) begin
-      taps_done_mask[tu_vector] = 1'b1;
-    end
-    taps_sent_mask = '0;
-    if (to_done && out_busy) begin
-      taps_sent_mask[to_vector] = 1'b1;
+      gp = gain_pointer[lane];
+      cp = cov_pointer[lane];
+      gv = lane_vector[lane][gp];
+      cv = lane_vector[lane][cp];
+      gain_candidate[lane] = gv;
+      cov_candidate[lane] = cv;
+      gain_go[lane] = state == RUN && kalman && chips_ready_now && lane_used[lane][gp]
+                    && (!gain_busy[lane] || gp_done[lane]) && !gp_busy[lane]
+                    && !bit_of(gain_issued, gv) && bit_of(cov_done_now, gv) && bit_of(taps_done_now, gv);
+      cov_go[lane] = state == RUN && kalman && lane_used[lane][cp]
+                   && (!cov_busy[lane] || cp_done[lane]) && !cp_busy[lane]
+                   && bit_of(recip_done_now, cv) && !bit_of(cov_done_now, cv);
+      gain_pointer_next[lane] = lane_used[lane][gp + 2'd1] && gp != 2'd3 ? gp + 2'd1 : 2'd0;
+      cov_pointer_next[lane] = lane_used[lane][cp + 2'd1] && cp != 2'd3 ? cp + 2'd1 : 2'd0;
     end
   end
 
@@ -469,12 +513,13 @@ module chest_seq #(
     for (int a = 0; a < 2; a++) begin
       recip_want[a] = state == RUN && kalman;
       for (int c = 0; c < 3; c++) begin
-        if (active[2*c+a] && !(gain_done[2*c+a] && !recip_done[2*c+a] && (!gain_issued[2*c+a] || innov_ready))) begin
+        if (active[2*c+a] && !(gain_done_now[2*c+a] && !recip_done_now[2*c+a]
+                               && (!gain_issued[2*c+a] || innov_ready_now))) begin
           recip_want[a] = 1'b0;
         end
       end
     end
-    tap_want = {6{state == RUN && kalman}} & active & recip_done & ~taps_done & ~taps_owed;
+    tap_want = {6{state == RUN && kalman}} & active & recip_done_now & ~taps_done_now & ~taps_owed_now;
     tap_pick = '0;
     for (int v = 5; v >= 0; v--) begin
       if (tap_want[v]) begin
@@ -483,8 +528,9 @@ module chest_seq #(
     end
   end
 
-  assign unit_go = !unit_busy && (|recip_want || |tap_want);
-  assign out_go = state == RUN && !out_busy && !to_busy && taps_owed[out_pointer];
+  assign unit_free = !unit_busy || rc_done || tu_done;
+  assign unit_go = unit_free && (|recip_want || |tap_want);
+  assign out_go = state == RUN && (!out_busy || to_done) && !to_busy && bit_of(taps_owed_now, out_pointer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,19 +580,19 @@ module chest_seq #(
         out_pointer <= first_vector;
         sent <= '0;
       end else begin
-        gain_issued <= (gain_issued & ~{6{fetch && kalman}}) | gain_start_mask;
-        gain_done <= (gain_done & ~gain_start_mask) | gain_done_mask;
-        recip_done <= (recip_done & ~gain_start_mask) | recip_done_mask;
-        cov_done <= (cov_done & ~gain_start_mask) | cov_done_mask;
-        taps_done <= (taps_done & ~gain_start_mask) | taps_done_mask;
-        taps_owed <= (taps_owed & ~taps_sent_mask) | taps_done_mask | (fetch && !kalman ? active : 6'd0);
+        gain_issued <= (gain_issued & ~{6{remod_go}}) | gain_start_mask;
+        gain_done <= gain_done_now & ~gain_start_mask;
+        recip_done <= recip_done_now & ~gain_start_mask;
+        cov_done <= cov_done_now & ~gain_start_mask;
+        taps_done <= taps_done_now & ~gain_start_mask;
+        taps_owed <= taps_owed_now | (drop_fetch ? active : 6'd0);
 
         for (int lane = 0; lane < LANES; lane++) begin
           if (gain_go[lane]) begin
-            gain_pointer[2*lane +: 2] <= gain_pointer_next[2*lane +: 2];
+            gain_pointer[lane] <= gain_pointer_next[lane];
           end
           if (cov_go[lane]) begin
-            cov_pointer[2*lane +: 2] <= cov_pointer_next[2*lane +: 2];
+            cov_pointer[lane] <= cov_pointer_next[lane];
           end
         end
 
@@ -554,7 +600,7 @@ module chest_seq #(
           out_pointer <= next_vector;
         end
 
-        if (to_done && out_busy && to_last || fetch && !kalman && ~|active) begin
+        if (to_done && out_busy && to_last || drop_fetch && ~|active) begin
           sent <= sent + 6'd1;
         end
       end
@@ -562,15 +608,15 @@ module chest_seq #(
       for (int lane = 0; lane < LANES; lane++) begin
         if (gain_go[lane]) begin
           gain_busy[lane] <= 1'b1;
-          gp_slot[2*lane +: 2] <= gain_pointer[2*lane +: 2];
-          gp_vector[3*lane +: 3] <= gain_candidate[3*lane +: 3];
+          gp_slot[2*lane +: 2] <= gain_pointer[lane];
+          gp_vector[3*lane +: 3] <= gain_candidate[lane];
         end else if (gp_done[lane]) begin
           gain_busy[lane] <= 1'b0;
         end
         if (cov_go[lane]) begin
           cov_busy[lane] <= 1'b1;
-          cp_slot[2*lane +: 2] <= cov_pointer[2*lane +: 2];
-          cp_vector[3*lane +: 3] <= cov_candidate[3*lane +: 3];
+          cp_slot[2*lane +: 2] <= cov_pointer[lane];
+          cp_vector[3*lane +: 3] <= cov_candidate[lane];
         end else if (cp_done[lane]) begin
           cov_busy[lane] <= 1'b0;
         end
@@ -627,7 +673,7 @@ module chest_seq #(
         update_owed[tu_vector] <= 1'b0;
         beats_owed[tu_vector] <= 1'b1;
       end
-      if (fetch && !kalman) begin
+      if (drop_fetch) begin
         beats_owed <= active;
       end
       if (to_done) begin

@@ -12,13 +12,18 @@ case_name=${1:-workload}
 shift || true
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-build=$root/build/core/lanes$lanes
+build=$root/build/core/${BUILD_NAME:-lanes$lanes}
 mkdir -p "$build"
 
-# units not yet in rtl/ come from the stubs of the build folder
+# units not yet in rtl/ come from the stubs of the build folder; UNITS=DIR takes
+# a unit from DIR where DIR holds a copy of it
 sources=()
 for file in "$root"/rtl/chest_*.sv; do
-  sources+=("$file")
+  if [ -n "${UNITS:-}" ] && [ -f "$UNITS/$(basename "$file")" ]; then
+    sources+=("$UNITS/$(basename "$file")")
+  else
+    sources+=("$file")
+  fi
 done
 for unit in chest_samplebuf chest_decring chest_tapmem chest_covmem chest_remod chest_innov chest_gain chest_lane; do
   if [ ! -f "$root/rtl/$unit.sv" ]; then
@@ -40,5 +45,10 @@ verilator --binary --timing --assert -j 2 ${TRACE:+--trace} -Wno-fatal -Wno-lint
   exit 1
 }
 
+# committed cases only, so that a case being regenerated does not change the run
+rm -rf "$build/cases"
+mkdir -p "$build/cases"
+git -C "$root" archive HEAD "tests/cases/$case_name" | tar -x -C "$build/cases"
+
 cd "$build"
-"$build/obj/core_tb" +case="$root/tests/cases/$case_name" "$@"
+"$build/obj/core_tb" +case="$build/cases/tests/cases/$case_name" "$@"

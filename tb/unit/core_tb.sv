@@ -56,11 +56,20 @@ module core_tb;
   string       case_dir;
   int          jobs;
   int          stall;
+  int          hold;
+  int          cut;
+  int          cut_job = -1;
+  int          cut_beats = 0;
+  int          late;
   int          latency_mode;
   int          overrun_mode;
+  int          trace_events;
   longint      cycle = 0;
 
   logic [48:0] chip_queue [$];
+  logic [64:0] mid_queue [$];
+  logic [96:0] dec_queue [$];
+  int          mid_job = 0;
   int          chip_gap = 0;
 
   int          slots_done = 0;
@@ -68,8 +77,8 @@ module core_tb;
   int          mid_started = 0;
   int          samples_sent = 0;
   int          resets_done = 0;
-  longint      slot_start [MAX_JOBS];
-  longint      slot_cycles [MAX_JOBS];
+  longint      slot_start [MAX_JOBS] = '{default: 0};
+  longint      slot_cycles [MAX_JOBS] = '{default: 0};
   longint      word_cycle;
   longint      last_tap_cycle = 0;
   int          updates_out = 0;
@@ -81,6 +90,7 @@ module core_tb;
   int          check_beat = 0;
   int          beats_checked = 0;
   int          mismatches = 0;
+  int          job_mismatches [MAX_JOBS] = '{default: 0};
   int          failures = 0;
 
   always #3.571 clk = ~clk;
@@ -144,12 +154,6 @@ module core_tb;
     end
   endtask
 
-  task automatic request_init();
-    init_req <= 1'b1;
-    @(posedge clk iff init_done);
-    init_req <= 1'b0;
-  endtask
-
   // sample fifo read side at the front-end rate
   always @(posedge clk) begin
     if (smp_valid && smp_pop) begin
@@ -174,7 +178,8 @@ module core_tb;
     rst_n <= 1'b0;
     repeat (30) @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge clk iff !init_busy);
+    @(posedge clk);
+    wait (!init_busy);
   endtask
 
   // sample slots
@@ -202,6 +207,43 @@ module core_tb;
     end
   end
 
+  // midamble port
+  always @(posedge clk) begin
+    if (mid_valid && mid_ready) begin
+      if (mid_first) begin
+        slot_start[mid_job] = cycle;
+        mid_started = mid_job + 1;
+      end
+      void'(mid_queue.pop_front());
+    end
+    if (mid_valid && !mid_ready) begin
+      mid_valid <= 1'b1;
+    end else if (mid_queue.size() != 0 && !(stall != 0 && $urandom_range(99) < stall)) begin
+      mid_valid <= 1'b1;
+      {mid_first, mid_data} <= mid_queue[0];
+    end else begin
+      mid_valid <= 1'b0;
+      mid_first <= 1'b0;
+    end
+  end
+
+  // decision port
+  always @(posedge clk) begin
+    if (dec_valid && dec_ready) begin
+      word_cycle = cycle;
+      void'(dec_queue.pop_front());
+    end
+    if (dec_valid && !dec_ready) begin
+      dec_valid <= 1'b1;
+    end else if (dec_queue.size() != 0 && !(stall != 0 && $urandom_range(99) < stall)) begin
+      dec_valid <= 1'b1;
+      {dec_first, dec_data} <= dec_queue[0];
+    end else begin
+      dec_valid <= 1'b0;
+      dec_first <= 1'b0;
+    end
+  end
+
   // configuration, init and midamble
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -210,8 +252,18 @@ module core_tb;
     if (!$value$plusargs("stall=%d", stall)) begin
       stall = 0;
     end
+    if (!$value$plusargs("hold=%d", hold)) begin
+      hold = 0;
+    end
+    if (!$value$plusargs("cut=%d", cut)) begin
+      cut = 0;
+    end
+    if (!$value$plusargs("late=%d", late)) begin
+      late = 0;
+    end
     latency_mode = $test$plusargs("latency");
     overrun_mode = $test$plusargs("overrun");
+    trace_events = $test$plusargs("events");
     $readmemh({case_dir, "/cfg.hex"}, cfg_words);
     $readmemh({case_dir, "/samples.hex"}, sample_words);
     $readmemh({case_dir, "/mid.hex"}, mid_words);
@@ -222,14 +274,14 @@ module core_tb;
       $dumpfile("core_tb.vcd");
       $dumpvars(0, core_tb);
     end
-    $display("case %s: %0d jobs, stall %0d%s%s", case_dir, jobs, stall,
-             latency_mode ? ", paced decisions" : "", overrun_mode ? ", overrun" : "");
+    $display("case %s: %0d jobs, stall %0d, hold %0d, late %0d, cut %0d%s%s", case_dir, jobs, stall, hold, late,
+             cut, latency_mode ? ", paced decisions" : "", overrun_mode ? ", overrun" : "");
 
     apply_config(0);
     cfg_p0 <= 16'h4000;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge clk iff !init_busy);
+    wait (!init_busy);
     apply_config(0);
 
     for (int job = 0; job < jobs; job++) begin
@@ -237,35 +289,32 @@ module core_tb;
 
       flags = cfg_word(job, 0);
       if (flags & RESET_VALUES) begin
-        wait (slots_done == job);
+        if (cut != 0) begin
+          wait (updates_out >= SYMBOLS*(job-1) + cut);
+          cut_job = job - 1;
+          cut_beats = check_beat;
+          check_job = job;
+          check_beat = 0;
+        end else begin
+          wait (slots_done == job);
+        end
+        mid_queue.delete();
+        dec_queue.delete();
         reset_core();
         apply_config(job);
         resets_done = job + 1;
       end
       if (flags & INIT) begin
-        request_init();
+        init_req <= 1'b1;
+        wait (!init_req);
       end
       wait (samples_sent > job);
 
+      mid_job = job;
       for (int b = 0; b < BEATS; b++) begin
-        mid_data <= mid_words[BEATS*job+b];
-        mid_first <= b == 0;
-        mid_valid <= 1'b1;
-        if (stall != 0) begin
-          while ($urandom_range(99) < stall) begin
-            mid_valid <= 1'b0;
-            @(posedge clk);
-            mid_valid <= 1'b1;
-          end
-        end
-        @(posedge clk iff mid_ready);
-        if (b == 0) begin
-          slot_start[job] = cycle;
-          mid_started = job + 1;
-        end
+        mid_queue.push_back({b == 0, mid_words[BEATS*job+b]});
       end
-      mid_valid <= 1'b0;
-      mid_first <= 1'b0;
+      wait (mid_queue.size() == 0);
 
       // next job's registers during this slot
       if (job + 1 < jobs && !(cfg_word(job+1, 0) & RESET_VALUES)) begin
@@ -286,38 +335,71 @@ module core_tb;
 
   // decisions
   initial begin
+    wait (jobs != 0);
     for (int job = 0; job < jobs; job++) begin
       wait (mid_started > job);
       if (latency_mode) begin
         repeat (300) @(posedge clk);
       end
       for (int m = 0; m < SYMBOLS; m++) begin
+        if (late != 0) begin
+          repeat ($urandom_range(late)) @(posedge clk);
+        end
         if (latency_mode && m > 0) begin
           wait (updates_out == SYMBOLS*job + m);
           repeat (2000) @(posedge clk);
         end
-        dec_data <= dec_words[SYMBOLS*job+m];
-        dec_first <= m == 0;
-        dec_valid <= 1'b1;
-        if (stall != 0) begin
-          while ($urandom_range(99) < stall) begin
-            dec_valid <= 1'b0;
-            @(posedge clk);
-            dec_valid <= 1'b1;
-          end
+        dec_queue.push_back({m == 0, dec_words[SYMBOLS*job+m]});
+        if (late != 0 || latency_mode) begin
+          wait (dec_queue.size() == 0);
         end
-        @(posedge clk iff dec_ready);
-        word_cycle = cycle;
       end
-      dec_valid <= 1'b0;
-      dec_first <= 1'b0;
+    end
+  end
+
+  // schedule trace
+  always @(posedge clk) begin
+    if (trace_events && rst_n) begin
+      if (dec_valid && dec_ready) $display("%0d dec word", cycle);
+      if (dut.u_seq.sym_req) $display("%0d sym_req update %0d", cycle, dut.u_seq.update);
+      if (dut.u_seq.sym_valid) $display("%0d sym_valid", cycle);
+      if (dut.u_seq.remod_start) $display("%0d remod_start", cycle);
+      if (dut.u_seq.remod_done) $display("%0d remod_done", cycle);
+      if (dut.u_seq.sample_valid) $display("%0d sample_valid", cycle);
+      if (dut.u_seq.innov_start) $display("%0d innov_start", cycle);
+      if (dut.u_seq.innov_done) $display("%0d innov_done", cycle);
+      for (int l = 0; l < LANES; l++) begin
+        if (dut.u_seq.gp_start[l]) $display("%0d gp_start lane %0d v%0d", cycle, l, dut.u_seq.gp_vector[3*l +: 3]);
+        if (dut.u_seq.gp_done[l]) $display("%0d gp_done lane %0d v%0d", cycle, l, dut.u_seq.gp_vector[3*l +: 3]);
+        if (dut.u_seq.cp_start[l]) $display("%0d cp_start lane %0d v%0d", cycle, l, dut.u_seq.cp_vector[3*l +: 3]);
+        if (dut.u_seq.cp_done[l]) $display("%0d cp_done lane %0d v%0d", cycle, l, dut.u_seq.cp_vector[3*l +: 3]);
+      end
+      if (dut.u_seq.rc_start) $display("%0d rc_start a%0d", cycle, dut.u_seq.rc_antenna);
+      if (dut.u_seq.rc_done) $display("%0d rc_done a%0d", cycle, dut.u_seq.rc_antenna);
+      if (dut.u_seq.tu_start) $display("%0d tu_start v%0d", cycle, dut.u_seq.tu_vector);
+      if (dut.u_seq.tu_done) $display("%0d tu_done v%0d", cycle, dut.u_seq.tu_vector);
+      if (dut.u_seq.to_start) $display("%0d to_start v%0d", cycle, dut.u_seq.to_vector);
+      if (dut.u_seq.to_done) $display("%0d to_done v%0d", cycle, dut.u_seq.to_vector);
+      if (tap_valid && tap_ready && tap_last) $display("%0d tap_last", cycle);
     end
   end
 
   // tap port
   always @(posedge clk) begin
-    if (stall != 0) begin
+    if (stall != 0 && hold == 0) begin
       tap_ready <= $urandom_range(99) >= stall;
+    end
+  end
+
+  initial begin
+    wait (jobs != 0);
+    if (hold != 0) begin
+      forever begin
+        tap_ready <= 1'b1;
+        repeat ($urandom_range(3000)) @(posedge clk);
+        tap_ready <= 1'b0;
+        repeat ($urandom_range(hold)) @(posedge clk);
+      end
     end
   end
 
@@ -339,6 +421,7 @@ module core_tb;
                      {tap_last, tap_data}, expected);
           end
           mismatches++;
+          job_mismatches[check_job]++;
         end
         beats_checked++;
         check_beat++;
@@ -375,9 +458,9 @@ module core_tb;
     longint timeout;
 
     wait (jobs != 0);
-    timeout = 200000 * jobs + (latency_mode ? 150000 * jobs : 0);
+    timeout = 200000 * jobs + (latency_mode ? 150000 * jobs : 0) + 44 * (late + hold) * jobs;
     fork
-      wait (slots_done == jobs);
+      wait (slots_done == jobs - (cut != 0));
       wait (cycle == timeout);
     join_any
     repeat (50) @(posedge clk);
@@ -385,19 +468,18 @@ module core_tb;
     expected_beats = 0;
     expected_drops = 0;
     for (int job = 0; job < jobs; job++) begin
-      expected_beats += int'(cfg_word(job, 11));
+      expected_beats += job == cut_job ? cut_beats : int'(cfg_word(job, 11));
       expected_drops += (cfg_word(job, 0) & DROPPED) != 0;
-      if (slot_cycles[job] != 0) begin
-        $display("job %0d: %0d cycles from the first midamble beat to the last tap beat", job, slot_cycles[job]);
-      end
+      $display("job %0d: %0d cycles from the first midamble beat to the last tap beat, %0d of %0d beats differ",
+               job, slot_cycles[job], job_mismatches[job], cfg_word(job, 11));
     end
     if (latency_count != 0) begin
       $display("update latency: max %0d, mean %0d cycles over %0d updates", latency_max,
                latency_sum / latency_count, latency_count);
     end
 
-    if (slots_done != jobs) begin
-      $display("FAIL: %0d of %0d slots done by cycle %0d", slots_done, jobs, cycle);
+    if (slots_done != jobs - (cut_job >= 0)) begin
+      $display("FAIL: %0d of %0d slots done by cycle %0d", slots_done, jobs - (cut_job >= 0), cycle);
       failures++;
     end
     if (beats_checked != expected_beats) begin
