@@ -78,8 +78,11 @@ No other rounding occurs anywhere in the tracker.
    * - Innovation ``e`` (I, Q)
      - signed 16 bits
      - 2^-2 ADC unit
+   * - Gain-pass sum ``t``
+     - signed, magnitude at most 2^24
+     - as ``s``
    * - Variance ``s``
-     - unsigned 28 bits, at least 1
+     - unsigned 28 bits, at least 1, below 2^27 from any input
      - 2^-5 ADC unit squared
    * - Reciprocal ``r``
      - mantissa ``rm`` unsigned 16 bits, exponent ``es`` signed
@@ -144,7 +147,7 @@ this order of data dependence. All sums are exact.
 3. Reciprocal, for each antenna a::
 
       s_a  = max(1, (R << 5) + sum over active vectors v of antenna a of t_v)
-      n    = bit length of s_a   (1 to 28)
+      n    = bit length of s_a   (1 to 27, so es = -15 to 11)
       es   = n - 16
       ms   = s_a >> es  if es >= 0,  s_a << -es  otherwise      (2^15 <= ms < 2^16)
       rm   = min(65535, floor(2^31 / ms))
@@ -254,8 +257,9 @@ rules are:
    innovation of update n are done. The innovation of update n+1 starts after
    the last tap write of update n.
 2. The gain pass of a vector for update n+1 starts when the chips of n+1 are
-   ready and that vector's covariance pass of update n has issued its last
-   write. The gain engine takes its slots in order.
+   ready, that vector's covariance pass of update n has issued its last
+   write and its tap update of update n is done, since both read its gain
+   buffer. The gain engine takes its slots in order.
 3. An antenna's reciprocal is computed once all its active vectors' gain
    passes and its innovation are done.
 4. The tap update of a vector starts when its antenna's reciprocal is known

@@ -192,9 +192,14 @@ chest_gain
      - out
      - reciprocal of each antenna, ``es`` signed, held until that antenna's
        next ``rc_start``
-   * - ``tu_start``, ``tu_vector[2:0]``, ``tu_antenna``, ``tu_shift[3:0]``
+   * - ``test_mode``
      - in
-     - tap update of one vector (taps at addresses ``8v`` to ``8v+7``)
+     - clock gate test enable
+   * - ``tu_start``, ``tu_vector[2:0]``, ``tu_slot[1:0]``, ``tu_antenna``,
+       ``tu_shift[3:0]``
+     - in
+     - tap update of one vector (taps at addresses ``8v`` to ``8v+7``, gains
+       in slot ``tu_slot`` of its lane, which drives ``gb_rd_slot``)
    * - ``tu_done``
      - out, pulse
      - the vector's eight words are written
@@ -240,7 +245,8 @@ chest_lane
    * - ``cp_start``, ``cp_slot[1:0]``, ``cp_macro[2:0]``, ``cp_rm[15:0]``,
        ``cp_es[5:0]``, ``cp_shift[3:0]``, ``cp_q[15:0]``
      - in
-     - start a covariance pass; the lane latches all of these
+     - start a covariance pass; the lane latches all of these (``cp_es`` from
+       -15 to 11)
    * - ``cp_busy``, ``cp_done``
      - out
      - ``cp_done`` pulses in the cycle after the last write request leaves
