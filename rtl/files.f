@@ -6,6 +6,7 @@ rtl/chest_sram_cov.sv
 rtl/chest_sram_tap.sv
 rtl/chest_sram_dec.sv
 rtl/chest_cmul.sv
+rtl/chest_satshift.sv
 rtl/chest_scale.sv
 rtl/chest_recip.sv
 rtl/chest_remod.sv
