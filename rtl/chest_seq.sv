@@ -103,6 +103,7 @@ module chest_seq #(
   logic        record_complete;
   logic        record_buffer;
   logic        kalman;
+  logic        slot_start;
 
   logic [5:0]  update;
   logic [5:0]  sent;
@@ -334,12 +335,18 @@ module chest_seq #(
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      ml_wdata <= mid_data;
+    ml_wdata <= mid_data;
+  end
+
+  // latch the slot configuration a cycle after the first beat, so that no port input drives a wide enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= state == WAIT && accept && mid_first;
     end
   end
 
-  // slot configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_en <= '0;
@@ -348,7 +355,7 @@ module chest_seq #(
       code_en <= '0;
       scramble <= '0;
       q <= '0;
-    end else if (state == WAIT && accept && mid_first) begin
+    end else if (slot_start) begin
       cell_en <= cfg_cell_en;
       noise_var <= cfg_noise_var;
       ar_shift <= cfg_ar_shift;

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tb/unit/core_run.sh [-l LANES] [case] [plusargs...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,19 +14,13 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 build=$root/build/core/${BUILD_NAME:-lanes$lanes}
 mkdir -p "$build"
 
-# units not yet in rtl/ come from the stubs of the build folder; UNITS=DIR takes
-# a unit from DIR where DIR holds a copy of it
+# UNITS=DIR takes a unit from DIR where DIR holds a copy of it
 sources=()
 for file in "$root"/rtl/chest_*.sv; do
   if [ -n "${UNITS:-}" ] && [ -f "$UNITS/$(basename "$file")" ]; then
     sources+=("$UNITS/$(basename "$file")")
   else
     sources+=("$file")
-  fi
-done
-for unit in chest_samplebuf chest_decring chest_tapmem chest_covmem chest_remod chest_innov chest_gain chest_lane; do
-  if [ ! -f "$root/rtl/$unit.sv" ]; then
-    sources+=("$root/build/core/stub/$unit.sv")
   fi
 done
 
