@@ -61,6 +61,7 @@ module chest #(
   logic        smp_pop;
   logic        fe_reset_seen;
 
+  logic        ahb_alive;
   logic        req_toggle;
   logic        req_write;
   logic [11:2] req_addr;
@@ -142,6 +143,7 @@ module chest #(
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .core_rst_n (core_rst_sync_n),
+    .ahb_alive  (ahb_alive),
     .req_toggle (req_toggle),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -153,7 +155,7 @@ module chest #(
   chest_regs u_regs (
     .clk            (clk_core),
     .rst_n          (core_rst_sync_n),
-    .hresetn        (hresetn),
+    .ahb_alive      (ahb_alive),
     .req_toggle     (req_toggle),
     .req_write      (req_write),
     .req_addr       (req_addr),

@@ -13,6 +13,7 @@ module chest_ahb (
   output logic        hresp,
 
   input  logic        core_rst_n,
+  output logic        ahb_alive,
   output logic        req_toggle,
   output logic        req_write,
   output logic [11:2] req_addr,
@@ -30,7 +31,6 @@ module chest_ahb (
 
   state_t     state;
   logic       issued;
-  logic [1:0] settle;
   logic       settled;
   logic       core_alive;
   logic       ack_seen;
@@ -60,16 +60,18 @@ module chest_ahb (
   );
 
   // The core view reads "in reset" until its chain has filled after hresetn,
-  // so a transfer waits for that instead of ending with a false error.
+  // so a transfer waits for settled instead of ending with a false error. The
+  // core side sees hresetn through ahb_alive, so that its synchronizer starts
+  // at a register and not at the pin.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      settle <= 2'b00;
+      ahb_alive <= 1'b0;
+      settled   <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      ahb_alive <= 1'b1;
+      settled   <= ahb_alive;
     end
   end
-
-  assign settled = settle[1];
 
   // address phase
   assign accept  = hsel & hready & htrans[1];

@@ -2,7 +2,7 @@ module chest_regs (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        hresetn,
+  input  logic        ahb_alive,
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [11:2] req_addr,
@@ -95,7 +95,7 @@ module chest_regs (
   ) u_host_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (hresetn),
+    .d     (ahb_alive),
     .q     (host_alive)
   );
 

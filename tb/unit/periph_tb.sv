@@ -84,6 +84,7 @@ module periph_tb;
   logic        smp_valid;
   logic [48:0] smp_data;
   logic        fe_reset_seen;
+  logic        ahb_alive;
   logic        req_toggle;
   logic        req_write;
   logic [11:2] req_addr;
@@ -155,6 +156,7 @@ module periph_tb;
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .core_rst_n (core_rst_sync_n),
+    .ahb_alive  (ahb_alive),
     .req_toggle (req_toggle),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -166,7 +168,7 @@ module periph_tb;
   chest_regs u_regs (
     .clk            (clk_core),
     .rst_n          (core_rst_sync_n),
-    .hresetn        (hresetn),
+    .ahb_alive      (ahb_alive),
     .req_toggle     (req_toggle),
     .req_write      (req_write),
     .req_addr       (req_addr),
