@@ -176,8 +176,9 @@ module chest_covmem #(
 
   // return stage to each reader
   for (genvar r = 0; r < READERS; r++) begin : g_reader
-    logic [2:0] pending;
-    logic [2:0] macro [3];
+    logic [2:0]  pending;
+    logic [2:0]  macro [3];
+    logic [31:0] data;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -189,12 +190,19 @@ module chest_covmem #(
       end
     end
 
+    always_comb begin
+      data = 32'd0;
+      for (int m = 0; m < 6; m++) begin
+        data = data | ({32{macro[2] == 3'(m)}} & a_rdata[m]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       macro[0] <= rd_macro[3*r +: 3];
       macro[1] <= macro[0];
       macro[2] <= macro[1];
       if (pending[2]) begin
-        rd_data[32*r +: 32] <= a_rdata[macro[2]];
+        rd_data[32*r +: 32] <= data;
       end
     end
   end

@@ -24,6 +24,8 @@ module chest_decring (
   logic [5:0]  read_symbol;
   logic [6:0]  used;
   logic [6:0]  used_next;
+  logic        hold_idle_next;
+  logic [6:0]  used_idle_next;
   logic [6:0]  stored;
   logic        reading;
   logic [1:0]  read_cell;
@@ -75,6 +77,8 @@ module chest_decring (
 
   assign hold_valid_next = store || (hold_valid && !write_commit);
   assign used_next       = used + 7'(store) - 7'(read_free);
+  assign hold_idle_next  = hold_valid && !write_commit;
+  assign used_idle_next  = used - 7'(read_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +95,8 @@ module chest_decring (
       ram_ce       <= 1'b0;
       ram_we       <= 1'b0;
     end else begin
-      dec_ready  <= !hold_valid_next && used_next != 7'd64;
+      // a ready cycle without a store leaves the room it saw, so only the other case looks at the counts
+      dec_ready  <= dec_ready ? !store : !hold_idle_next && used_idle_next != 7'd64;
       hold_valid <= hold_valid_next;
       used       <= used_next;
       stored     <= stored + 7'(write_commit) - 7'(sym_req);
@@ -126,7 +131,11 @@ module chest_decring (
     end else begin
       ram_addr <= {write_symbol, hold_cell};
     end
-    ram_wdata <= hold_data[32*hold_cell +: 32];
+    case (hold_cell)
+      2'd0:    ram_wdata <= hold_data[31:0];
+      2'd1:    ram_wdata <= hold_data[63:32];
+      default: ram_wdata <= hold_data[95:64];
+    endcase
   end
 
   // read data into the symbol register

@@ -38,6 +38,7 @@ module chest_innov (
   logic        finish;
   logic        gclk;
 
+  logic [191:0]       cell_chips;
   logic signed [15:0] tap0_re;
   logic signed [15:0] tap0_im;
   logic signed [15:0] tap1_re;
@@ -156,10 +157,18 @@ module chest_innov (
   end
 
   // taps and chips of the returned word
+  always_comb begin
+    case (return_vector[2:1])
+      2'd0:    cell_chips = chips[191:0];
+      2'd1:    cell_chips = chips[383:192];
+      default: cell_chips = chips[575:384];
+    endcase
+  end
+
   always_ff @(posedge gclk) begin
     {tap1_im, tap1_re, tap0_im, tap0_re} <= tm_rdata;
-    {chip0_im, chip0_re} <= chips[(16*return_vector[2:1] + 15 - 2*return_word)*12 +: 12];
-    {chip1_im, chip1_re} <= chips[(16*return_vector[2:1] + 14 - 2*return_word)*12 +: 12];
+    {chip0_im, chip0_re} <= cell_chips[(15 - 2*return_word)*12 +: 12];
+    {chip1_im, chip1_re} <= cell_chips[(14 - 2*return_word)*12 +: 12];
   end
 
   // two complex products

@@ -190,7 +190,8 @@ module chest_tapmem (
     end else if (load_queue) begin
       {tap_last, tap_data} <= queue[queue_head];
     end
-    if (queue_push) begin
+    // the tail entry is free whenever a word arrives, so it is written without waiting for tap_ready
+    if (arrive) begin
       queue[queue_tail] <= {arrive_last, rdata};
     end
   end
