@@ -17,6 +17,8 @@ module chest_innov (
 );
 
   logic        busy;
+  logic        issue_open;
+  logic        word_second;
   logic [5:0]  active;
   logic [2:0]  issue_vector;
   logic [2:0]  issue_word;
@@ -47,8 +49,8 @@ module chest_innov (
   logic signed [5:0]  chip0_im;
   logic signed [5:0]  chip1_re;
   logic signed [5:0]  chip1_im;
-  logic signed [23:0] product_re;
-  logic signed [23:0] product_im;
+  logic signed [21:0] product_re;
+  logic signed [21:0] product_im;
   logic signed [27:0] acc0_re;
   logic signed [27:0] acc0_im;
   logic signed [27:0] acc1_re;
@@ -98,7 +100,7 @@ module chest_innov (
     end
   end
 
-  // tap reads
+  // tap reads, one every other cycle so that a word register serves its two taps
   assign tm_addr = {issue_vector, issue_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,11 +108,13 @@ module chest_innov (
       busy          <= 1'b0;
       active        <= 6'd0;
       tm_req        <= 1'b0;
+      issue_open    <= 1'b0;
       issue_vector  <= 3'd0;
       issue_word    <= 3'd0;
       return_vector <= 3'd0;
       return_word   <= 3'd0;
       word_valid    <= 1'b0;
+      word_second   <= 1'b0;
       word_antenna  <= 1'b0;
       word_last     <= 1'b0;
       product_valid <= 1'b0;
@@ -120,17 +124,21 @@ module chest_innov (
       done          <= 1'b0;
     end else begin
       word_valid      <= tm_rvalid;
-      word_antenna    <= return_vector[0];
-      word_last       <= return_word == 3'd7 && !return_more;
-      product_valid   <= word_valid;
+      word_second     <= word_valid;
+      if (tm_rvalid) begin
+        word_antenna <= return_vector[0];
+        word_last    <= return_word == 3'd7 && !return_more;
+      end
+      product_valid   <= word_valid || word_second;
       product_antenna <= word_antenna;
-      product_last    <= word_valid && word_last;
+      product_last    <= word_second && word_last;
       finish          <= start ? !start_any : product_last;
       done            <= finish;
       if (start) begin
         busy          <= 1'b1;
         active        <= start_active;
         tm_req        <= start_any;
+        issue_open    <= start_any;
         issue_vector  <= start_first;
         issue_word    <= 3'd0;
         return_vector <= start_first;
@@ -140,11 +148,14 @@ module chest_innov (
           busy <= 1'b0;
         end
         if (tm_req && tm_gnt) begin
+          tm_req     <= 1'b0;
+          issue_open <= issue_word != 3'd7 || issue_more;
           issue_word <= issue_word + 3'd1;
           if (issue_word == 3'd7) begin
-            tm_req       <= issue_more;
             issue_vector <= issue_next;
           end
+        end else if (issue_open) begin
+          tm_req <= 1'b1;
         end
         if (tm_rvalid) begin
           return_word <= return_word + 3'd1;
@@ -166,15 +177,20 @@ module chest_innov (
   end
 
   always_ff @(posedge gclk) begin
-    {tap1_im, tap1_re, tap0_im, tap0_re} <= tm_rdata;
-    {chip0_im, chip0_re} <= cell_chips[(15 - 2*return_word)*12 +: 12];
-    {chip1_im, chip1_re} <= cell_chips[(14 - 2*return_word)*12 +: 12];
+    if (tm_rvalid) begin
+      {tap1_im, tap1_re, tap0_im, tap0_re} <= tm_rdata;
+      {chip0_im, chip0_re} <= cell_chips[(15 - 2*return_word)*12 +: 12];
+      {chip1_im, chip1_re} <= cell_chips[(14 - 2*return_word)*12 +: 12];
+    end else begin
+      {tap0_im, tap0_re}   <= {tap1_im, tap1_re};
+      {chip0_im, chip0_re} <= {chip1_im, chip1_re};
+    end
   end
 
-  // two complex products
+  // one complex product
   always_ff @(posedge gclk) begin
-    product_re <= chip0_re*tap0_re - chip0_im*tap0_im + chip1_re*tap1_re - chip1_im*tap1_im;
-    product_im <= chip0_re*tap0_im + chip0_im*tap0_re + chip1_re*tap1_im + chip1_im*tap1_re;
+    product_re <= chip0_re*tap0_re - chip0_im*tap0_im;
+    product_im <= chip0_re*tap0_im + chip0_im*tap0_re;
   end
 
   // accumulate from the sample down

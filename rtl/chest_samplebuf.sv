@@ -54,7 +54,7 @@ module chest_samplebuf (
   logic [2:0]  read_macro;
   logic [7:0]  read_addr;
   logic [1:0]  read_pending;
-  logic [2:0]  read_macro_d [2];
+  logic [2:0]  read_macro_delay [2];
   logic [7:0]  ram_ce;
   logic [7:0]  ram_we;
   logic [7:0]  ram_read;
@@ -182,15 +182,16 @@ module chest_samplebuf (
   end
 
   always_ff @(posedge clk) begin
-    read_macro      <= {rd_buffer, rd_chip[9:8]};
-    read_addr       <= rd_chip[7:0];
-    read_macro_d[0] <= read_macro;
-    read_macro_d[1] <= read_macro_d[0];
+    read_macro          <= {rd_buffer, rd_chip[9:8]};
+    read_addr           <= rd_chip[7:0];
+    read_macro_delay[0] <= read_macro;
+    read_macro_delay[1] <= read_macro_delay[0];
     if (read_pending[1]) begin
-      rd_data <= ram_rdata[read_macro_d[1]];
+      rd_data <= ram_rdata[read_macro_delay[1]];
     end
   end
 
+  // macro ports
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       ram_we[m]   = write_en && write_macro == 3'(m);
