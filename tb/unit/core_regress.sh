@@ -37,5 +37,16 @@ for lanes in 2 3; do
   run "$lanes" backpressure +stall=40 +hold=8000 +late=2000
 done
 
+# random configurations, drops and stalls on the stimulus of the workload case
+extra=$root/build/core/random
+rm -rf "$extra"
+mkdir -p "$extra"
+git -C "$root" archive HEAD tests/cases/workload | tar -x -C "$extra"
+for seed in 1 2 3 4 5 6; do
+  lanes=$((2 + seed % 2))
+  python3 "$root/tb/unit/core_random_case.py" "$extra/tests/cases/workload" "$extra/seed$seed" "$seed" > /dev/null
+  run "$lanes" "$extra/seed$seed" +stall=$((seed % 3 * 30)) +hold=$((seed * 700)) +late=$((seed % 2 * 1500))
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

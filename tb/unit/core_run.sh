@@ -38,10 +38,16 @@ verilator --binary --timing --assert -j 2 ${TRACE:+--trace} -Wno-fatal -Wno-lint
   exit 1
 }
 
-# committed cases only, so that a case being regenerated does not change the run
-rm -rf "$build/cases"
-mkdir -p "$build/cases"
-git -C "$root" archive HEAD "tests/cases/$case_name" | tar -x -C "$build/cases"
+# committed cases only, so that a case being regenerated does not change the run;
+# a folder given by its path is taken as it is
+if [ -d "$case_name" ]; then
+  case_dir=$(cd "$case_name" && pwd)
+else
+  rm -rf "$build/cases"
+  mkdir -p "$build/cases"
+  git -C "$root" archive HEAD "tests/cases/$case_name" | tar -x -C "$build/cases"
+  case_dir=$build/cases/tests/cases/$case_name
+fi
 
 cd "$build"
-"$build/obj/core_tb" +case="$build/cases/tests/cases/$case_name" "$@"
+"$build/obj/core_tb" +case="$case_dir" "$@"

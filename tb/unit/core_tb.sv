@@ -58,6 +58,7 @@ module core_tb;
   int          stall;
   int          hold;
   int          cut;
+  int          early;
   int          cut_job = -1;
   int          cut_beats = 0;
   int          late;
@@ -191,6 +192,8 @@ module core_tb;
       flags = cfg_word(job, 0);
       if (flags & RESET_VALUES) begin
         wait (resets_done > job - 1 && resets_done != 0);
+      end else if (job == early) begin
+        wait (slots_done >= job);
       end else if (job > 0 && !(overrun_mode && (flags & DROPPED))) begin
         wait (mid_started >= job);
       end
@@ -258,6 +261,9 @@ module core_tb;
     if (!$value$plusargs("cut=%d", cut)) begin
       cut = 0;
     end
+    if (!$value$plusargs("early=%d", early)) begin
+      early = -1;
+    end
     if (!$value$plusargs("late=%d", late)) begin
       late = 0;
     end
@@ -308,7 +314,11 @@ module core_tb;
         init_req <= 1'b1;
         wait (!init_req);
       end
-      wait (samples_sent > job);
+      if (job != early) begin
+        wait (samples_sent > job);
+      end else begin
+        wait (samples_sent == job && chip_queue.size() != 0 && chip_queue.size() < CHIPS / 2);
+      end
 
       mid_job = job;
       for (int b = 0; b < BEATS; b++) begin
