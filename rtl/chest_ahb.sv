@@ -59,10 +59,9 @@ module chest_ahb (
     .q     (ack_seen)
   );
 
-  // The core view reads "in reset" until its chain has filled after hresetn,
-  // so a transfer waits for settled instead of ending with a false error. The
-  // core side sees hresetn through ahb_alive, so that its synchronizer starts
-  // at a register and not at the pin.
+  // hold a transfer until settled, since the core view reads "in reset"
+  // until its chain has filled after hresetn; hand hresetn to the core side
+  // as ahb_alive, a register, so that its synchronizer does not start at a pin
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ahb_alive <= 1'b0;
@@ -78,8 +77,8 @@ module chest_ahb (
   assign size_ok = (hsize == 3'b010);
   assign done    = issued & (ack_seen == req_toggle);
 
-  // The request fields keep their values through hresetn: a toggle that was
-  // already on its way still reaches the core with the fields it was sent with.
+  // keep the request fields through hresetn, so that a toggle already on its
+  // way reaches the core with the fields it was sent with
   always_ff @(posedge hclk) begin
     if (accept) begin
       req_write <= hwrite;
@@ -131,7 +130,7 @@ module chest_ahb (
     end
   end
 
-  // request toggle, cleared while the core reset is seen to realign with the core side
+  // clear the toggle while the core reset is seen, to realign with the core side
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       req_toggle <= 1'b0;

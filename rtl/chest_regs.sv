@@ -101,8 +101,8 @@ module chest_regs (
 
   assign take = host_alive & (req_seen != taken);
 
-  // While hresetn is seen, both toggles return to zero with the AHB side, so
-  // its release can neither raise a request nor replay the last one.
+  // return both toggles to zero while hresetn is seen, as the AHB side does,
+  // so that its release can neither raise a request nor replay the last one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken      <= 1'b0;
@@ -253,8 +253,8 @@ module chest_regs (
     endcase
   end
 
-  // The read data keep their value through a core reset: an acknowledge
-  // already on its way to hclk still returns the data it was sent with.
+  // keep the read data through a core reset, so that an acknowledge already
+  // on its way to hclk returns the data it was sent with
   always_ff @(posedge clk) begin
     if (access) begin
       ack_rdata <= rdata;

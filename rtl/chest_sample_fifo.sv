@@ -54,22 +54,23 @@ module chest_sample_fifo (
     .q     (rd_gray_wr)
   );
 
+  for (genvar i = 0; i < 4; i++) begin : g_wr_bin
+    assign wr_bin[i] = ^wr_gray[3:i];
+  end
+
   assign wr_peer_reset = ~rd_alive_wr;
   assign full          = (wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]});
   assign push          = wr_en & ~full & rd_alive_wr;
   assign wr_bin_next   = wr_bin + 4'd1;
 
-  // The read side clears its pointer when it resets, so the write pointer
-  // follows it to zero while that reset is seen and no stale word is read again.
+  // clear the write pointer while the read side's reset is seen, as that reset
+  // clears the read pointer, so that no stale word is read again
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_bin  <= 4'd0;
       wr_gray <= 4'd0;
     end else if (!rd_alive_wr) begin
-      wr_bin  <= 4'd0;
       wr_gray <= 4'd0;
     end else if (push) begin
-      wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -113,22 +114,24 @@ module chest_sample_fifo (
     .q     (wr_gray_rd)
   );
 
+  for (genvar i = 0; i < 4; i++) begin : g_rd_bin
+    assign rd_bin[i] = ^rd_gray[3:i];
+  end
+
   assign rd_peer_reset = ~wr_alive_rd;
   assign rd_valid      = (rd_gray != wr_gray_rd) & wr_alive_rd;
   assign rd_data       = word[rd_bin[2:0]];
   assign pop           = rd_pop & rd_valid;
   assign rd_bin_next   = rd_bin + 4'd1;
 
-  // words in flight when the write side resets are discarded with its pointer
+  // clear the read pointer while the write side's reset is seen, so that the
+  // words in flight are dropped with the write pointer
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin  <= 4'd0;
       rd_gray <= 4'd0;
     end else if (!wr_alive_rd) begin
-      rd_bin  <= 4'd0;
       rd_gray <= 4'd0;
     end else if (pop) begin
-      rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end

@@ -18,8 +18,8 @@ module chest_sample_in (
   logic [7:0]  drop_next;
   logic        drop;
 
-  // The view of the core reset needs two cycles after our own reset to settle,
-  // so the first chip after release is ignored rather than counted as dropped.
+  // ignore the first chip after our own reset, since the view of the core
+  // reset takes two cycles to settle and would count it as dropped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;

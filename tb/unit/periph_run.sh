@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tb/unit/periph_run.sh [seed ...]; PERIPH_RTL and PERIPH_OUT point it at another copy of the RTL
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,7 +1,3 @@
-// Stands in for rtl/chest_sync.sv in the jitter run: a first stage whose input
-// changed since the previous edge keeps its old value for one edge at random,
-// as a flip-flop that resolves late would, so the crossings see both orders
-// of arrival.
 module chest_sync #(
   parameter int WIDTH  = 1,
   parameter int STAGES = 2
@@ -20,6 +16,9 @@ module chest_sync #(
     d_last <= d;
   end
 
+  // stands in for the RTL synchronizer: a first stage whose input changed
+  // since the previous edge keeps its old value for one edge at random, as a
+  // flip-flop that resolves late would, so the crossings see both orders
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;

@@ -274,8 +274,8 @@ module periph_tb;
     sig = 1'b0;
   endtask
 
-  // Each register access of the core side must be a transfer that the master
-  // issued, in order and once; transfers skipped over were never carried out.
+  // each register access of the core side must be a transfer that the master
+  // issued, in order and once; transfers skipped over were never carried out
   typedef struct packed {
     logic        write;
     logic [9:0]  addr;
@@ -656,7 +656,7 @@ module periph_tb;
     expect_read(CTRL, 32'h0);
   endtask
 
-  // A reset that rises in the first 30 ns of the data phase always finds the transfer waiting.
+  // a reset that rises in the first 30 ns of the data phase always finds the transfer waiting
   task automatic test_core_reset_waiting(input bit late);
     logic [31:0] rdata;
     int resp;
