@@ -17,13 +17,12 @@ module chest_innov (
 );
 
   logic        busy;
-  logic        issue_open;
-  logic        word_second;
   logic [5:0]  active;
   logic [2:0]  issue_vector;
   logic [2:0]  issue_word;
   logic [2:0]  issue_next;
   logic        issue_more;
+  logic        issue_open;
   logic [2:0]  return_vector;
   logic [2:0]  return_word;
   logic [2:0]  return_next;
@@ -32,6 +31,7 @@ module chest_innov (
   logic        start_any;
   logic [2:0]  start_first;
   logic        word_valid;
+  logic        word_second;
   logic        word_antenna;
   logic        word_last;
   logic        product_valid;
@@ -105,23 +105,23 @@ module chest_innov (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy          <= 1'b0;
-      active        <= 6'd0;
-      tm_req        <= 1'b0;
-      issue_open    <= 1'b0;
-      issue_vector  <= 3'd0;
-      issue_word    <= 3'd0;
-      return_vector <= 3'd0;
-      return_word   <= 3'd0;
-      word_valid    <= 1'b0;
-      word_second   <= 1'b0;
-      word_antenna  <= 1'b0;
-      word_last     <= 1'b0;
-      product_valid <= 1'b0;
+      busy            <= 1'b0;
+      active          <= 6'd0;
+      tm_req          <= 1'b0;
+      issue_open      <= 1'b0;
+      issue_vector    <= 3'd0;
+      issue_word      <= 3'd0;
+      return_vector   <= 3'd0;
+      return_word     <= 3'd0;
+      word_valid      <= 1'b0;
+      word_second     <= 1'b0;
+      word_antenna    <= 1'b0;
+      word_last       <= 1'b0;
+      product_valid   <= 1'b0;
       product_antenna <= 1'b0;
-      product_last  <= 1'b0;
-      finish        <= 1'b0;
-      done          <= 1'b0;
+      product_last    <= 1'b0;
+      finish          <= 1'b0;
+      done            <= 1'b0;
     end else begin
       word_valid      <= tm_rvalid;
       word_second     <= word_valid;
