@@ -15,8 +15,6 @@ module chest_reset_sync (
     end
   end
 
-  // an and-or rather than a multiplexer, so that the output cannot glitch high
-  // while rst_n_in is low, whatever test_mode does
-  assign rst_n_out = rst_n_in & (stage[1] | test_mode);
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
 
 endmodule
