@@ -189,8 +189,10 @@ Beats with ``mid_first`` low are accepted and discarded while the tracker
 waits for a ``mid_first`` beat. A ``mid_first`` beat during a load starts the
 load again.
 
-``dec_ready`` is high while the decision ring has room for one symbol. The
-ring holds 64 symbols, more than a slot. Words are accepted independently of
+``dec_ready`` is high while the decision ring has room for one symbol and
+its holding register is free, which it is again about four cycles after each
+accepted word. Words that will be discarded wait for room too. The ring holds
+64 symbols, more than a slot. Words are accepted independently of
 the midamble port, and an update starts when its word is in the ring and the
 tracker is ready for it.
 

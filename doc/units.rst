@@ -163,7 +163,7 @@ out ``done`` (pulse), ``chips[575:0]`` held from ``done`` until the next
 chest_innov
 -----------
 
-``start`` (pulse), ``cell_en[2:0]``, ``chips[575:0]``, ``sample[47:0]``
+``test_mode``, ``start`` (pulse), ``cell_en[2:0]``, ``chips[575:0]``, ``sample[47:0]``
 (the sample word of the measurement chip); tap memory port ``tm_req``,
 ``tm_addr[5:0]``, ``tm_gnt``, ``tm_rvalid``, ``tm_rdata[63:0]``; out ``done``
 (pulse), ``e0[31:0]``, ``e1[31:0]`` held until the next ``start``.
@@ -304,11 +304,15 @@ Decision port (``dec_data``, ``dec_first``, ``dec_valid``, ``dec_ready``),
 chest_samplebuf
 ---------------
 
-Holds the eight sample macros and the write control. From the FIFO:
+Holds the eight sample macros and the write control, with ``test_mode`` for
+the write path's clock gate. From the FIFO:
 ``smp_valid``, ``smp_data[48:0]``, ``smp_pop``, ``fe_reset_seen``. Slot
 records to the sequencer: ``rec_valid``, ``rec_dropped``, ``rec_buffer``,
-``rec_pop`` (pulse); ``buf_release`` (pulse) with ``buf_release_id`` frees a
-buffer; ``queue_overflow`` (pulse). Read port: ``rd_req`` (pulse),
+``rec_pop`` (pulse); ``buf_release`` (pulse) with ``buf_release_id`` frees the
+buffer of a complete record (a dropped record holds none); ``queue_overflow``
+(pulse). A slot that ends while four records wait is lost even when
+``rec_pop`` pulses in that cycle, and words that arrive while
+``fe_reset_seen`` is high are ignored. Read port: ``rd_req`` (pulse),
 ``rd_buffer``, ``rd_chip[9:0]``; ``rd_valid`` (pulse), ``rd_data[47:0]`` from
 a flip-flop.
 
@@ -319,3 +323,50 @@ Holds the slot state machine, the midamble port handshake, configuration
 latching, vector dealing, the update scheduler with its per-matrix
 scoreboard, the init command and the status pulses. It drives every
 ``*_start`` of the units above and the lane multiplexers of ``chest_core``.
+
+Latencies
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - From
+     - To
+     - Cycles
+   * - ``chest_samplebuf``
+     - ``rd_req``
+     - ``rd_valid``
+     - 4
+   * - ``chest_decring``
+     - ``sym_req``
+     - ``sym_valid``
+     - 6
+   * - ``chest_tapmem``
+     - grant
+     - ``rvalid``
+     - 3
+   * - ``chest_covmem``
+     - read request
+     - ``gp_rd_valid``, ``cp_rd_valid``
+     - 4
+   * - ``chest_covmem``
+     - ``init_start``
+     - ``init_done``, with the last write at the macros
+     - 257
+   * - ``chest_remod``
+     - ``start``
+     - ``done``
+     - 18
+   * - ``chest_innov``
+     - ``start``
+     - ``done``, six vectors, every request granted
+     - 103
+   * - ``chest_gain``
+     - ``rc_start``
+     - ``rc_done``
+     - 26
+   * - ``chest_lane``
+     - ``gp_start``, ``cp_start``
+     - ``gp_done``, ``cp_done``
+     - 269, 268
