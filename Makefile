@@ -21,15 +21,24 @@ KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 
 $(FLOW)/%.key: FORCE | $(FLOW)
-	@sha256sum $(KEY_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(KEY_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+$(FLOW)/floorplan.key: $(FLOW)/synth.v
+$(FLOW)/scan_swap.key: $(FLOW)/floorplan.odb
+$(FLOW)/pdn.key: $(FLOW)/scan_swap.odb
+$(FLOW)/place.key: $(FLOW)/pdn.odb
+$(FLOW)/scan_stitch.key: $(FLOW)/place.odb
+
+# synthesis and the equivalence reference read one copy of the sources, so that edits in between cannot part them
 $(FLOW)/synth.v: $(FLOW)/synth.key
-	rm -rf $(FLOW)/stages
-	$(call synthesize,$(FLOW),$(RTL_LIST),$(SDC_FUNC))
+	rm -rf $(FLOW)/stages $(FLOW)/rtl
+	mkdir -p $(FLOW)/rtl
+	cp $(RTL_FILES) $(FLOW)/rtl/
+	for file in $(RTL_FILES); do echo $(abspath $(FLOW))/rtl/$$(basename $$file); done > $(FLOW)/rtl/files.f
+	$(call synthesize,$(FLOW),$(FLOW)/rtl/files.f,$(SDC_FUNC))
 	grep -E '^(cells|registers|area)' $(FLOW)/synth_results.txt
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.key
@@ -65,8 +74,8 @@ $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 
 # the placed netlist against the rtl, with scan_en held at 0
 eqcheck: $(FLOW)/eqcheck.done
-$(FLOW)/eqcheck.done: $(FLOW)/placed.def $(RTL_FILES) $(EQ_TOOL_FILES)
-	$(call equivalence,$(FLOW),$(RTL_FILES),placed.v,stages)
+$(FLOW)/eqcheck.done: $(FLOW)/placed.def $(EQ_TOOL_FILES)
+	$(call equivalence,$(FLOW),$(shell cat $(FLOW)/rtl/files.f),placed.v,stages)
 	touch $@
 
 early: $(FLOW)/placed.def

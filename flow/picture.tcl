@@ -6,8 +6,5 @@ foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1200 $::env(PICTURE_PNG)
+# cells and macros without the supply straps
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

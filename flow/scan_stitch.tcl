@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] place_settings.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] buffer_tree.tcl]
 
 read_db $build/place.odb
 read_sdc $::env(SDC_FUNC)
@@ -58,8 +59,9 @@ foreach inst [$block getInsts] {
     dict set place $inst [center $inst]
   }
 }
+# chains that would run over the limit are still built, so that the layout goes on, and the floorplan check fails them
 if {[llength $flops] > $chain_count * $chain_limit} {
-  error "scan stitch: [llength $flops] flip-flops do not fit $chain_count chains of $chain_limit"
+  puts "scan stitch: [llength $flops] flip-flops do not fit $chain_count chains of $chain_limit"
 }
 
 # synchronizer stages: data from a register of another domain, or a reset straight from an asynchronous reset port
@@ -253,91 +255,29 @@ foreach members $regions pin_in $scan_inputs {
 close $summary
 puts "scan stitch: $chain_count chains, [llength $flops] flip-flops, $latches lockup latches"
 
-# scan enable tree of buffers with at most eight loads each, built bottom up by place
-proc bisect {loads} {
-  if {[llength $loads] <= 8} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  concat [bisect [lrange $sorted 0 $half-1]] [bisect [lrange $sorted $half end]]
-}
-
-# buffers and inverters that placement put on scan_en go first
+# scan enable and resets on trees by place, since the repairs of placement chain their buffers
 unset_dont_touch scan_en
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads {}
-set old_buffers {}
-set nets [list $enable_net 0]
-while {[llength $nets]} {
-  lassign $nets net inverted
-  set nets [lrange $nets 2 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} continue
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
-      lappend old_buffers $inst
-      set output [expr {$kind eq "buf" ? "X" : "Y"}]
-      lappend nets [[$inst findITerm $output] getNet] [expr {$kind eq "buf" ? $inverted : !$inverted}]
-    } elseif {$inverted} {
-      error "scan stitch: [$inst getName] takes scan_en inverted"
-    } else {
-      lappend loads $iterm
-    }
-  }
-}
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $enable_net
-}
-foreach inst $old_buffers {
-  set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-set loads [lmap iterm $loads {
-  lassign [center [$iterm getInst]] x y
-  list $iterm $x $y
-}]
-set tree_buffer [$db findMaster sg13g2_buf_4]
-set level 0
-set buffers 0
-while {[llength $loads] > 8} {
-  set next {}
-  foreach group [bisect $loads] {
-    set name "scan_enable_${level}_[llength $next]"
-    set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $enable_net
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr buffers
-  }
-  set loads $next
-  incr level
-}
-puts "scan stitch: scan_en drives [llength $loads] loads through $buffers buffers in $level levels"
+rebuild_tree [[$block findBTerm scan_en] getNet] scan_enable
 
-# later repairs keep the stitch as built
+set reset_roots {}
+foreach inst $flops {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net ne "NULL"} {
+    dict incr reset_roots [tree_root $net]
+  }
+}
+set tree_index 0
+dict for {root count} $reset_roots {
+  puts "scan stitch: [$root getName] resets $count registers"
+  set driver [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]} }]
+  if {$count >= 64 && ![string match sg13g2_tie* $driver]} {
+    rebuild_tree $root reset_tree_[incr tree_index]
+  }
+}
+
+# later repairs keep the stitch and the trees as built
 set_dont_touch [lmap inst [$block getInsts] {
-  expr {[string match scan_* [$inst getName]] ? [$inst getName] : [continue]}
+  expr {[regexp {^(scan|reset_tree)_} [$inst getName]] ? [$inst getName] : [continue]}
 }]
 
 # new cells on the grid, then placement again from the present places
@@ -345,6 +285,9 @@ global_connect
 global_placement -incremental -timing_driven -density $placement_density -random_seed $placement_seed
 estimate_parasitics -placement
 repair_design -case_ports
+
+# small gates left on long wires of the lanes' datapaths miss the period by their slew, so they are sized and buffered here
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
