@@ -238,6 +238,11 @@ module chest_seq #(
   end
 
   // slot state
+  assign mid_ready = state == WAIT || state == LOAD;
+  assign slot_active = state == LOAD || state == RUN;
+  assign init_busy = state == INIT_START || state == INIT_WAIT;
+  assign buf_release_id = record_buffer;
+  assign sample_buffer = record_buffer;
   assign accept = mid_valid && mid_ready;
   assign kalman = !dropped && |cell_en;
   assign slot_end = state == RUN && sent == 6'(UPDATES) && !symbol_wait && &(cov_done | ~active) && ~|cov_busy;
@@ -278,14 +283,10 @@ module chest_seq #(
       init_command <= 1'b0;
       init_guard <= 1'b0;
       init_done <= 1'b0;
-      init_busy <= 1'b1;
-      slot_active <= 1'b0;
-      mid_ready <= 1'b0;
       cov_init_start <= 1'b0;
       slot_done <= 1'b0;
       slot_drop <= 1'b0;
       buf_release <= 1'b0;
-      buf_release_id <= 1'b0;
       rec_pop <= 1'b0;
       dropped <= 1'b1;
       record_complete <= 1'b0;
@@ -295,9 +296,6 @@ module chest_seq #(
       ml_addr <= '0;
     end else begin
       state <= state_next;
-      mid_ready <= state_next == WAIT || state_next == LOAD;
-      slot_active <= state_next == LOAD || state_next == RUN;
-      init_busy <= state_next == INIT_START || state_next == INIT_WAIT;
       cov_init_start <= state == INIT_START;
       init_done <= state == INIT_WAIT && cov_init_done && init_command;
       init_guard <= init_done;
@@ -311,10 +309,6 @@ module chest_seq #(
         init_command <= 1'b1;
       end else if (state == INIT_WAIT && cov_init_done) begin
         init_command <= 1'b0;
-      end
-
-      if (slot_end) begin
-        buf_release_id <= record_buffer;
       end
 
       // slot start
@@ -425,7 +419,6 @@ module chest_seq #(
       symbol_held <= 1'b0;
       sym_req <= 1'b0;
       sample_req <= 1'b0;
-      sample_buffer <= 1'b0;
       sample_chip <= '0;
       remod_start <= 1'b0;
       chips_ready <= 1'b0;
@@ -458,7 +451,6 @@ module chest_seq #(
       end
 
       if (remod_go) begin
-        sample_buffer <= record_buffer;
         sample_chip <= chip;
       end
 
