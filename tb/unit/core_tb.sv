@@ -4,7 +4,7 @@ module core_tb;
 
   parameter int LANES = 2;
 
-  localparam int MAX_JOBS = 4;
+  localparam int MAX_JOBS = 8;
   localparam int CHIPS = 864;
   localparam int BEATS = 48;
   localparam int SYMBOLS = 44;
@@ -81,7 +81,6 @@ module core_tb;
   longint      slot_start [MAX_JOBS] = '{default: 0};
   longint      slot_cycles [MAX_JOBS] = '{default: 0};
   longint      word_cycle;
-  longint      last_tap_cycle = 0;
   int          updates_out = 0;
   longint      latency_max = 0;
   longint      latency_sum = 0;
@@ -442,7 +441,6 @@ module core_tb;
         end
       end
       if (tap_last) begin
-        last_tap_cycle = cycle;
         if (latency_mode) begin
           latency_sum += cycle - word_cycle;
           latency_count++;
