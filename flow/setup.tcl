@@ -8,10 +8,11 @@ set macro_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the platform's technology LEF names the via rules as sign-off reads them, and its SRAM views win where it has them
+read_lef $platform/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master $macro_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  read_lef [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$kit/sg13g2_sram/lef/$master.lef"}]
 }
 
 # setup at the slow corner, hold also at the fast one
