@@ -143,6 +143,7 @@ module chest_seq #(
   logic        front_done;
   logic        innov_go;
   logic        slot_end;
+  logic        update_sent;
   logic [1:0]  recip_want;
   logic [5:0]  tap_want;
   logic        unit_free;
@@ -244,6 +245,7 @@ module chest_seq #(
   assign buf_release_id = record_buffer;
   assign sample_buffer = record_buffer;
   assign accept = mid_valid && mid_ready;
+  assign update_sent = state == RUN && (to_done && out_busy && to_last || drop_fetch && ~|active);
   assign kalman = !dropped && |cell_en;
   assign slot_end = state == RUN && sent == 6'(UPDATES) && !symbol_wait && &(cov_done | ~active) && ~|cov_busy;
 
@@ -299,8 +301,8 @@ module chest_seq #(
       cov_init_start <= state == INIT_START;
       init_done <= state == INIT_WAIT && cov_init_done && init_command;
       init_guard <= init_done;
-      slot_done <= slot_end;
-      slot_drop <= slot_end && dropped;
+      slot_done <= update_sent && sent == 6'(UPDATES - 1);
+      slot_drop <= update_sent && sent == 6'(UPDATES - 1) && dropped;
       buf_release <= slot_end && record_complete;
       rec_pop <= 1'b0;
       ml_we <= 1'b0;
@@ -599,7 +601,7 @@ module chest_seq #(
           out_pointer <= next_vector;
         end
 
-        if (to_done && out_busy && to_last || drop_fetch && ~|active) begin
+        if (update_sent) begin
           sent <= sent + 6'd1;
         end
       end

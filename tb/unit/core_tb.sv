@@ -82,6 +82,7 @@ module core_tb;
   longint      slot_cycles [MAX_JOBS] = '{default: 0};
   longint      word_cycle;
   int          updates_out = 0;
+  longint      done_due = -1;
   longint      latency_max = 0;
   longint      latency_sum = 0;
   int          latency_count = 0;
@@ -436,6 +437,7 @@ module core_tb;
         check_beat++;
         if (check_beat == int'(cfg_word(check_job, 11))) begin
           slot_cycles[check_job] = cycle - slot_start[check_job] + 1;
+          done_due = cycle + 4;
           check_job++;
           check_beat = 0;
         end
@@ -453,6 +455,15 @@ module core_tb;
     end
     if (slot_done) begin
       slots_done++;
+      if (done_due < 0 && cfg_word(slots_done - 1 + (cut_job >= 0 && slots_done > cut_job), 11) != 0) begin
+        $display("%0d: slot_done before the slot's last tap beat", cycle);
+        failures++;
+      end
+      done_due = -1;
+    end else if (done_due >= 0 && cycle > done_due) begin
+      $display("%0d: no slot_done within four cycles of the slot's last tap beat", cycle);
+      failures++;
+      done_due = -1;
     end
     if (slot_drop) begin
       drops_seen++;
