@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+``runs.csv`` holds one line for each stage of a run that decided something:
+the netlist, the stage reached, the setup and hold slack at the slow corner
+with 5% on-chip variation (hold at the fast corner as well), the placement
+overflow, the router's DRC count and the area of the cells. Before the
+clock tree, clocks are ideal, so hold slack is shown but not repaired, and
+DRC counts wait for routing. Each run has a record below; ``placed.png`` is
+the layout of placement 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Finding
+   * - ``place_01.rst``
+     - reset and scan enable nets buffered as chains; rebuilt as trees by place
+   * - ``place_02.rst``
+     - lane 1's scale to multiplier path over long wires; setup repair after
+       the stitch, and a register stage asked of the RTL
+   * - ``place_03.rst``
+     - sign-off could not read the DEF; the platform's technology LEF now
+       serves every step
