@@ -71,6 +71,7 @@ picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=placed.def PICTURE_PNG=placed.png \
 	  openroad -no_init -exit $(abspath flow/picture.tcl) > picture.log 2>&1
+	convert $(FLOW)/placed.png -resize 800x -colors 64 $(FLOW)/placed_small.png
 
 # the placed netlist against the rtl, with scan_en held at 0
 eqcheck: $(FLOW)/eqcheck.done
@@ -88,13 +89,16 @@ check-floorplan: $(FLOW)/placed.def
 check-floorplan-bad: $(FLOW)/placed.def
 	sh tests/cases/floorplan/run.sh $(FLOW)
 
+# every step runs, so that one failure does not hide the others
 ci:
-	signoff run signoff/chest.toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	@status=0; \
+	signoff run signoff/chest.toml --only lock,design,bench || status=1; \
+	$(MAKE) place || status=1; \
+	$(MAKE) eqcheck || status=1; \
+	$(MAKE) early || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)

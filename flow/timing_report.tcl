@@ -4,8 +4,8 @@ proc report_stage {stage {unstitched 0}} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set tns [sta::total_negative_slack_cmd max]
-  puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $stage \
-    [expr {min(0.0, $setup * 1e9)}] [expr {$tns * 1e9}] [expr {min(0.0, $hold * 1e9)}]]
+  puts [format "%s: setup worst slack %.3f ns, tns %.3f ns, hold worst slack %.3f ns" $stage \
+    [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
   report_design_area
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout} -digits 3 > $build/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $build/${stage}_hold.rpt
