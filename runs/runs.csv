@@ -2,6 +2,6 @@ run,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,no
 place_01,"68,925 cells, 10,971 registers",placed,-0.297,-3.459,-0.687,-,-,-,reset released through a chain of 28 buffers; lane 0 scale path
 place_02,"66,141 cells, 10,897 registers",global placement,-2.359,-33.424,-0.722,-,-,-,lane 1 scale to complex multiplier over long wires
 place_02,"66,141 cells, 10,897 registers",placed,-3.276,-47.576,-0.688,-,-,-,reset and scan enable trees rebuilt; no setup repair
-place_03,"66,141 cells, 10,897 registers",placed,-1.273,-10.843,-0.688,-,-,-,setup repair after the stitch
-place_04,"66,141 cells, 10,897 registers",global placement,-1.482,-6.265,-0.724,0.099,-,"2,490,138",platform technology LEF
-place_04,"66,141 cells, 10,897 registers",placed,0.551,0.000,-0.684,0.099,-,"2,548,226",signoff --early passes; scan chains of 1364 fail the check
+place_02,"66,141 cells, 10,897 registers",placed,-1.273,-10.843,-0.688,-,-,-,setup repair after the stitch
+place_03,"66,141 cells, 10,897 registers",global placement,-1.482,-6.265,-0.724,0.099,-,"2,490,138",platform technology LEF
+place_03,"66,141 cells, 10,897 registers",placed,0.551,0.000,-0.684,0.099,-,"2,548,226",early sign-off passes; scan chains of 1364 fail the check
