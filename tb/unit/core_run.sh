@@ -26,7 +26,7 @@ done
 
 verilator --binary --timing --assert -j 2 ${TRACE:+--trace} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -DFUNCTIONAL --top-module core_tb -GLANES="$lanes" --Mdir "$build/obj" -o core_tb \
-  "$root/tb/unit/clock_gate_model.sv" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
