@@ -19,9 +19,9 @@ $(FLOW):
 KEY_synth = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES)
 KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FILES)
-KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl flow/supply_check.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 
 $(FLOW)/%.key: FORCE | $(FLOW)
 	@sha256sum $(KEY_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi

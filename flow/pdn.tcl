@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] supply_check.tcl]
 
 read_db $build/scan_swap.odb
 
@@ -33,20 +34,6 @@ add_pdn_connect -grid tap_sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# every supply pin on its net, every net in one piece
-set open_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-      incr open_pins
-    }
-  }
-}
-if {$open_pins} {
-  error "pdn: $open_pins supply pins are unconnected"
-}
-check_power_grid -net VDD -floorplanning -error_file $build/pdn_vdd.rpt
-check_power_grid -net VSS -floorplanning -error_file $build/pdn_vss.rpt
+check_supplies pdn -floorplanning
 
 write_db $build/pdn.odb

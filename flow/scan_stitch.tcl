@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] place_settings.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] buffer_tree.tcl]
+source [file join [file dirname [info script]] supply_check.tcl]
 
 read_db $build/place.odb
 read_sdc $::env(SDC_FUNC)
@@ -290,6 +291,8 @@ repair_design -case_ports
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+global_connect
+check_supplies placed
 
 estimate_parasitics -placement
 report_stage placed
