@@ -24,6 +24,7 @@ run() {
 
 for lanes in 2 3; do
   run "$lanes" workload
+  run "$lanes" workload +restart=1
   run "$lanes" latency +latency
   run "$lanes" cells
   run "$lanes" regs

@@ -59,6 +59,7 @@ module core_tb;
   int          hold;
   int          cut;
   int          early;
+  int          restart;
   int          cut_job = -1;
   int          cut_beats = 0;
   int          late;
@@ -261,6 +262,9 @@ module core_tb;
     if (!$value$plusargs("cut=%d", cut)) begin
       cut = 0;
     end
+    if (!$value$plusargs("restart=%d", restart)) begin
+      restart = -1;
+    end
     if (!$value$plusargs("early=%d", early)) begin
       early = -1;
     end
@@ -321,6 +325,11 @@ module core_tb;
       end
 
       mid_job = job;
+      if (job == restart) begin
+        for (int b = 0; b < 20; b++) begin
+          mid_queue.push_back({b == 0, ~mid_words[BEATS*job+b]});
+        end
+      end
       for (int b = 0; b < BEATS; b++) begin
         mid_queue.push_back({b == 0, mid_words[BEATS*job+b]});
       end
