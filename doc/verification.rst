@@ -1,0 +1,384 @@
+================================
+Antpitta-CHEST verification plan
+================================
+
+The top-level bench drives one instance of ``chest`` through its ports and
+checks every output against the reference model's cases and the rules of the
+interface document (*Antpitta-CHEST interface*) and the block specification
+(*Antpitta-CHEST block specification*). It does not look inside the design,
+overrides no parameter (``LANES`` stays at 2) and writes no file. Each run
+prints one ``CHECK`` line per check group, its figures, and ``BENCH PASS``
+or ``BENCH FAIL`` as its last line.
+
+Bench
+=====
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at the period given by ``+period_ns`` (7.142 ns by
+default), ``hclk`` at 12.5 ns and ``clk_fe`` at 32.552 ns. Each clock starts
+after a random part of its period, drawn from ``+seed``, so the phases
+between the domains change from seed to seed. All three resets are low from
+the start for at least 200 ns; ``core_rst_n`` and ``fe_rst_n`` rise at
+unrelated moments, and ``hresetn`` rises 0.5 ns after an ``hclk`` edge.
+
+Inputs change 1 ns after the rising edge of their clock, and outputs are
+sampled at the edge. ``test_mode``, ``scan_en`` and ``scan_in`` are 0.
+
+Cases, jobs and slots
+---------------------
+
+A run named ``+test=NAME`` reads the case of that name, whose files and flags
+are described in *Test cases*. A file that is missing, a line that is not a
+hex word of the stated width, or word counts that disagree with the job count
+fail the run before it starts.
+
+The bench sends each job as one slot: its 864 chips with ``fe_slot`` on chip
+0, its 48 midamble beats with ``mid_first`` on beat 0 and its 44 decision
+words with ``dec_first`` on word 0. Two runs send some jobs more than once:
+
+- In ``reset_core`` and ``reset_all`` a job with the reset-values flag is sent
+  once for each reset point, and a core reset cuts every attempt but the last.
+  The reset leaves the registers and the covariance in the same state each
+  time, so every attempt has the job's expected taps.
+- In ``reset_fe`` the dropped job is sent once for each reset point, and a
+  front-end reset drops each attempt. A dropped slot leaves the covariance
+  as it was, so the later jobs keep their expected taps.
+
+The bench follows the joint detector's rules of *Antpitta-CHEST block
+specification*, section Slot pairing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - When the bench sends
+   * - Samples of slot s
+     - after the first midamble beat of slot s - 1 is accepted, so that a
+       slot is stored while the previous one is processed; in ``reset_core``
+       and ``reset_all`` also after the first update of slot s - 1; a slot
+       that must overrun follows the previous slot's last chip at once
+   * - Midamble of slot s
+     - 40 core cycles after the last chip of slot s, once its configuration
+       is written
+   * - Decisions
+     - as the ring accepts them, ahead of the tracker; in ``latency`` one word
+       at a time
+   * - Configuration of slot s
+     - after the first midamble beat of slot s - 1 is accepted; only
+       registers that change are written, and each write is read back
+   * - ``CTRL.INIT``
+     - with the configuration, after ``P0``, for a job with the init flag
+
+After a core reset the bench takes the registers to be at their reset values
+and writes ``P0`` = 0x0123 in the first ``hclk`` cycle. A job with the init
+and reset-values flags whose ``P0`` is the reset value then relies on the
+init that follows the reset and writes no ``CTRL.INIT``. An init replayed
+after the reset would use 0x0123 and change every later tap.
+
+Check groups
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+   * - taps
+     - every accepted tap beat, data and ``tap_last``, in order against the
+       case; no beat outside a slot and none beyond the expected count
+   * - ports
+     - ``tap_valid`` stays high and ``tap_data`` and ``tap_last`` stay stable
+       until ``tap_ready`` (assertion); the bench's own midamble and decision
+       handshakes (assertions); ``tap_valid``, ``dec_ready``, ``mid_ready``
+       and ``done_irq`` low during a core reset from its second edge; no
+       unknown level on the handshake outputs; ``done_irq`` low while
+       ``CTRL.IRQ_EN`` is 0
+   * - ahb
+     - ``hreadyout`` high and ``hresp`` OKAY during ``hresetn``; a zero-wait
+       OKAY outside a data phase, which covers IDLE and BUSY transfers; every
+       NONSEQ transfer waits in its first data-phase cycle; ERROR takes two
+       cycles, the first with ``hreadyout`` low; ``hrdata`` known at the end
+       of a transfer; no transfer waits 400 cycles
+   * - registers
+     - read-back of every configuration write and the register tests of the
+       ``regs`` and ``overrun`` runs
+   * - resets
+     - the checks around each reset, below
+   * - flow
+     - the case files; a slot's first midamble beat accepted only after the
+       previous slot's last tap beat; ``SLOT_COUNT``, ``DROP_COUNT`` and an
+       idle ``STATUS`` at the end; every reset point reached; the watchdogs
+
+A run ends with ``BENCH FAIL`` when it exceeds 200,000 core cycles plus
+60,000 per slot (100,000 more per slot in ``latency``), or when no midamble,
+decision or tap transfer takes place for 200,000 core cycles.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Run
+     - Slots
+     - Stimulus
+     - Checks beyond the groups
+   * - ``workload``
+     - 3
+     - three cells, 16 codes, slots back to back, no stall
+     - ``FIGURE slot_cycles``
+   * - ``latency``
+     - 1
+     - each decision word 1,000 cycles after the previous update's last tap
+       beat, ``tap_ready`` high
+     - ``FIGURE update_latency_cycles`` over all 44 updates
+   * - ``reset_core``
+     - 20
+     - 18 core resets alone, each in the traffic of a slot, swept over an
+       AHB and a FIFO transfer, the last one 9 us long; chips flow during
+       every reset
+     - checks after a core reset, below; ``SAMPLE_DROP`` saturates at 255
+   * - ``reset_fe``
+     - 12
+     - 10 front-end resets that drop a slot, swept over the FIFO transfer of
+       the slot's first chip and over a chip in mid-slot; one front-end reset
+       between slots
+     - dropped slots answered with the midamble taps and counted; the slot
+       after the reset between slots is complete
+   * - ``reset_ahb``
+     - 2
+     - 18 AHB resets during the slots, swept over a register write and a
+       register read
+     - checks after ``hresetn``, below; the slots run on unchanged
+   * - ``reset_all``
+     - 18
+     - the three resets together at 17 points of the ``reset_core`` sweep
+     - checks after a core reset; ``SAMPLE_DROP`` 0 to 8 afterwards
+   * - ``backpressure``
+     - 3
+     - random gaps on ``fe_valid``, ``mid_valid`` and ``dec_valid``; random
+       ``tap_ready``; ``tap_ready`` low for 1,500 cycles across an update
+       boundary and across a slot boundary; a decision word and a midamble
+       beat without slot mark between slots; a midamble load restarted by a
+       second ``mid_first`` after 20 beats
+     - the next slot's midamble waits for the last beat
+   * - ``overrun``
+     - 4
+     - the third slot arrives while both buffers are in use
+     - ``DROP_COUNT`` 1; then seven short slots with no midamble set
+       ``STATUS.QUEUE_OVERFLOW``, which clears on write, and a core reset
+       returns the registers to their reset values
+   * - ``cells``
+     - 3
+     - ``CELL_EN`` 0b101, 0b010 and 0b111, partial code masks, a cell with no
+       code
+     - only active vectors' taps leave
+   * - ``regs``
+     - 2
+     - register accesses before and during the slots; an init command during
+       slot 0; a ``dec_first`` on word 20 of slot 1; a decision word and a
+       midamble beat without slot mark between the slots
+     - register tests, below
+   * - ``saturate``
+     - 2
+     - an idle cell with AR shift 0 and q = 0x4000
+     - its saturated diagonal shows in the taps of both slots
+   * - ``corners``
+     - 3
+     - arithmetic limits of the reciprocal, innovation and taps
+     - taps only
+
+Reset points
+------------
+
+A register transfer takes T ``hclk`` cycles from its address phase to its
+response; the bench measures T on its first read (9 on the current design).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Assertion of the reset
+   * - AHB k, k = 0 to T - 1
+     - 3 ns after the k-th ``hclk`` edge that follows the start of the
+       address phase; in ``reset_core`` the transfer is in turn a write of
+       ``CTRL.INIT``, a write of ``NOISE_VAR`` and a read of ``ID``; in
+       ``reset_ahb`` each k is taken once with a write and once with a read
+       of ``NOISE_VAR``
+   * - FIFO f, f = 0 to 7
+     - f core periods and 1 ns after the ``clk_fe`` edge that captures chip
+       0 of the next slot
+   * - Mid-slot f, f = 0 and 3
+     - as FIFO f, on chip 432
+   * - Long
+     - as FIFO 0, held for 9 us
+
+``reset_core`` and ``reset_all`` take the AHB and FIFO points in turn. Every
+reset is held for 200 to 202 ns unless it is the long one.
+
+After a core reset alone:
+
+- a transfer still waiting three ``hclk`` periods after the assertion ends
+  with ERROR, and a read of ``ID`` that ends OKAY returns ``ID``;
+- at a FIFO point, a read issued while at least 100 ns of the reset remain
+  ends with ERROR.
+
+After a core reset, alone or with the others:
+
+- in the first ``hclk`` cycle after the release a write of ``P0`` is issued,
+  repeated while it ends with ERROR, and read back;
+- 400 core cycles after the release ``ID``, ``CTRL``, ``STATUS``,
+  ``IRQ_STATUS``, the configuration and both slot counts read their reset
+  values, with ``P0`` as written;
+- ``SAMPLE_DROP`` has grown by the chips sent while ``core_rst_n`` was low,
+  within -3 and +4 chips for the synchronizers, and stops at 255; with
+  ``fe_rst_n`` in the same reset it reads 0 to 8;
+- from the first cycle after the release a decision word and a midamble beat
+  without slot mark wait at the ports and must be discarded, and filler chips
+  without ``fe_slot`` must be ignored; the next slot mark follows eight
+  ``clk_fe`` cycles after the release;
+- the next slot's taps match the case.
+
+After ``hresetn`` alone, a write of ``NOISE_VAR`` in the first ``hclk``
+cycle after the release must end OKAY, read back, and read the same 64
+cycles later; a read cut by the reset that ends OKAY returns the register's
+value. After ``fe_rst_n`` alone, ``SAMPLE_DROP`` reads 0.
+
+Register tests
+--------------
+
+Before the first slot the ``regs`` run reads every register's reset value,
+writes ones and zeros to each configuration register and reads back its
+width, writes the read-only registers and addresses with no register, uses
+``haddr[1:0]`` = 2 and 3, tries byte, halfword and doubleword transfers
+(ERROR, no change), sends IDLE and BUSY transfers, a read in the data phase
+of a write, ones to the write-one-to-clear bits, and an init command with no
+slot running.
+
+During the slots it reads ``STATUS.SLOT_ACTIVE``; checks that ``CTRL.INIT``
+written during slot 0 reads 1 until slot 1 starts and is not cancelled by
+writing 0; checks that ``IRQ_STATUS.SLOT_DONE`` is set 20 cycles after the
+last tap beat of slot 0 with ``done_irq`` low, that ``done_irq`` follows
+``CTRL.IRQ_EN`` and the clear, and that it rises within 16 cycles of slot 1's
+last tap beat; and reads and clears ``STATUS.SEQ_ERROR``. Slot 1's new
+``NOISE_VAR``, ``KALMAN_CFG`` and ``CELLn_Q`` are written during slot 0, so
+its taps show that they take effect from the next slot.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``slot_cycles``
+     - ``workload``
+     - the largest number of core cycles from the acceptance of a slot's
+       first midamble beat to its last tap beat, over the run's slots
+   * - ``update_latency_cycles``
+     - ``latency``
+     - the largest number of core cycles from the transfer of an update's
+       decision word to its last tap beat, over the 44 updates; each word is
+       sent 1,000 cycles after the previous update's last tap beat (the first
+       after the 48th midamble beat), by which time the covariance passes of
+       the previous update have ended
+
+Not checked
+===========
+
+- The covariance contents, other than through the taps of later updates.
+- Scan and test mode, ``scan_out``, and ``hburst`` and ``hprot`` values
+  other than 0 and 0b0011.
+- SEQ transfers and bursts; only single NONSEQ transfers and one pipelined
+  pair.
+- ``CTRL.INIT`` and ``STATUS.INIT_BUSY`` during the init that follows a
+  core reset, and the cycle in which ``dec_ready`` and ``mid_ready`` rise
+  after it.
+- Slots that end early at the next ``fe_slot``, other than the short slots of
+  the queue overflow, whose taps are not checked.
+- The wrap of ``SLOT_COUNT`` and ``DROP_COUNT``, and ``LANES`` = 3.
+- Timing: the bench is functional, with zero-delay models of the memories.
+
+Running
+=======
+
+``tb/run_bench.sh`` builds the bench with Verilator in ``build/bench`` and
+runs the twelve runs of the table, printing each run's last line, its
+figures and the total time. Arguments name other runs as plusargs joined by
+commas, such as ``test=reset_fe,seed=2``. ``RTL_DIR`` takes the sources from
+another folder with its own file list, ``PERIOD_NS`` sets the core period,
+and ``BUILD_FLAGS`` and ``RUN_FLAGS`` pass options to the tool and the runs.
+``+verbose`` prints a trace line for each slot, reset and long stall, and
+``+cases=DIR`` reads the cases from another folder.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figure
+     - Seconds
+   * - ``workload``
+     - pass
+     - slot_cycles 36,983
+     - 0.9
+   * - ``latency``
+     - pass
+     - update_latency_cycles 991
+     - 0.7
+   * - ``reset_core``
+     - pass
+     -
+     - 1.3
+   * - ``reset_fe``
+     - pass
+     -
+     - 0.9
+   * - ``reset_ahb``
+     - pass
+     -
+     - 0.6
+   * - ``reset_all``
+     - pass
+     -
+     - 1.0
+   * - ``backpressure``
+     - pass
+     -
+     - 1.0
+   * - ``overrun``
+     - pass
+     -
+     - 1.0
+   * - ``cells``
+     - pass
+     -
+     - 0.7
+   * - ``regs``
+     - pass
+     -
+     - 0.6
+   * - ``saturate``
+     - pass
+     -
+     - 0.6
+   * - ``corners``
+     - pass
+     -
+     - 0.8
+
+All twelve runs take about 10 s in Verilator. They give the same verdicts and
+figures with the bench's variables started random or all ones, with core
+periods of 6.9, 10 and 20 ns, and in the team's event-driven simulator; the
+reset, back-pressure, overrun and register runs also with seeds 1 to 9. A broken expected tap, a moved ``tap_last``, a missing case file
+and a malformed case line each fail the run, and so do a design that ignores
+``fe_rst_n``, one that ignores ``hresetn`` after power-on, and one that
+answers a register write without a wait cycle.
