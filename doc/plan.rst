@@ -195,7 +195,7 @@ above realize as ``scale`` followed by ``>>> 15``.
 Slot-level behaviour
 ====================
 
-- At the start of each slot the tracker latches every configuration register
+- At the slot's first midamble beat the tracker latches every configuration register
   (``CELL_EN``, ``NOISE_VAR``, ``KALMAN_CFG`` shift fields, ``CELLn_CODE``,
   ``CELLn_Q``). A write during a slot takes effect from the next slot.
 - The 48 midamble beats of a slot replace all six tap vectors.
@@ -219,6 +219,9 @@ after its 864th chip, at the next ``fe_slot`` or at a front-end reset,
 whichever comes first, and then enters a queue of four slot records. A slot
 that ended with 864 chips stored in a free buffer is *complete*. A slot that
 found no free buffer, or ended early, is *dropped*.
+
+A ``mid_first`` beat during a midamble load restarts the load of the same
+slot, with the same slot record and configuration.
 
 A midamble sequence starts with a ``mid_first`` beat. It belongs to the oldest
 slot record in the queue. If the queue is empty, the slot is taken as one

@@ -156,9 +156,9 @@ forms ``x_k = c[15 - k]``.
 chest_remod
 -----------
 
-``start`` (pulse), ``dec_sym[95:0]``, ``code_en[47:0]``, ``scramble[47:0]``;
-out ``done`` (pulse), ``chips[575:0]`` held from ``done`` until the next
-``start``. Three chip engines, one a cell.
+``start`` (pulse), ``dec_sym[95:0]``, ``code_en[47:0]``, ``scramble[47:0]``,
+all three taken at ``start``; out ``done`` (pulse), ``chips[575:0]`` held from
+``done`` until the next ``start``. Three chip engines, one a cell.
 
 chest_innov
 -----------
@@ -318,6 +318,10 @@ a flip-flop.
 
 chest_seq
 ---------
+
+``slot_done`` and ``slot_drop`` pulse with the slot's last tap beat;
+``buf_release`` and the return of ``mid_ready`` wait for the slot's last
+covariance write.
 
 Holds the slot state machine, the midamble port handshake, configuration
 latching, vector dealing, the update scheduler with its per-matrix
