@@ -60,7 +60,7 @@ module chest_sample_fifo (
 
   assign wr_peer_reset = ~rd_alive_wr;
   assign full          = (wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]});
-  assign push          = wr_en & ~full & rd_alive_wr;
+  assign push          = wr_en & ~full;
   assign wr_bin_next   = wr_bin + 4'd1;
 
   // clear the write pointer while the read side's reset is seen, as that reset
