@@ -36,3 +36,29 @@ report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.txt
+
+# cells and area with and without the SRAMs and buffers, for the run table
+set counts {all 0 cells 0 unbuffered 0}
+set areas {all 0.0 cells 0.0 unbuffered 0.0}
+set usage [open $out_dir/synth_cells.txt]
+foreach line [split [read $usage] \n] {
+  if {[string match "*Chip area*" $line]} break
+  if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+(sg13g2_\S+|RM_\S+)$} $line -> count area cell]} continue
+  set kinds [list all]
+  if {![string match RM_* $cell]} {
+    lappend kinds cells
+    if {![string match sg13g2_buf_* $cell]} {
+      lappend kinds unbuffered
+    }
+  }
+  foreach kind $kinds {
+    dict incr counts $kind $count
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  }
+}
+close $usage
+set summary [open $out_dir/synth_summary.txt w]
+foreach kind {all cells unbuffered} {
+  puts $summary [format "%-11s %7d cells %12.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+}
+close $summary
