@@ -39,7 +39,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.key
 	cp $(RTL_FILES) $(FLOW)/rtl/
 	for file in $(RTL_FILES); do echo $(abspath $(FLOW))/rtl/$$(basename $$file); done > $(FLOW)/rtl/files.f
 	$(call synthesize,$(FLOW),$(FLOW)/rtl/files.f,$(SDC_FUNC))
-	grep -E '^(cells|registers|area)' $(FLOW)/synth_results.txt
+	cat $(FLOW)/synth_summary.txt
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.key
 	$(call run_stage,floorplan,$(FLOW),$(SDC_FUNC))
