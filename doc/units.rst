@@ -103,7 +103,8 @@ Top-level connections
        back ``ack_toggle``, ``ack_rdata[31:0]``. Address and data are held from
        the toggle until the acknowledge. Toggles pass three synchronizer stages.
        ``u_ahb`` sees the core reset (output of ``u_core_reset``) through a
-       two-stage ``chest_sync``; ``u_regs`` sees ``hresetn`` the same way.
+       two-stage ``chest_sync``; ``u_regs`` sees ``hresetn`` the same way, as
+       ``ahb_alive``, a flip-flop of ``u_ahb`` that ``hresetn`` clears.
    * - ``u_regs``
      - ``u_core``
      - configuration and status, below
@@ -319,7 +320,8 @@ a flip-flop.
 chest_seq
 ---------
 
-``slot_done`` and ``slot_drop`` pulse with the slot's last tap beat;
+``slot_done`` pulses for every slot, dropped ones included, and
+``slot_drop`` with it for a dropped slot, both with the slot's last tap beat;
 ``buf_release`` and the return of ``mid_ready`` wait for the slot's last
 covariance write.
 
