@@ -173,7 +173,9 @@ Sample stream
 A chip is taken on each ``clk_fe`` edge with ``fe_valid`` high. The slot
 starts at the chip with ``fe_slot`` and holds 864 chips; chips after the
 864th and before the next ``fe_slot`` are ignored. The sample path stores a
-slot only in a free buffer. A slot that finds no free buffer (the tracker
+slot only in a free buffer. The FIFO cannot fill while the core runs, since
+the core takes a word every cycle; chips that would find it full are lost and
+not counted. A slot that finds no free buffer (the tracker
 still reads both) or that ends early is dropped and counted in
 ``DROP_COUNT`` when the tracker reaches it. While the core is in reset the
 chips are dropped and counted in ``SAMPLE_DROP``.
@@ -241,8 +243,11 @@ ignored. Addresses with no register read as zero and ignore writes, with an
 OKAY response. Every NONSEQ or SEQ transfer waits in its data phase
 (``hreadyout`` low) while it crosses into ``clk_core`` and back; IDLE and BUSY
 transfers get a zero-wait OKAY. An ERROR response takes two cycles, the
-first with ``hreadyout`` low. A transfer that is waiting when the core reset
-is asserted ends with ERROR and changes no register.
+first with ``hreadyout`` low. A transfer whose register access has not yet
+taken place when the core reset is asserted ends with ERROR and changes no
+register. One whose access has already taken place, up to about three
+``hclk`` cycles before it completes, ends OKAY, and the reset then returns
+the register to its reset value.
 
 Registers
 =========
