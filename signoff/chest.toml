@@ -25,3 +25,81 @@ sdc = ["constraints/chest_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/chest_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fe_rst_n"]
+reason = "asynchronous resets, released through u_core_reset and u_fe_reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fe_rst_n"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds the resets during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray"]
+stages = 3
+reason = "Gray write pointer of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray"]
+stages = 3
+reason = "Gray read pointer of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_in.drop_gray"]
+stages = 3
+reason = "dropped-sample count in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle"]
+stages = 3
+reason = "register request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle"]
+stages = 3
+reason = "register acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage[1]"]
+reason = "core reset seen in hclk and clk_fe, two stages so that it arrives before the toggle and pointer it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_reset.stage[1]"]
+reason = "front-end reset seen by the FIFO read side, ahead of the write pointer it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ahb_alive"]
+reason = "hresetn seen by the core side, ahead of the request toggle it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "held from the request toggle to the acknowledge; the core side loads them when its synchronizer shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+reason = "held from the acknowledge toggle to the next request; the AHB side loads them when its synchronizer shows the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word*.data"]
+reason = "FIFO words selected by the read pointer once the synchronized write pointer shows them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
