@@ -89,18 +89,19 @@ Check groups
      - every accepted tap beat, data and ``tap_last``, in order against the
        case; no beat outside a slot and none beyond the expected count
    * - ports
-     - ``tap_valid`` stays high and ``tap_data`` and ``tap_last`` stay stable
-       until ``tap_ready`` (assertion); the bench's own midamble and decision
-       handshakes (assertions); ``tap_valid``, ``dec_ready``, ``mid_ready``
-       and ``done_irq`` low during a core reset from its second edge; no
-       unknown level on the handshake outputs; ``done_irq`` low while
-       ``CTRL.IRQ_EN`` is 0
+     - assertions: ``tap_valid`` stays high and ``tap_data`` and ``tap_last``
+       stay stable until ``tap_ready``; the bench's own midamble and decision
+       handshakes do the same; ``tap_valid``, ``dec_ready``, ``mid_ready``
+       and ``done_irq`` are low during a core reset from its second edge.
+       Checks: no unknown level on the handshake outputs; ``done_irq`` low
+       while ``CTRL.IRQ_EN`` is 0
    * - ahb
-     - ``hreadyout`` high and ``hresp`` OKAY during ``hresetn``; a zero-wait
-       OKAY outside a data phase, which covers IDLE and BUSY transfers; every
-       NONSEQ transfer waits in its first data-phase cycle; ERROR takes two
-       cycles, the first with ``hreadyout`` low; ``hrdata`` known at the end
-       of a transfer; no transfer waits 400 cycles
+     - assertions: ``hreadyout`` high and ``hresp`` OKAY during ``hresetn``
+       from its second edge; every NONSEQ transfer waits in its first
+       data-phase cycle; ERROR takes two cycles, the first with ``hreadyout``
+       low. Checks: a zero-wait OKAY outside a data phase, which covers IDLE
+       and BUSY transfers; ``hrdata`` known at the end of a transfer; no
+       transfer waits 400 cycles
    * - registers
      - read-back of every configuration write and the register tests of the
        ``regs`` and ``overrun`` runs
@@ -375,10 +376,12 @@ Results
      -
      - 0.8
 
-All twelve runs take about 10 s in Verilator. They give the same verdicts and
-figures with the bench's variables started random or all ones, with core
-periods of 6.9, 10 and 20 ns, and in the team's event-driven simulator; the
-reset, back-pressure, overrun and register runs also with seeds 1 to 9. A broken expected tap, a moved ``tap_last``, a missing case file
-and a malformed case line each fail the run, and so do a design that ignores
-``fe_rst_n``, one that ignores ``hresetn`` after power-on, and one that
-answers a register write without a wait cycle.
+All twelve runs take about 11 s in Verilator and 18 s in the team's
+event-driven simulator. They give the same verdicts and figures with the
+bench's variables started random or all ones, with core periods of 6.9, 10
+and 20 ns, and in both simulators; the reset, back-pressure, overrun and
+register runs also with seeds 1 to 9. A broken expected tap, a moved
+``tap_last``, a missing case file and a malformed case line each fail the
+run, and so do a design that ignores ``fe_rst_n``, one that ignores
+``hresetn`` after power-on, one that answers a register write without a wait
+cycle, and one that raises ``tap_valid`` during a core reset.
