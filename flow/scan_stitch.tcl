@@ -288,7 +288,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # small gates left on long wires of the lanes' datapaths miss the period by their slew, so they are sized and buffered here
-repair_timing -setup
+# the logic stays as synthesized, so that the equivalence check can follow it
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_connect
