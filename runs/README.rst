@@ -10,6 +10,10 @@ clock tree, clocks are ideal, so hold slack is shown but not repaired, and
 DRC counts wait for routing. Each run has a record below; ``placed.png`` is
 the layout of placement 3.
 
+The netlist of placement 4 has 66,116 standard cells of 1,053,986 um2 at
+``LANES = 2``, and 63,029 cells of 1,025,801 um2 without buffers, besides
+the 16 SRAMs.
+
 .. list-table::
    :header-rows: 1
 
@@ -23,3 +27,6 @@ the layout of placement 3.
    * - ``place_03.rst``
      - sign-off could not read the DEF; the platform's technology LEF now
        serves every step
+   * - ``place_04.rst``
+     - the setup repair's pin swaps left the equivalence check undecided;
+       the repair now sizes and buffers only

@@ -5,3 +5,5 @@ place_02,"66,141 cells, 10,897 registers",placed,-3.276,-47.576,-0.688,-,-,-,res
 place_02,"66,141 cells, 10,897 registers",placed,-1.273,-10.843,-0.688,-,-,-,setup repair after the stitch
 place_03,"66,141 cells, 10,897 registers",global placement,-1.482,-6.265,-0.724,0.099,-,"2,490,138",platform technology LEF
 place_03,"66,141 cells, 10,897 registers",placed,0.551,0.000,-0.684,0.099,-,"2,548,226",early sign-off passes; scan chains of 1364 fail the check
+place_04,"66,116 cells, 10,897 registers",global placement,-2.153,-44.535,-0.724,0.099,-,"2,493,533",eight threads
+place_04,"66,116 cells, 10,897 registers",placed,0.560,0.000,-0.681,0.099,-,"2,549,376",setup repair without pin swaps; equivalence in 17 s
