@@ -19,6 +19,8 @@ the 16 SRAMs.
 
    * - Record
      - Finding
+   * - ``lanes.rst``
+     - the first synthesis counts at two and three lanes; ``LANES`` is 2
    * - ``place_01.rst``
      - reset and scan enable nets buffered as chains; rebuilt as trees by place
    * - ``place_02.rst``
