@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC LIB.. ; the liberty list ends with the macros
+# the liberty list ends with the srams, since the first file sets the units
 lassign $argv out_dir file_list sdc
 set libraries [lrange $argv 3 end]
 
