@@ -5,7 +5,6 @@ link_design chest
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 
 # core size from the netlist
 proc master_area {name} {
