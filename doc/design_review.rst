@@ -195,3 +195,11 @@ Found while building the model
        Fixed-point formats and Update of one symbol).
      - Model tests of the decay and the covariance pass; every bench run
        against the model.
+   * - M3
+     - Eight chains of at most 1,000 flip-flops hold 8,000, and the first
+       synthesis has 10,897 flip-flops, so eight chains run to 1,363.
+     - medium
+     - Twelve chains (``scan_in[11:0]``, ``scan_out[11:0]``) of at most 1,000
+       flip-flops, which keeps the shift time of a pattern and adds eight
+       pins on the north edge (specification, Modes).
+     - Floorplan check of the placed design (chain count and length).

@@ -136,7 +136,7 @@ Pins
    * - north
      - ``h*``, ``done_irq``, ``clk_core``, ``core_rst_n``, ``test_mode``,
        ``scan_*``
-     - 116
+     - 124
      - 695, from 20 um east of the covariance column to 20 um west of the
        decision SRAM
      - Metal4
@@ -149,7 +149,7 @@ Pins
 Pins stand at least two tracks apart, 0.84 um on Metal3 and 0.96 um on
 Metal4. The west channel offers 56 places for its 52 pins, which is why the
 sample stream enters at one channel and its capture registers sit in the
-strip. The east and north edges use 14% and 16% of their places.
+strip. The east and north edges use 14% and 17% of their places.
 
 Power grid
 ==========
@@ -205,8 +205,8 @@ Scan chains
 
 Every flip-flop becomes its scan twin with asynchronous reset
 (``sg13g2_sdfrbp*``) after the floorplan. After the first global placement
-the flip-flops are cut into eight regions of equal count by alternate cuts in
-x and y, and each chain runs through its region in bands of four rows. The
+the flip-flops are cut into twelve regions of equal count by alternate cuts in
+x and y (in proportion where a cut has an odd number of parts), and each chain runs through its region in bands of four rows. The
 registers of ``hclk`` and ``clk_fe`` in a region sit between two stretches of
 ``clk_core`` registers, behind a lockup latch (``sg13g2_dllrq_1``) that is
 open while the launching clock is low, so that every crossing is one between

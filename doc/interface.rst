@@ -160,9 +160,9 @@ Ports
      - tester
      - north
      - 0 in functional mode; 1 and 1 in shift mode
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
-     - 8, 8
+     - 12, 12
      - tester
      - north
      - scan chains; ``scan_out`` is 0 before scan insertion

@@ -402,13 +402,20 @@ Modes
 -----
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
-are 1 and the tester drives all three clocks at 25 MHz. Every flip-flop is a
-scan flip-flop. There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``)
-of at most 1,000 flip-flops, stitched by placement. A chain changes clock
+are 1 and the tester drives all three clocks at 25 MHz, in phase from one
+source. Every flip-flop is a scan flip-flop. There are twelve chains
+(``scan_in[11:0]``, ``scan_out[11:0]``) of at most 1,000 flip-flops,
+stitched by placement; the design holds about 10,900 flip-flops. A chain changes clock
 domain only through a lockup latch and never ends on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` behind ``chest_cg``, with the test
 enable driven by ``test_mode``. Coarse gates switch off an idle lane's
 engines, the gain unit, the innovation unit and the sample write path.
+
+Physical plan
+-------------
+
+The outline, the macro columns and channels, the pins, the power grid and
+the scan chains are derived in *Antpitta-CHEST floorplan and power grid*.
 
 Memories
 ========

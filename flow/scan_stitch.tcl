@@ -12,7 +12,7 @@ set_routing_layers -signal Metal2-Metal5
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 8
+set chain_count 12
 set chain_limit 1000
 
 proc driver_of {net} {
@@ -80,7 +80,7 @@ foreach inst $flops {
   }
 }
 
-# eight regions of equal count by alternate cuts in x and y
+# regions of equal count by alternate cuts in x and y; an odd number of parts is cut in proportion
 proc split_regions {members axis parts} {
   global place
   if {$parts == 1} {
@@ -90,9 +90,10 @@ proc split_regions {members axis parts} {
     global place
     expr {[lindex [dict get $place $a] $axis] - [lindex [dict get $place $b] $axis]}
   }} $axis] $members]
-  set half [expr {([llength $sorted] + 1) / 2}]
-  concat [split_regions [lrange $sorted 0 $half-1] [expr {1 - $axis}] [expr {$parts / 2}]] \
-         [split_regions [lrange $sorted $half end] [expr {1 - $axis}] [expr {$parts / 2}]]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {([llength $sorted] * $low_parts + $parts - 1) / $parts}]
+  concat [split_regions [lrange $sorted 0 $cut-1] [expr {1 - $axis}] $low_parts] \
+         [split_regions [lrange $sorted $cut end] [expr {1 - $axis}] [expr {$parts - $low_parts}]]
 }
 set regions [split_regions $flops 0 $chain_count]
 

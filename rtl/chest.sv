@@ -44,8 +44,8 @@ module chest #(
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
 );
 
   logic        core_rst_sync_n;
@@ -222,6 +222,6 @@ module chest #(
   );
 
   // scan chains are stitched after placement
-  assign scan_out = 8'd0;
+  assign scan_out = 12'd0;
 
 endmodule
