@@ -270,7 +270,8 @@ Registers
      - RW
      - 0x0
      - [0] ``INIT``: write 1 to set every covariance matrix to ``p0 I``;
-       reads 1 until done. Writing 0 has no effect.
+       reads 1 until done. Writing 0 has no effect. The init that follows a
+       core reset by itself leaves it at 0 and shows in ``INIT_BUSY``.
        [1] ``IRQ_EN``
    * - 0x008
      - ``STATUS``

@@ -236,8 +236,15 @@ records, it is lost without a record and ``STATUS.QUEUE_OVERFLOW`` is set; the
 slots are then no longer aligned with the joint detector, and software must
 reset the core.
 
-The joint detector is expected to send a slot's first midamble beat after the
-slot's last chip has been received and before the next slot's last chip.
+The joint detector is expected to send a slot's first midamble beat at least
+16 ``clk_core`` cycles after the ``clk_fe`` edge that captures the slot's last
+chip, and before the next slot's last chip. After a reset, a slot mark is
+stored once it arrives at least three ``clk_fe`` cycles after ``fe_rst_n``
+rises, or two ``clk_core`` and three ``clk_fe`` cycles after ``core_rst_n``
+rises.
+
+With no active vector a slot sends no tap beats. Its end, which sets
+``SLOT_DONE`` and returns ``mid_ready``, is then the end of its last update.
 
 Schedule and cycle budget
 =========================
@@ -288,7 +295,8 @@ entry i after reading it, so no address is read and written in one cycle.
      - about 850
    * - Slot: midamble load, first fill and 44 updates
      - about 38,000 (limit 49,999)
-   * - Update latency from an idle tracker: decision word, remodulation,
+   * - Update latency, with the decision word sent after the previous
+       update's covariance passes have ended: decision word, remodulation,
        three gain passes, reciprocal, tap updates and 48 beats
      - about 950 (limit 1,200)
 
