@@ -10,12 +10,12 @@ awk '
   /^module chest[ (]/ { in_ports = 1 }
   in_ports && /^ *scan_out[,)]/ { sub(/scan_out/, ""); if ($0 ~ /^ *\);/) { sub(/,[ \t]*$/, "", previous) } else if ($0 ~ /^ *,/) next }
   in_ports && /\);/ { in_ports = 0 }
-  /^ *output \[7:0\] scan_out;/ { sub(/output/, "wire") }
+  /^ *output \[[0-9]+:0\] scan_out;/ { sub(/output/, "wire") }
   NR > 1 { print previous }
   { previous = $0 }
   END { print previous }
 ' "$netlist" > eq_in/netlist.v
-grep -q "wire \[7:0\] scan_out;" eq_in/netlist.v
+grep -Eq "wire \[[0-9]+:0\] scan_out;" eq_in/netlist.v
 
 # where the reference leaves values open, an x of it may take any value, as gatesyn help ref advises
 golden_x=free
