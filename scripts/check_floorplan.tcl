@@ -276,7 +276,8 @@ foreach inst [$block getInsts] {
 set bad {}
 set lengths {}
 set stitched 0
-for {set k 0} {$k < 8} {incr k} {
+set chain_count 12
+for {set k 0} {$k < $chain_count} {incr k} {
   set port [$block findBTerm "scan_in\[$k\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
