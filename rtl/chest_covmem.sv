@@ -177,7 +177,7 @@ module chest_covmem #(
   // return stage to each reader
   for (genvar r = 0; r < READERS; r++) begin : g_reader
     logic [2:0]  pending;
-    logic [2:0]  macro [3];
+    logic [2:0][2:0] macro;
     logic [31:0] data;
 
     always_ff @(posedge clk or negedge rst_n) begin

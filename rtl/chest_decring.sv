@@ -40,7 +40,7 @@ module chest_decring (
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
   logic [2:0]  data_valid;
-  logic [1:0]  data_cell [3];
+  logic [2:0][1:0] data_cell;
 
   chest_sram_dec u_ram (
     .clk   (clk),
@@ -154,7 +154,11 @@ module chest_decring (
     data_cell[1] <= data_cell[0];
     data_cell[2] <= data_cell[1];
     if (data_valid[2]) begin
-      sym_data[32*data_cell[2] +: 32] <= ram_rdata;
+      case (data_cell[2])
+        2'd0:    sym_data[31:0]  <= ram_rdata;
+        2'd1:    sym_data[63:32] <= ram_rdata;
+        default: sym_data[95:64] <= ram_rdata;
+      endcase
     end
   end
 
