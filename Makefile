@@ -7,7 +7,7 @@ SDC_FUNC := constraints/chest_func.sdc
 SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan scan_swap pdn place picture eqcheck early check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,8 +74,8 @@ $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 	convert $(FLOW)/placed.png -resize 800x -colors 64 $(FLOW)/placed_small.png
 
 # the placed netlist against the rtl, with scan_en held at 0
-eqcheck: $(FLOW)/eqcheck.done
-$(FLOW)/eqcheck.done: $(FLOW)/placed.def $(EQ_TOOL_FILES)
+equivalence: $(FLOW)/equivalence.done
+$(FLOW)/equivalence.done: $(FLOW)/placed.def $(EQ_TOOL_FILES)
 	$(call equivalence,$(FLOW),$(shell cat $(FLOW)/rtl/files.f),placed.v,stages)
 	touch $@
 
@@ -92,9 +92,9 @@ check-floorplan-bad: $(FLOW)/placed.def
 # every step runs, so that one failure does not hide the others
 ci:
 	@status=0; \
-	signoff run signoff/chest.toml --only lock,design,bench || status=1; \
+	signoff run signoff/chest.toml --only lock,design,bench,mutants || status=1; \
 	$(MAKE) place || status=1; \
-	$(MAKE) eqcheck || status=1; \
+	$(MAKE) equivalence || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-bad || status=1; \
