@@ -7,3 +7,5 @@ place_03,"66,141 cells, 10,897 registers",global placement,-1.482,-6.265,-0.724,
 place_03,"66,141 cells, 10,897 registers",placed,0.551,0.000,-0.684,0.099,-,"2,548,226",early sign-off passes; scan chains of 1364 fail the check
 place_04,"66,116 cells, 10,897 registers",global placement,-2.153,-44.535,-0.724,0.099,-,"2,493,533",eight threads
 place_04,"66,116 cells, 10,897 registers",placed,0.560,0.000,-0.681,0.099,-,"2,549,376",setup repair without pin swaps; equivalence in 17 s
+place_05,"66,116 cells, 10,897 registers",global placement,-0.662,-5.443,-0.725,0.0995,-,"2,488,594",twelve scan chains
+place_05,"66,116 cells, 10,897 registers",placed,0.033,0.000,-0.687,0.0995,-,"2,546,649",chains of 908 and 909; floorplan check passes
