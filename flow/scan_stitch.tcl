@@ -292,6 +292,11 @@ repair_design -case_ports
 # the logic stays as synthesized, so that the equivalence check can follow it
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# legalizing the repair's buffers in the crowded lanes undoes part of it, so a second round repairs what moved
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement -verbose
 global_connect
 check_supplies placed

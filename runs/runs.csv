@@ -9,3 +9,6 @@ place_04,"66,116 cells, 10,897 registers",global placement,-2.153,-44.535,-0.724
 place_04,"66,116 cells, 10,897 registers",placed,0.560,0.000,-0.681,0.099,-,"2,549,376",setup repair without pin swaps; equivalence in 17 s
 place_05,"66,116 cells, 10,897 registers",global placement,-0.662,-5.443,-0.725,0.0995,-,"2,488,594",twelve scan chains
 place_05,"66,116 cells, 10,897 registers",placed,0.033,0.000,-0.687,0.0995,-,"2,546,649",chains of 908 and 909; floorplan check passes
+place_06,"66,117 cells, 10,897 registers",global placement,0.455,0.000,-0.720,0.0995,-,"2,488,594",decision ring rewritten for the mutant reading
+place_06,"66,117 cells, 10,897 registers",placed,-1.214,-3.046,-0.693,0.0995,-,"2,546,649",legalization after the repair undid it in lane 1
+place_07,"66,117 cells, 10,897 registers",placed,0.562,0.000,-0.693,0.0988,-,"2,547,070",second repair round after legalization
