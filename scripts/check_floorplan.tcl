@@ -212,7 +212,7 @@ foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
 verdict layers [expr {![llength $bad]}] "signals on Metal1 to Metal5, supply pins on TopMetal1 [join [lrange $bad 0 9] {, }]"
 
 # scan chains: traced from each scan_in through buffers, flip-flops and lockup latches to its scan_out
-# loads of a chain net behind buffers and inverter pairs; an odd number of inverters shows as its own kind
+# loads of a chain net behind buffers, hold delay cells and inverter pairs; an odd number of inverters shows as its own kind
 proc scan_loads {net} {
   set found {}
   set nets [list $net 0]
@@ -229,7 +229,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend nets [[$inst findITerm X] getNet] $inverted
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
