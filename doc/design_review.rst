@@ -135,8 +135,9 @@ Second review
        acknowledges are masked while the far reset is seen (specification,
        Clocks, resets and modes).
      - Bench runs ``reset_ahb`` and ``reset_fe`` with the reset swept over
-       every cycle of a crossing transfer. Randomized synchronizer delays in
-       simulation: not done.
+       every cycle of a crossing transfer; the unit bench of the crossings
+       run again with synchronizers whose first stage resolves a changed
+       input one edge late at random.
    * - S3
      - A reset of one side in mid-slot left the midamble and decision ports
        unable to tell where a slot starts, so decisions of one slot were
