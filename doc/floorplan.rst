@@ -200,6 +200,16 @@ each stacked via takes about 4 um of the Metal2 to Metal5 tracks at the rails
 of its net, which at a pitch of 100.8 um costs 4% of the vertical tracks
 there.
 
+Room for the covariance floor
+=============================
+
+The B0 covariance floor adds a comparator and a multiplexer on each lane's
+write-back path. The write-back registers of the six macros sit in the
+covariance channels, and each channel keeps at least 15% of its rows free, so
+that the added cells can be placed beside their nets. The floorplan check
+holds both: in placement 7 the channels were 41%, 51% and 53% used, and 228 of
+the 240 write-back registers lay in a channel or its mouth.
+
 Scan chains
 ===========
 

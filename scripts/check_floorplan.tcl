@@ -211,6 +211,63 @@ foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
 }
 verdict layers [expr {![llength $bad]}] "signals on Metal1 to Metal5, supply pins on TopMetal1 [join [lrange $bad 0 9] {, }]"
 
+# room for the covariance floor: each covariance channel keeps 15% of its rows free, and the write-back registers sit in the channels
+set pairs_by_height [lsort -integer -index 0 [lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" ? [list [[$inst getBBox] yMin] [$inst getBBox]] : [continue]}
+}]]
+set channels {}
+foreach {low high} $pairs_by_height {
+  set low_box [lindex $low 1]
+  set high_box [lindex $high 1]
+  lappend channels [list [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]]
+}
+set used_text {}
+set bad {}
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      set cells [expr {$cells + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max([$box xMin], $x1)}]
+    set right [expr {min([$box xMax], $x2)}]
+    if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && $right > $left} {
+      set rows [expr {$rows + [um [expr {$right - $left}]] * [um [$box dy]]}]
+    }
+  }
+  set used [expr {$rows > 0 ? 100.0 * $cells / $rows : 100.0}]
+  lappend used_text [format "%.0f%%" $used]
+  if {$used > 85.0} {
+    lappend bad [format "channel at y %.0f um %.0f%% used" [um $y1] $used]
+  }
+}
+set write_back 0
+set in_channel 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_covmem\.b_(wdata|addr)} [$inst getName]]} continue
+  incr write_back
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    # the mouth of a channel reaches 120 um into the logic region
+    if {$x >= $x1 && $x < $x2 + round(120 * $dbu) && $y >= $y1 && $y < $y2} {
+      incr in_channel
+      break
+    }
+  }
+}
+if {$write_back == 0 || $in_channel < 0.9 * $write_back} {
+  lappend bad "$in_channel of $write_back write-back registers in the channels"
+}
+verdict b0_room [expr {[llength $channels] == 3 && ![llength $bad]}] "covariance channels used [join $used_text {, }], $in_channel of $write_back write-back registers in them [join $bad {, }]"
+
 # scan chains: traced from each scan_in through buffers, flip-flops and lockup latches to its scan_out
 # loads of a chain net behind buffers, hold delay cells and inverter pairs; an odd number of inverters shows as its own kind
 proc scan_loads {net} {

@@ -40,6 +40,14 @@ switch $::env(MUTATION) {
       }
     }
   }
+  write_back_east {
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+      if {[regexp {u_covmem\.b_wdata} [$inst getName]]} {
+        $inst setLocation [expr {[$core xMax] - 100000}] [lindex [$inst getLocation] 1]
+      }
+    }
+  }
   long_chain {
     set out [[$block findBTerm "scan_out\[0\]"] getNet]
     set in [[$block findBTerm "scan_in\[1\]"] getNet]
