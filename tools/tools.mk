@@ -31,3 +31,16 @@ equivalence = cd $(realpath $(1)) && mkdir -p eq_in && \
   taskset -c $(CPUS) eqcheck --config eqcheck.yaml > eqcheck.log 2>&1 \
   || { tail -30 eqcheck.log; false; }
 
+
+# simulation: poppy, four states from X, with the kit's cell and SRAM models and no timing
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+
+# control outputs after reset: $(1) the output folder, $(2) a folder of sources with its files.f
+xcheck_sim = mkdir -p $(1) && \
+  poppy sim --top xcheck_tb -nospecify $(SIM_MODELS) \
+    $$(sed 's|^.*/|$(2)/|' $(2)/files.f) tb/xcheck_tb.sv > $(1)/xcheck.log 2>&1 \
+  && grep -q '^XCHECK PASS' $(1)/xcheck.log && grep '^XCHECK [0-9]' $(1)/xcheck.log \
+  || { grep -E '^XCHECK|ERROR|error' $(1)/xcheck.log | head -20; false; }
