@@ -7,7 +7,7 @@ SDC_FUNC := constraints/chest_func.sdc
 SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -88,6 +88,20 @@ check-floorplan: $(FLOW)/placed.def
 
 check-floorplan-bad: $(FLOW)/placed.def
 	sh tests/cases/floorplan/run.sh $(FLOW)
+
+# control outputs known after reset, and a copy without the reset of hresp that must fail it
+XCHECK := build/xcheck
+
+xcheck:
+	$(call xcheck_sim,$(XCHECK),rtl)
+
+xcheck-bad:
+	rm -rf $(XCHECK)/bad_rtl && mkdir -p $(XCHECK)/bad_rtl
+	cp $(RTL_LIST) $(RTL_FILES) $(XCHECK)/bad_rtl/
+	sed -i '94,96{/hresp     <= 1.b0;/d}' $(XCHECK)/bad_rtl/chest_ahb.sv
+	! cmp -s rtl/chest_ahb.sv $(XCHECK)/bad_rtl/chest_ahb.sv
+	if $(call xcheck_sim,$(XCHECK)/bad,$(XCHECK)/bad_rtl); then echo "xcheck passed the copy without the reset of hresp"; false; fi
+	grep -q 'hresp x' $(XCHECK)/bad/xcheck.log
 
 # every step runs, so that one failure does not hide the others
 ci:
