@@ -44,3 +44,11 @@ xcheck_sim = mkdir -p $(1) && \
     $$(sed 's|^.*/|$(2)/|' $(2)/files.f) tb/xcheck_tb.sv > $(1)/xcheck.log 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/xcheck.log && grep '^XCHECK [0-9]' $(1)/xcheck.log \
   || { grep -E '^XCHECK|ERROR|error' $(1)/xcheck.log | head -20; false; }
+
+# scan shift through every chain: $(1) the output folder, $(2) the netlist, $(3) the stitch's chain report
+scan_shift_sim = mkdir -p $(1) && \
+  poppy sim --top scan_shift_tb -nospecify $(SIM_MODELS) $(2) tb/scan_shift_tb.sv \
+    +flops=$$(grep -cE '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(2)) \
+    $$(awk '/^chain/ {sub(":", "", $$2); printf "+length%s=%s ", $$2, $$3}' $(3)) > $(1)/scan_shift.log 2>&1 \
+  && grep -q '^SCAN PASS' $(1)/scan_shift.log && grep '^SCAN' $(1)/scan_shift.log \
+  || { grep -E '^SCAN|ERROR|error' $(1)/scan_shift.log | head -20; false; }
