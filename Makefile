@@ -7,7 +7,7 @@ SDC_FUNC := constraints/chest_func.sdc
 SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad ci clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,6 +102,20 @@ xcheck-bad:
 	! cmp -s rtl/chest_ahb.sv $(XCHECK)/bad_rtl/chest_ahb.sv
 	if $(call xcheck_sim,$(XCHECK)/bad,$(XCHECK)/bad_rtl); then echo "xcheck passed the copy without the reset of hresp"; false; fi
 	grep -q 'hresp x' $(XCHECK)/bad/xcheck.log
+
+# a pattern shifted through each chain of the placed netlist, and a copy with one scan input tied low that must fail it
+SCAN := build/scan_shift
+
+scan-shift: $(FLOW)/placed.def
+	$(call scan_shift_sim,$(SCAN),$(FLOW)/placed.v,$(FLOW)/scan_chains.txt)
+
+scan-shift-bad: $(FLOW)/placed.def
+	mkdir -p $(SCAN)/bad
+	line=$$(grep -n '\.SCD(' $(FLOW)/placed.v | sed -n 5000p | cut -d: -f1) && \
+	  sed "$${line}s/\.SCD([^)]*)/.SCD(1'b0)/" $(FLOW)/placed.v > $(SCAN)/bad/placed.v
+	! cmp -s $(FLOW)/placed.v $(SCAN)/bad/placed.v
+	if $(call scan_shift_sim,$(SCAN)/bad,$(SCAN)/bad/placed.v,$(FLOW)/scan_chains.txt); then echo "scan shift passed the copy with a scan input tied low"; false; fi
+	grep -q '^SCAN chain [0-9]* broken' $(SCAN)/bad/scan_shift.log
 
 # every step runs, so that one failure does not hide the others
 ci:
