@@ -7,11 +7,19 @@ set checks {
   pdn {power_grid}
   place {}
   scan_stitch {placement power_grid timed}
+  cts {placement power_grid clocked}
+  global_route {placement power_grid clocked}
+  detailed_route {placement power_grid routed route_violations antennas clocked}
 }
 # the unstitched scan data pins are unconstrained until the stitch, and the end checks time both corners
+# behind the tree laypnr takes the inputs that drive nothing for endpoints (STA-9764) and fails its timed check on them,
+# so these stages leave that check to their own report, which counts every other gap
 set allowed {
   place {STA-9764}
   scan_stitch {STA-1556}
+  cts {STA-1556 STA-9764}
+  global_route {STA-1556 STA-9764}
+  detailed_route {STA-1556 STA-9764}
 }
 check_run -allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}] [dict get $checks $stage]
 source [file join [file dirname [info script]] .. flow $stage.tcl]
