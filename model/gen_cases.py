@@ -1,4 +1,5 @@
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -254,7 +255,35 @@ def case_corners(seed):
     exact.noise_var = 0
     exact.q = [0xFFFF, 0x8000, 0x0001]
     jobs.append(Job(0, exact, air.slot(exact)))
+
+    # gains beyond 16 bits: decisions orthogonal to one spread symbol, with the diagonal held at
+    # 0xffff, leave the covariance coherent along that symbol, which the last word then sends
+    air = channel.Air(seed + 3, shifts=(0, 11, 11))
+    coherent = air.registers(cell_en=0b001)
+    coherent.noise_var = 0
+    coherent.p0 = 0xFFFF
+    coherent.kalman_cfg = 0
+    coherent.q = [0xFFFF, 0xFFFF, 0xFFFF]
+    words = coherent_decisions(random.Random(seed), 3 * model.SYMBOLS)
+    for n in range(3):
+        slot = air.slot(coherent)
+        slot.decisions = [d & ~0xFFFFFFFF | w for d, w in
+                          zip(slot.decisions, words[n * model.SYMBOLS:(n + 1) * model.SYMBOLS])]
+        jobs.append(Job(INIT if n == 0 else 0, coherent, slot))
     return jobs
+
+
+def coherent_decisions(rng, count):
+    # bent I and Q patterns spread over all 16 chips; each word but the last flips 8 codes of both,
+    # which makes it orthogonal to the unflipped pattern
+    pattern_i = [(k & k >> 1 ^ k >> 2 & k >> 3) & 1 for k in range(16)]
+    pattern_q = [pattern_i[k ^ 5] for k in range(16)]
+    words = []
+    for n in range(count):
+        flips = set(rng.sample(range(16), 8)) if n < count - 1 else set()
+        words.append(sum((pattern_i[k] ^ (k in flips)) << (2 * k) | (pattern_q[k] ^ (k in flips)) << (2 * k + 1)
+                         for k in range(16)))
+    return words
 
 
 CASES = (
