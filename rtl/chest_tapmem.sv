@@ -183,12 +183,22 @@ module chest_tapmem (
     end
   end
 
+  // tap_last is reset so that no control output is unknown before the first beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_last <= 1'b0;
+    end else if (load_direct) begin
+      tap_last <= arrive_last;
+    end else if (load_queue) begin
+      tap_last <= queue[queue_head][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_direct) begin
       tap_data <= rdata;
-      tap_last <= arrive_last;
     end else if (load_queue) begin
-      {tap_last, tap_data} <= queue[queue_head];
+      tap_data <= queue[queue_head][63:0];
     end
     // the tail entry is free whenever a word arrives, so it is written without waiting for tap_ready
     if (arrive) begin
