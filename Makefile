@@ -8,6 +8,7 @@ SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
 .PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
+.PHONY: cts global_route route gds clocks pictures signoff signoff-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -22,6 +23,10 @@ KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FIL
 KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl flow/supply_check.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_cts = $(FLOW)/placed.odb flow/cts.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_detailed_route = $(FLOW)/global_route.odb flow/detailed_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_gds = $(FLOW)/final.def scripts/gds_merge.py
 
 $(FLOW)/%.key: FORCE | $(FLOW)
 	@sha256sum $(KEY_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
@@ -31,6 +36,10 @@ $(FLOW)/scan_swap.key: $(FLOW)/floorplan.odb
 $(FLOW)/pdn.key: $(FLOW)/scan_swap.odb
 $(FLOW)/place.key: $(FLOW)/pdn.odb
 $(FLOW)/scan_stitch.key: $(FLOW)/place.odb
+$(FLOW)/cts.key: $(FLOW)/placed.def
+$(FLOW)/global_route.key: $(FLOW)/cts.odb
+$(FLOW)/detailed_route.key: $(FLOW)/global_route.odb
+$(FLOW)/gds.key: $(FLOW)/final.def
 
 # synthesis and the equivalence reference read one copy of the sources, so that edits in between cannot part them
 $(FLOW)/synth.v: $(FLOW)/synth.key
@@ -60,11 +69,57 @@ $(FLOW)/placed.def: $(FLOW)/scan_stitch.key
 	$(call run_stage,scan_stitch,$(FLOW),$(SDC_FUNC))
 	grep -E '^(scan stitch|placed):' $(FLOW)/scan_stitch.log
 
+$(FLOW)/cts.odb: $(FLOW)/cts.key
+	$(call run_stage,cts,$(FLOW),$(SDC_FUNC))
+	grep -E '^cts:' $(FLOW)/cts.log
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.key
+	$(call run_stage,global_route,$(FLOW),$(SDC_FUNC))
+	grep -E '^(routed_globally|global_route):' $(FLOW)/global_route.log
+
+$(FLOW)/final.def: $(FLOW)/detailed_route.key
+	$(call run_stage,detailed_route,$(FLOW),$(SDC_FUNC))
+	grep -E '^final:' $(FLOW)/detailed_route.log
+
+$(FLOW)/final.gds: $(FLOW)/gds.key
+	$(PYTHON_EXE) scripts/gds_merge.py $(FLOW)/final.def $@ > $(FLOW)/gds_merge.log 2>&1 || { tail -5 $(FLOW)/gds_merge.log; false; }
+	tail -1 $(FLOW)/gds_merge.log
+
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 scan_swap: $(FLOW)/scan_swap.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/placed.def
+cts: $(FLOW)/cts.odb
+global_route: $(FLOW)/global_route.odb
+route: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
+
+# skew and insertion delay at the port registers and the srams, each corner in a session of its own
+CLOCK_CORNERS := slow typ fast
+clock_report = for corner in $(CLOCK_CORNERS); do \
+    CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(2)) CLOCK_SDC=$(abspath $(SDC_FUNC)) CLOCK_REPORT=$(FLOW)/clock_$(1)_$$corner.txt $(3) \
+    taskset -c $(CPUS) openroad -no_init -exit scripts/clock_report.tcl > $(FLOW)/clock_$(1)_$$corner.log 2>&1 & \
+  done; wait; \
+  for corner in $(CLOCK_CORNERS); do test -s $(FLOW)/clock_$(1)_$$corner.txt || { tail -5 $(FLOW)/clock_$(1)_$$corner.log; exit 1; }; done
+clocks: $(FLOW)/clock_cts.txt $(FLOW)/clock_final.txt
+$(FLOW)/clock_cts.txt: $(FLOW)/cts.odb scripts/clock_report.tcl
+	$(call clock_report,cts,$(FLOW)/cts.def,)
+	cat $(foreach corner,$(CLOCK_CORNERS),$(FLOW)/clock_cts_$(corner).txt) > $@
+$(FLOW)/clock_final.txt: $(FLOW)/final.def scripts/clock_report.tcl
+	$(call clock_report,final,$(FLOW)/final.def,CLOCK_ROUTED=1)
+	cat $(foreach corner,$(CLOCK_CORNERS),$(FLOW)/clock_final_$(corner).txt) > $@
+
+# pictures of the routed layout and of the global routes' congestion
+MACRO_VIEWS = $(foreach m,$(MACROS),$(if $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef,$(KIT)/sg13g2_sram/lef/$(m).lef))
+pictures: $(FLOW)/final_small.png $(FLOW)/congestion_small.png
+$(FLOW)/final_small.png: $(FLOW)/final.def flow/picture.tcl
+	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final.png \
+	  openroad -no_init -exit $(abspath flow/picture.tcl) > final_picture.log 2>&1
+	convert $(FLOW)/final.png -resize 800x -colors 64 $@
+$(FLOW)/congestion_small.png: $(FLOW)/global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(FLOW)/global_route.def $(FLOW)/global_route_congestion.rpt $(FLOW)/congestion.ppm $(MACRO_VIEWS)
+	convert $(FLOW)/congestion.ppm -colors 64 $@
 
 # picture of the placed layout
 picture: $(FLOW)/placed.png
@@ -102,6 +157,14 @@ xcheck-bad:
 	! cmp -s rtl/chest_ahb.sv $(XCHECK)/bad_rtl/chest_ahb.sv
 	if $(call xcheck_sim,$(XCHECK)/bad,$(XCHECK)/bad_rtl); then echo "xcheck passed the copy without the reset of hresp"; false; fi
 	grep -q 'hresp x' $(XCHECK)/bad/xcheck.log
+
+# the whole sign-off from the sources to the gds, outside ci; signoff-timing judges a layout's timing in a few minutes
+SIGNOFF_OUT ?= build/signoff/route
+signoff: $(FLOW)/final.gds
+	signoff run signoff/chest.toml
+
+signoff-timing: $(FLOW)/final.def
+	signoff run signoff/chest.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)
 
 # a pattern shifted through each chain of the placed netlist, and a copy with one scan input tied low that must fail it
 SCAN := build/scan_shift

@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree_report.tcl]
+source [file join [file dirname [info script]] supply_check.tcl]
+
+read_db $build/placed.odb
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# sram clock pins leave the register tree: they get a tree of their own from the port, about 0.8 ns ahead,
+# since their data inputs need up to 1.07 ns of hold at the slow corner against 0.37 to 0.46 ns from the registers
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clocks [[lindex [[$iterm getNet] getBTerms] 0] getName] $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# register trees: the cells' fanout limit of 8 holds on clocks too, and the skew bound keeps the builder from spending it on timing
+# no distance between buffers is given: at 160 um the builder chained repeaters into 39 levels and 4.7 ns of latency, against 12 and 1.9 ns
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_cells -root_buf sg13g2_buf_16 -max_skew 0.15 -apply_ndr root_only
+
+# sram trees from a root buffer beside the port; clusters up to 300 um wide keep them four levels deep
+set trees {}
+dict for {port pins} $sram_clocks {
+  set bterm [$block findBTerm $port]
+  set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] sram_${port}_root]
+  set net [odb::dbNet_create $block sram_$port]
+  [$root findITerm A] connect [$bterm getNet]
+  [$root findITerm X] connect $net
+  $net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  $root setLocation [$box xMin] [expr {min([$box yMin], [$die yMax] - 30 * $dbu)}]
+  $root setPlacementStatus PLACED
+  lappend trees [$net getName]
+  puts "cts: [llength $pins] sram clock pins of $port on [$net getName]"
+}
+clock_tree_synthesis -clk_nets $trees -sink_clustering_size 8 -sink_clustering_max_diameter 300 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -max_skew 0.15 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# lead of each sram over the mean of its registers at the slow corner
+dict for {port pins} $sram_clocks {
+  set names [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  set latencies [lmap pin [all_registers -clock $port -edge_triggered -clock_pins] {
+    expr {[get_full_name $pin] in $names ? [continue] : [get_property $pin arrival_max_rise]}
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  foreach name $names {
+    puts [format "cts: %s %.3f ns ahead of the registers' %.3f ns" $name [expr {$mean - [get_property [get_pins $name] arrival_max_rise]}] $mean]
+  }
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree_stage tree
+
+# setup, then hold at both corners; the srams' hold needs the margin
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies cts
+
+estimate_parasitics -placement
+report_tree_stage cts
+
+write_db $build/cts.odb
+write_def $build/cts.def

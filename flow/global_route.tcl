@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree_report.tcl]
+source [file join [file dirname [info script]] supply_check.tcl]
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+
+# crowded Metal2 slows detailed routing most, and Metal5 is the only layer across the srams
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -allow_congestion -congestion_report_file $build/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_tree_stage routed_globally
+
+# repairs on the global routes, then the moved cells routed again
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $build/global_route_antennas.rpt
+check_placement -verbose
+global_connect
+check_supplies global_route
+
+estimate_parasitics -global_routing
+report_tree_stage global_route
+
+write_db $build/global_route.odb
+write_def $build/global_route.def
+write_guides $build/global_route.guide
