@@ -14,12 +14,14 @@ set checks {
 # the unstitched scan data pins are unconstrained until the stitch, and the end checks time both corners
 # behind the tree laypnr takes the inputs that drive nothing for endpoints (STA-9764) and fails its timed check on them,
 # so these stages leave that check to their own report, which counts every other gap
+# the router keeps none of the LEF's density, current density and preferred enclosure rules (DRT-9890), which the decks judge,
+# and the root clock wires taper to the plain rule at their pins (DRT-9919)
 set allowed {
   place {STA-9764}
   scan_stitch {STA-1556}
   cts {STA-1556 STA-9764}
   global_route {STA-1556 STA-9764}
-  detailed_route {STA-1556 STA-9764}
+  detailed_route {STA-1556 STA-9764 DRT-9890 DRT-9919}
 }
 check_run -allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}] [dict get $checks $stage]
 source [file join [file dirname [info script]] .. flow $stage.tcl]
