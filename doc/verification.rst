@@ -24,7 +24,11 @@ the start for at least 200 ns; ``core_rst_n`` and ``fe_rst_n`` rise at
 unrelated moments, and ``hresetn`` rises 0.5 ns after an ``hclk`` edge.
 
 Inputs change 1 ns after the rising edge of their clock, and outputs are
-sampled at the edge. ``test_mode``, ``scan_en`` and ``scan_in`` are 0.
+sampled at the edge. ``scan_en`` and ``scan_in`` are 0, and so is
+``test_mode`` except in the first half of the power-on reset of the
+``saturate`` run. Outside an address phase the AHB master drives other
+addresses, ``hwrite`` and ``hsize`` values with ``htrans`` IDLE, as AHB-Lite
+allows, so that the slave must take them in the address phase alone.
 
 Cases, jobs and slots
 ---------------------
@@ -36,7 +40,12 @@ fail the run before it starts.
 
 The bench sends each job as one slot: its 864 chips with ``fe_slot`` on chip
 0, its 48 midamble beats with ``mid_first`` on beat 0 and its 44 decision
-words with ``dec_first`` on word 0. Two runs send some jobs more than once:
+words with ``dec_first`` on word 0. In the runs without filler chips, 0 to 7
+chips without ``fe_slot`` go ahead of chip 0, counted from the power-on
+reset so that the measurement chips of slot s pass through word s mod 8 of
+the eight-word sample FIFO (s + 2 in ``corners``); the measurement chips of a
+slot all share one word, since they are 16 chips apart. Two runs send some
+jobs more than once:
 
 - In ``reset_core`` and ``reset_all`` a job with the reset-values flag is sent
   once for each reset point, and a core reset cuts every attempt but the last.
@@ -94,7 +103,8 @@ Check groups
        handshakes do the same; ``tap_valid``, ``dec_ready``, ``mid_ready``
        and ``done_irq`` are low during a core reset from its second edge.
        Checks: no unknown level on the handshake outputs; ``done_irq`` low
-       while ``CTRL.IRQ_EN`` is 0
+       while ``CTRL.IRQ_EN`` is 0; the reset levels of the ports with
+       ``test_mode`` 1, which bypasses the reset synchronizers
    * - ahb
      - assertions: ``hreadyout`` high and ``hresp`` OKAY during ``hresetn``
        from its second edge; every NONSEQ transfer waits in its first
@@ -169,8 +179,9 @@ Runs
    * - ``overrun``
      - 4
      - the third slot arrives while both buffers are in use
-     - ``DROP_COUNT`` 1; then seven short slots with no midamble set
-       ``STATUS.QUEUE_OVERFLOW``, which clears on write, and a core reset
+     - ``DROP_COUNT`` 1; then short slots with no midamble: four fill the
+       queue and leave ``STATUS.QUEUE_OVERFLOW`` clear, the fifth and the
+       sixth are lost and each sets it, and it clears on write; a core reset
        returns the registers to their reset values
    * - ``cells``
      - 3
@@ -185,11 +196,13 @@ Runs
      - register tests, below
    * - ``saturate``
      - 2
-     - an idle cell with AR shift 0 and q = 0x4000
-     - its saturated diagonal shows in the taps of both slots
+     - an idle cell with AR shift 0 and q = 0x4000; ``test_mode`` 1 for the
+       first 100 ns of the power-on reset
+     - its saturated diagonal shows in the taps of both slots; the reset
+       levels hold in test mode
    * - ``corners``
-     - 3
-     - arithmetic limits of the reciprocal, innovation and taps
+     - 6
+     - arithmetic limits of the reciprocal, innovation, gain and taps
      - taps only
 
 Reset points
@@ -293,8 +306,11 @@ Not checked
 ===========
 
 - The covariance contents, other than through the taps of later updates.
-- Scan and test mode, ``scan_out``, and ``hburst`` and ``hprot`` values
-  other than 0 and 0b0011.
+- Scan shift and capture, and ``scan_out``, which the scan shift
+  simulation covers on the placed netlist; ``test_mode`` only during a
+  reset, since with ``test_mode`` 1 the clock gates stay open and the
+  registers that they load take data in every cycle. ``hburst`` and
+  ``hprot`` values other than 0 and 0b0011.
 - SEQ transfers and bursts; only single NONSEQ transfers and one pipelined
   pair.
 - ``CTRL.INIT`` and ``STATUS.INIT_BUSY`` during the init that follows a
@@ -316,6 +332,11 @@ another folder with its own file list, ``PERIOD_NS`` sets the core period,
 and ``BUILD_FLAGS`` and ``RUN_FLAGS`` pass options to the tool and the runs.
 ``+verbose`` prints a trace line for each slot, reset and long stall, and
 ``+cases=DIR`` reads the cases from another folder.
+
+``make xcheck`` runs the four-state check after reset and ``make
+scan-shift`` the scan shift of the placed netlist, both in the team's
+event-driven simulator; ``make xcheck-bad`` and ``make scan-shift-bad`` run
+them on a broken copy, which must fail.
 
 Results
 =======
@@ -385,3 +406,205 @@ register runs also with seeds 1 to 9. A broken expected tap, a moved
 run, and so do a design that ignores ``fe_rst_n``, one that ignores
 ``hresetn`` after power-on, one that answers a register write without a wait
 cycle, and one that raises ``tap_valid`` during a core reset.
+
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. A mutant survives when every run passes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - seed 1
+     - 28 of 30 caught
+     - 15 of 20 caught
+   * - seed 2
+     - 28 of 30 caught (26 before the bench changes below)
+     - 17 of 20 caught (15 before)
+
+Four survivors of the second draw showed gaps in the bench, which now
+catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Gap
+     - Caught by
+   * - bit 40 of FIFO word 3 stuck at 0
+     - without filler chips every measurement chip went through FIFO word 7
+     - chips ahead of the slot mark, in ``overrun`` and ``corners``
+   * - the test-mode reset bypass of ``core_rst_n`` stuck at 1
+     - ``test_mode`` was never 1
+     - the reset levels with ``test_mode`` 1, in ``saturate``
+   * - the AHB request address loaded outside the address phase
+     - the master held ``haddr`` after the address phase
+     - other address and control values outside address phases, every run
+   * - a lost slot still pushes a slot record
+     - the overflow flag was read once, after several lost slots
+     - the second lost slot after a clear, in ``overrun``
+
+The other survivors change nothing that a port shows under the conditions of
+the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Draw
+     - Mutant
+     - Why no port shows it
+   * - 1
+     - ``word_last`` of the innovation unit takes the inverse of its next
+       value
+     - it is read two cycles after a tap word returns, and words return at
+       most every other cycle, so the value is inverted back before it is
+       read
+   * - 1
+     - the clock gate of FIFO word 7 always enabled
+     - the word is loaded again at every ``clk_fe`` edge, but the core reads
+       it within four core cycles (28.6 ns), before the next edge at
+       32.6 ns; it costs power only, and would show with a core period above
+       about 8.1 ns
+   * - 1
+     - bit 1 of lane 1's gain slot pointer inverted
+     - with six active vectors lane 1 may run its gain passes as slots 2, 0,
+       1; each slot keeps its vector and gain buffer, so the taps are the
+       same and only move by up to 39 cycles, and the specification gives
+       the schedule as rules and approximate cycle counts
+   * - 1
+     - the innovation register of the reciprocal loaded in every enabled
+       cycle
+     - the innovation of the antenna does not change from the start of its
+       reciprocal to the end of the product, since the next innovation
+       starts after the last tap write
+   * - 1
+     - read enable of sample macro 7 high while it is written
+     - the macro's output changes only while its buffer is filled, when no
+       read of it is pending, and its data is taken only two cycles after a
+       read
+   * - 1
+     - the symbol request of the sequencer not reset
+     - the clock runs through a reset of at least 200 ns, so the register
+       takes the idle sequencer's 0 at the first edge, before the decision
+       ring leaves reset
+   * - 1
+     - the active vectors of the innovation unit loaded in every cycle
+     - they follow ``CELL_EN`` as latched at the slot's first midamble beat,
+       which does not change while the unit runs
+   * - 2
+     - the read pipeline flag of covariance reader 0 not reset
+     - as the symbol request: the lanes request nothing during a reset, and
+       zeros fill the flag at the first edges
+   * - 2
+     - port B of covariance macro 2 clocked on the falling edge
+     - the write lands half a cycle early at the same address; no matrix is
+       read and written at one address in one cycle, so no read falls in
+       that half cycle
+   * - 2
+     - the chip counter of the sample buffer not reset
+     - it is loaded at every slot mark before it is used, and holds during
+       the reset
+   * - 2
+     - the gain unit's tap memory grant ignores midamble writes
+     - a tap update never meets a midamble load: ``mid_ready`` is low from
+       the 48th beat until the slot's last update has ended
+   * - 2
+     - a chip register of the innovation unit loaded in the cycles without
+       a returned word
+     - it loads in the cycle before the word returns, with the same word
+       index, and is read in the cycle after
+
+Coverage
+========
+
+All twelve runs together reach 99.8% of the RTL's lines (1,387 of 1,390) and
+99.5% of its branches (624 of 627). The saturation of the gain in the lanes
+is reached by the last slots of ``corners`` and the reset bypass of test mode
+by ``saturate``. The three points left are reached by no input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Why no input reaches it
+   * - ``chest_gain``, the clamp of s at 2^28 - 1
+     - s stays below 2^27: R << 5 is below 2^21 and each of the three t is
+       at most 2^24
+   * - ``chest_gain``, a tap memory request left waiting
+     - the tap memory refuses the gain unit only during a midamble write,
+       which never meets a tap update
+   * - ``chest_seq``, the default of the state machine
+     - no input leads to the three unused state codes
+
+With these three excluded, lines and branches are at 100%.
+
+Four-state check after reset
+============================
+
+``tb/xcheck_tb.sv`` runs the RTL with the kit's cell and SRAM models in four
+states, every register starting unknown. All inputs are driven to known
+levels, and the three resets are low for 200 ns from the start. From the
+second ``clk_fe`` edge on, at every edge of each clock, ``dec_ready``,
+``mid_ready``, ``tap_valid``, ``tap_last``, ``hreadyout``, ``hresp``,
+``done_irq`` and ``scan_out`` must be 0 or 1. After the resets the check
+waits 3,000 core cycles for the initialization, writes and reads
+``NOISE_VAR``, and ends 100 cycles later. An unknown level, a crash or a
+missing summary line fails it. A copy of the RTL without the reset of
+``hresp`` fails it with ``hresp`` unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - the RTL
+     - fails: ``tap_last`` is unknown from power-on until the first tap beat,
+       since its register in ``chest_tapmem`` has no reset; the other seven
+       outputs are known at all 5,661 samples
+   * - a copy with a reset on ``tap_last``
+     - passes, 5,661 samples
+   * - a copy without the reset of ``hresp``
+     - fails, ``hresp`` unknown during ``hresetn``
+
+The check leaves out the data outputs (``tap_data``, ``hrdata``), unknown
+inputs, traffic other than one register write and read, and the netlists,
+whose random and all-ones starts the sign-off gate-level runs cover.
+
+Scan shift
+==========
+
+``tb/scan_shift_tb.sv`` runs the placed netlist, ``build/flow/placed.v``,
+with the kit's cell and SRAM models and no timing, in shift mode:
+``test_mode`` and ``scan_en`` at 1, the three clocks from one 40 ns clock in
+phase, and the resets held high. It shifts a different pseudo-random stream
+into each of the twelve chains for 2,200 cycles and finds, for each chain,
+the delay at which ``scan_out`` repeats ``scan_in``; the delay plus one is
+the chain's length, and every bit after the chain has filled must match. A
+chain fails when no delay up to 1,100 cycles fits, when it is longer than
+1,000, or when its length differs from the stitch report
+(``scan_chains.txt``); the run fails when the chains do not hold every
+flip-flop of the netlist. A copy of the netlist with the scan input of one
+flip-flop tied low fails it on chain 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+   * - 0 to 7, 9 to 11
+     - 908
+   * - 8
+     - 909
+   * - all
+     - 10,897, every flip-flop of the netlist
+
+The routed netlist gives the same lengths. The shift leaves out capture
+cycles, resets during the shift, timing on the chain links and the lockup
+latches, which static timing covers in the ``shift`` mode, and the test
+patterns themselves.
