@@ -563,11 +563,10 @@ missing summary line fails it. A copy of the RTL without the reset of
 
    * - Design
      - Result
-   * - the RTL
-     - fails: ``tap_last`` is unknown from power-on until the first tap beat,
-       since its register in ``chest_tapmem`` has no reset; the other seven
-       outputs are known at all 5,661 samples
-   * - a copy with a reset on ``tap_last``
+   * - the RTL before ``tap_last`` had a reset
+     - fails: ``tap_last`` is unknown from power-on until the first tap beat;
+       the other seven outputs are known at all 5,661 samples
+   * - the RTL since ``tap_last`` has a reset
      - passes, 5,661 samples
    * - a copy without the reset of ``hresp``
      - fails, ``hresp`` unknown during ``hresetn``
