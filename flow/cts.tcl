@@ -14,11 +14,13 @@ set dbu [$block getDbUnitsPerMicron]
 # sram clock pins leave the register tree: they get a tree of their own from the port, about 0.8 ns ahead,
 # since their data inputs need up to 1.07 ns of hold at the slow corner against 0.37 to 0.46 ns from the registers
 set sram_clocks {}
+set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
       dict lappend sram_clocks [[lindex [[$iterm getNet] getBTerms] 0] getName] $iterm
+      lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       $iterm disconnect
     }
   }
@@ -53,14 +55,33 @@ clock_tree_synthesis -clk_nets $trees -sink_clustering_size 8 -sink_clustering_m
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the tester drives the three clocks in phase from one source, so the short hclk and clk_fe trees get buffers at their roots
+# until their registers' mean latency at the slow corner comes within half a buffer of the core's
+proc mean_latency {clock} {
+  global sram_pins
+  set latencies [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    expr {[get_full_name $pin] in $sram_pins ? [continue] : [get_property $pin arrival_max_rise]}
+  }]
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+set core_latency [mean_latency clk_core]
+foreach port {hclk clk_fe} {
+  set before [mean_latency $port]
+  set count 0
+  while {$core_latency - [mean_latency $port] > 0.08 && $count < 40} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name ${port}_delay -net_name ${port}_delayed
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "cts: %s delayed by %d buffers from %.3f to %.3f ns, the core's registers at %.3f ns" $port $count $before [mean_latency $port] $core_latency]
+}
+
 # lead of each sram over the mean of its registers at the slow corner
 dict for {port pins} $sram_clocks {
-  set names [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-  set latencies [lmap pin [all_registers -clock $port -edge_triggered -clock_pins] {
-    expr {[get_full_name $pin] in $names ? [continue] : [get_property $pin arrival_max_rise]}
-  }]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  foreach name $names {
+  set mean [mean_latency $port]
+  foreach iterm $pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts [format "cts: %s %.3f ns ahead of the registers' %.3f ns" $name [expr {$mean - [get_property [get_pins $name] arrival_max_rise]}] $mean]
   }
 }

@@ -19,9 +19,11 @@ estimate_parasitics -global_routing
 report_tree_stage routed_globally
 
 # repairs on the global routes, then the moved cells routed again
-repair_design
+# limits keep a fifth in hand, also on the buffers that the timing repair adds: these came out of extraction up to 19% over
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+repair_design -cap_margin 20 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -6,6 +6,10 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# the kit's extra rules run on one core and take most of an hour at this size; a release over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
