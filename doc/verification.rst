@@ -19,8 +19,9 @@ Clocks and resets
 ``clk_core`` runs at the period given by ``+period_ns`` (7.142 ns by
 default), ``hclk`` at 12.5 ns and ``clk_fe`` at 32.552 ns. Each clock starts
 after a random part of its period, drawn from ``+seed``, so the phases
-between the domains change from seed to seed. All three resets are low from
-the start for at least 200 ns; ``core_rst_n`` and ``fe_rst_n`` rise at
+between the domains change from seed to seed. All three resets fall at time
+0, so that an asynchronous reset acts on every register at once, and stay
+low for at least 200 ns; ``core_rst_n`` and ``fe_rst_n`` rise at
 unrelated moments, and ``hresetn`` rises 0.5 ns after an ``hclk`` edge.
 
 Inputs change 1 ns after the rising edge of their clock, and outputs are
@@ -351,7 +352,7 @@ Results
    * - ``workload``
      - pass
      - slot_cycles 36,983
-     - 0.9
+     - 1.0
    * - ``latency``
      - pass
      - update_latency_cycles 991
@@ -359,11 +360,11 @@ Results
    * - ``reset_core``
      - pass
      -
-     - 1.3
+     - 1.5
    * - ``reset_fe``
      - pass
      -
-     - 0.9
+     - 1.0
    * - ``reset_ahb``
      - pass
      -
@@ -371,7 +372,7 @@ Results
    * - ``reset_all``
      - pass
      -
-     - 1.0
+     - 1.2
    * - ``backpressure``
      - pass
      -
@@ -383,7 +384,7 @@ Results
    * - ``cells``
      - pass
      -
-     - 0.7
+     - 0.8
    * - ``regs``
      - pass
      -
@@ -395,17 +396,19 @@ Results
    * - ``corners``
      - pass
      -
-     - 0.8
+     - 1.4
 
-All twelve runs take about 11 s in Verilator and 18 s in the team's
-event-driven simulator. They give the same verdicts and figures with the
-bench's variables started random or all ones, with core periods of 6.9, 10
-and 20 ns, and in both simulators; the reset, back-pressure, overrun and
-register runs also with seeds 1 to 9. A broken expected tap, a moved
-``tap_last``, a missing case file and a malformed case line each fail the
-run, and so do a design that ignores ``fe_rst_n``, one that ignores
-``hresetn`` after power-on, one that answers a register write without a wait
-cycle, and one that raises ``tap_valid`` during a core reset.
+All twelve runs take about 11.5 s in Verilator and 51 s in the team's
+event-driven simulator, which compiles for each run. They give the same
+verdicts and figures with every register and variable started random or all
+ones, with core periods of 6.9, 10 and 20 ns, and in both simulators; the
+reset, back-pressure, overrun and register runs also with seeds 1 to 9. A
+broken expected tap, a moved ``tap_last``, a missing case file and a
+malformed case line each fail the run, and so do a design that ignores
+``fe_rst_n``, one that ignores ``hresetn`` after power-on, one that answers a
+register write without a wait cycle, one that raises ``tap_valid`` during a
+core reset, and one whose reset bypass holds the core out of reset in test
+mode.
 
 Mutants
 =======
