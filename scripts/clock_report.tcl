@@ -27,12 +27,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# routed layouts are extracted, placed ones estimated
-source $platform/setRC.tcl
+# routed layouts are extracted with the kit's rules, placed ones estimated; the timer sees an extraction only through spef
 if {[info exists ::env(CLOCK_ROUTED)]} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 
