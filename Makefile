@@ -8,7 +8,7 @@ SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
 .PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
-.PHONY: cts global_route route gds clocks pictures signoff signoff-timing
+.PHONY: cts global_route route eco gds clocks pictures signoff signoff-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -26,6 +26,7 @@ KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl fl
 KEY_cts = $(FLOW)/placed.odb flow/cts.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_detailed_route = $(FLOW)/global_route.odb flow/detailed_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_eco = $(FLOW)/routed.odb flow/eco.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_gds = $(FLOW)/final.def scripts/gds_merge.py
 
 $(FLOW)/%.key: FORCE | $(FLOW)
@@ -39,6 +40,7 @@ $(FLOW)/scan_stitch.key: $(FLOW)/place.odb
 $(FLOW)/cts.key: $(FLOW)/placed.def
 $(FLOW)/global_route.key: $(FLOW)/cts.odb
 $(FLOW)/detailed_route.key: $(FLOW)/global_route.odb
+$(FLOW)/eco.key: $(FLOW)/routed.odb
 $(FLOW)/gds.key: $(FLOW)/final.def
 
 # synthesis and the equivalence reference read one copy of the sources, so that edits in between cannot part them
@@ -77,9 +79,13 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.key
 	$(call run_stage,global_route,$(FLOW),$(SDC_FUNC))
 	grep -E '^(routed_globally|global_route):' $(FLOW)/global_route.log
 
-$(FLOW)/final.def: $(FLOW)/detailed_route.key
+$(FLOW)/routed.odb: $(FLOW)/detailed_route.key
 	$(call run_stage,detailed_route,$(FLOW),$(SDC_FUNC))
-	grep -E '^final:' $(FLOW)/detailed_route.log
+	grep -E '^routed:' $(FLOW)/detailed_route.log
+
+$(FLOW)/final.def: $(FLOW)/eco.key
+	$(call run_stage,eco,$(FLOW),$(SDC_FUNC))
+	grep -E '^final:' $(FLOW)/eco.log
 
 $(FLOW)/final.gds: $(FLOW)/gds.key
 	$(PYTHON_EXE) scripts/gds_merge.py $(FLOW)/final.def $@ > $(FLOW)/gds_merge.log 2>&1 || { tail -5 $(FLOW)/gds_merge.log; false; }
@@ -92,7 +98,8 @@ pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/placed.def
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
-route: $(FLOW)/final.def
+route: $(FLOW)/routed.odb
+eco: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 
 # skew and insertion delay at the port registers and the srams, each corner in a session of its own

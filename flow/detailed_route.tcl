@@ -17,12 +17,11 @@ global_connect
 detailed_route -output_drc $build/detailed_route_drc.rpt -verbose 1
 check_antennas -report_file $build/detailed_route_antennas.rpt
 global_connect
-check_supplies final
+check_supplies routed
 
 # the router's patches are lost to extraction, so the layout is written first
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/routed.odb
+write_def $build/routed.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_tree_stage final
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
+report_tree_stage routed

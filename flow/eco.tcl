@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree_report.tcl]
+source [file join [file dirname [info script]] supply_check.tcl]
+
+read_db $build/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set block [ord::get_db_block]
+remove_fillers
+
+# reset pins that a port reaches through buffers alone
+proc reset_pins {port} {
+  set pins {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend pins "[$inst getName]/RESET_B"
+      }
+    }
+  }
+  return $pins
+}
+
+# shift mode times the core reset against the registers' mean clock, and the synchronizer's leaf comes 0.14 ns later
+# at the fast corner, where removal missed by 5 ps; a delay cell before its pins costs nothing against the 7 ns bound of functional mode
+insert_buffer -load_pins [reset_pins core_rst_n] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name core_reset_delay -net_name core_reset_delayed
+detailed_placement
+
+# slew and load limits on the extracted wires, where long nets came out over them; the repair routes what it changes
+repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
+  -design_args {-cap_margin 10 -slew_margin 10}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+check_antennas -report_file $build/eco_antennas.rpt
+global_connect
+check_supplies final
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_tree_stage final
