@@ -190,7 +190,7 @@ scan-shift-bad: $(FLOW)/placed.def
 # every step runs, so that one failure does not hide the others
 ci:
 	@status=0; \
-	signoff run signoff/chest.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage || status=1; \
 	$(MAKE) place || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) early || status=1; \

@@ -107,3 +107,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
+
+[[coverage.exclude]]
+module = "chest_gain"
+text = ["else if (sum[33:28] != 6'd0)"]
+reason = "s stays below 2^27 from any input: R << 5 is below 2^21 and each of the three t is at most 2^24, so the clamp at 2^28 - 1 is never taken"
+
+[[coverage.exclude]]
+module = "chest_gain"
+text = ["if (!tm_req || tm_gnt) begin"]
+reason = "the tap memory refuses the gain unit only during a midamble write, and a tap update never meets a midamble load, since mid_ready is low from the 48th beat until the slot's last update has ended"
+
+[[coverage.exclude]]
+module = "chest_seq"
+text = ["default: state_next = INIT_START;"]
+reason = "no input leads to the three unused state codes"
