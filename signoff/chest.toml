@@ -122,3 +122,13 @@ reason = "the tap memory refuses the gain unit only during a midamble write, and
 module = "chest_seq"
 text = ["default: state_next = INIT_START;"]
 reason = "no input leads to the three unused state codes"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "only word transfers are served, so the byte address is not read; burst type and protection are not used; htrans[1] alone tells a transfer from IDLE and BUSY"
