@@ -32,14 +32,20 @@ proc reset_pins {port} {
   return $pins
 }
 
+# slew and load limits on the extracted wires, with 15% in hand since sign-off's slow corner reads 12% more capacitance;
+# the routed repair below routes what changed and repairs what is left
+extract_parasitics -ext_model_file $rules -for_timing
+global_route -start_incremental
+repair_design -cap_margin 15 -slew_margin 15
+
 # shift mode times the core reset against the registers' mean clock, and the synchronizer's leaf comes 0.14 ns later
 # at the fast corner, where removal missed by 5 ps; a delay cell before its pins costs nothing against the 7 ns bound of functional mode
 insert_buffer -load_pins [reset_pins core_rst_n] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name core_reset_delay -net_name core_reset_delayed
 detailed_placement
+global_route -end_incremental
 
-# slew and load limits on the extracted wires, where long nets came out over them; the repair routes what it changes
 repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
-  -design_args {-cap_margin 10 -slew_margin 10}
+  -design_args {-cap_margin 15 -slew_margin 15}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
