@@ -12,3 +12,4 @@ place_05,"66,116 cells, 10,897 registers",placed,0.033,0.000,-0.687,0.0995,-,"2,
 place_06,"66,117 cells, 10,897 registers",global placement,0.455,0.000,-0.720,0.0995,-,"2,488,594",decision ring rewritten for the mutant reading
 place_06,"66,117 cells, 10,897 registers",placed,-1.214,-3.046,-0.693,0.0995,-,"2,546,649",legalization after the repair undid it in lane 1
 place_07,"66,117 cells, 10,897 registers",placed,0.562,0.000,-0.693,0.0988,-,"2,547,070",second repair round after legalization
+place_08,"66,158 cells, 10,897 registers",placed,-1.028,-5.203,-0.686,-,-,-,trial: synchronizer stages kept off stretch ends; not in this revision
