@@ -19,11 +19,12 @@ estimate_parasitics -global_routing
 report_tree_stage routed_globally
 
 # repairs on the global routes, then the moved cells routed again
-# limits keep a fifth in hand, also on the buffers that the timing repair adds: these came out of extraction up to 19% over
-repair_design -cap_margin 20 -slew_margin 20
+# limits keep a fifth in hand, also on the buffers that the timing repair adds: these came out of extraction up to 19% over;
+# no wire runs over 600 um unbuffered, since sign-off read 2.69 ns of slew at the far end of a 990 um net that the repair took for 1.57
+repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 600 -case_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
-repair_design -cap_margin 20 -slew_margin 20
+repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 600 -case_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
