@@ -32,3 +32,6 @@ the 16 SRAMs.
    * - ``place_04.rst``
      - the setup repair's pin swaps left the equivalence check undecided;
        the repair now sizes and buffers only
+   * - ``route_01.rst``
+     - clock trees with an early SRAM tree, routing, ECO and the first whole
+       sign-off runs; crossings open on two scan chain joins

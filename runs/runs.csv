@@ -13,3 +13,8 @@ place_06,"66,117 cells, 10,897 registers",global placement,0.455,0.000,-0.720,0.
 place_06,"66,117 cells, 10,897 registers",placed,-1.214,-3.046,-0.693,0.0995,-,"2,546,649",legalization after the repair undid it in lane 1
 place_07,"66,117 cells, 10,897 registers",placed,0.562,0.000,-0.693,0.0988,-,"2,547,070",second repair round after legalization
 place_08,"66,158 cells, 10,897 registers",placed,-1.028,-5.203,-0.686,-,-,-,trial: synchronizer stages kept off stretch ends; not in this revision
+route_01,"66,158 cells, 10,897 registers",clock tree,0.565,0.000,0.100,-,-,"2,596,805",SRAM tree from the port 0.76 to 0.80 ns ahead; hclk and clk_fe delayed at their roots to the core's latency
+route_01,"66,158 cells, 10,897 registers",global route,0.100,0.000,0.084,0 edges,-,"2,619,810",wires over 600 um buffered; 13 tracks over at the strip before repair
+route_01,"66,158 cells, 10,897 registers",routed,0.548,0.000,0.067,-,0,"2,619,837",no router violation in 54 s
+route_01,"66,158 cells, 10,897 registers",ECO,0.547,0.000,0.067,-,0,"2,619,906",slew and load on extracted wires; delay cell for shift-mode removal of the core reset
+route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_2: crossings open on two scan chain joins; all else passes
