@@ -274,6 +274,8 @@ Unchecked
 =========
 
 The kit's extra DRC rules and the density rules were not run. The RTL check
-rests on random cycles for 618 of its 36,818 compare points. The sign-off
-run used the committed sources with an empty ``tb/pending`` taken out of its
-copy, since sign-off refuses two lists of open items.
+rests on random cycles for 618 of its 36,818 compare points. ``full_1`` ran
+on a copy of the committed sources without the empty ``tb/pending``, since
+sign-off refuses two lists of open items; ``full_2`` ran in the checkout. The
+SRAMs' hold at the slow corner is met by the early tree and delay cells, but
+how much of the 0.1 ns hold margin each SRAM input keeps was not reported.
