@@ -37,8 +37,8 @@ First review
      - high
      - ``hresetn`` is used directly in ``hclk`` and its release is timed.
      - Bench run ``reset_ahb`` (write and read in the first cycle after
-       release, read back). Recovery and removal on ``hresetn``: open until
-       the routed sign-off.
+       release, read back). Recovery and removal on ``hresetn`` pass in the
+       first whole sign-off run.
    * - R3
      - A one-sided reset cleared the far half of a crossing at an arbitrary
        moment: a waiting read never ended or ended OKAY with zero data, a
@@ -81,14 +81,18 @@ First review
        channels end against a covariance macro with only Metal5 left.
      - high
      - The same strip gives every channel an exit on Metal2 to Metal4.
-     - Global route with no overflow: open until routing.
+     - Global route of route 1 with no edge over capacity; its congestion
+       map is in the run record.
    * - R9
      - Macro data inputs need up to 1.07 ns of hold at the slow corner and
        missed by 0.15 to 0.3 ns with the macro clock 0.5 ns early.
      - medium
      - Macro clock pins tapped about 1.0 ns ahead of the register leaves;
        delay cells at the fast corner.
-     - Hold at the slow and fast corners after the clock tree: open.
+     - Hold at the slow and fast corners of the first whole sign-off run
+       (+0.003 ns at the fast corner). The SRAM tree reaches the macros 0.68
+       to 0.80 ns ahead of the register leaves, short of the planned 1.0 ns;
+       delay cells cover the rest.
    * - R10
      - The cell limit of 62,000 is twice the estimate.
      - medium
