@@ -100,8 +100,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/chest_func.sdc",
-   "constraints/chest_shift.sdc"
+   "constraints/chest_func.sdc"
   ]
  },
  "goal": {
