@@ -18,3 +18,4 @@ route_01,"66,158 cells, 10,897 registers",global route,0.100,0.000,0.084,0 edges
 route_01,"66,158 cells, 10,897 registers",routed,0.548,0.000,0.067,-,0,"2,619,837",no router violation in 54 s
 route_01,"66,158 cells, 10,897 registers",ECO,0.547,0.000,0.067,-,0,"2,619,906",slew and load on extracted wires; delay cell for shift-mode removal of the core reset
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_2: crossings open on two scan chain joins; all else passes
+route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_3: SIGNOFF OPEN with 29 checks passed; crossings open on two scan chain joins
