@@ -94,7 +94,7 @@ module chest_lane #(
 
   // covariance engine control
   logic [7:0]                     cp_received;
-  logic [6:1]                     c_valid;
+  logic [7:1]                     c_valid;
   logic [3:0]                     gb_index;
 
   // covariance engine datapath
@@ -107,33 +107,35 @@ module chest_lane #(
   logic                           row_start;
   logic [31:0]                    g_next;
   logic [3:1][31:0]               c_g_i;
-  logic [4:1][31:0]               c_p;
-  logic [6:1]                     c_diag;
+  logic [5:1][31:0]               c_p;
+  logic [7:1]                     c_diag;
   logic [15:0]                    c3_w_re;
   logic [15:0]                    c3_w_im;
   logic signed [24:0]             c4_re_high;
   logic signed [25:0]             c4_re_low;
   logic signed [24:0]             c4_im_high;
   logic signed [25:0]             c4_im_low;
-  logic signed [16:0]             c4_p_re;
-  logic signed [16:0]             c4_p_im;
-  logic signed [34:0]             c4_d_re;
-  logic signed [34:0]             c4_d_im;
-  logic signed [18:0]             c5_d_re;
-  logic signed [18:0]             c5_d_im;
-  logic signed [18:0]             c5_term_re;
-  logic signed [18:0]             c5_term_im;
-  logic signed [18:0]             c5_carry_re;
-  logic signed [18:0]             c5_carry_im;
-  logic signed [18:0]             c6_t_re;
-  logic signed [18:0]             c6_t_im;
-  logic signed [19:0]             c6_term_re;
-  logic signed [19:0]             c6_term_im;
-  logic signed [19:0]             c6_carry_re;
-  logic signed [19:0]             c6_carry_im;
-  logic signed [19:0]             c6_noise;
-  logic signed [19:0]             c6_f_re;
-  logic signed [19:0]             c6_f_im;
+  logic signed [33:0]             c5_product_re;
+  logic signed [33:0]             c5_product_im;
+  logic signed [16:0]             c5_p_re;
+  logic signed [16:0]             c5_p_im;
+  logic signed [34:0]             c5_d_re;
+  logic signed [34:0]             c5_d_im;
+  logic signed [18:0]             c6_d_re;
+  logic signed [18:0]             c6_d_im;
+  logic signed [18:0]             c6_term_re;
+  logic signed [18:0]             c6_term_im;
+  logic signed [18:0]             c6_carry_re;
+  logic signed [18:0]             c6_carry_im;
+  logic signed [18:0]             c7_t_re;
+  logic signed [18:0]             c7_t_im;
+  logic signed [19:0]             c7_term_re;
+  logic signed [19:0]             c7_term_im;
+  logic signed [19:0]             c7_carry_re;
+  logic signed [19:0]             c7_carry_im;
+  logic signed [19:0]             c7_noise;
+  logic signed [19:0]             c7_f_re;
+  logic signed [19:0]             c7_f_im;
   logic [15:0]                    out_re;
   logic [15:0]                    out_im;
 
@@ -340,16 +342,16 @@ module chest_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cp_received <= 8'd0;
-      c_valid <= 6'd0;
+      c_valid <= 7'd0;
       cp_wr_ce <= 1'b0;
       cp_wr_addr <= 8'hff;
       cp_done <= 1'b0;
     end else begin
       if (cp_rd_valid)
         cp_received <= cp_received + 8'd1;
-      c_valid <= {c_valid[5:1], cp_rd_valid};
-      cp_wr_ce <= c_valid[6];
-      if (c_valid[6])
+      c_valid <= {c_valid[6:1], cp_rd_valid};
+      cp_wr_ce <= c_valid[7];
+      if (c_valid[7])
         cp_wr_addr <= cp_wr_addr + 8'd1;
       cp_done <= cp_wr_ce && cp_wr_addr == 8'd255;
     end
@@ -383,9 +385,9 @@ module chest_lane #(
   end
 
   always_ff @(posedge cov_clk) begin
-    for (int k = 2; k <= 4; k++)
+    for (int k = 2; k <= 5; k++)
       c_p[k] <= c_p[k - 1];
-    for (int k = 2; k <= 6; k++)
+    for (int k = 2; k <= 7; k++)
       c_diag[k] <= c_diag[k - 1];
     for (int k = 2; k <= 3; k++)
       c_g_i[k] <= c_g_i[k - 1];
@@ -421,52 +423,58 @@ module chest_lane #(
     .im_low  (c4_im_low)
   );
 
+  // product parts joined in a stage of their own, so that the subtraction is one add
+  always_ff @(posedge cov_clk) begin
+    c5_product_re <= (34'(c4_re_high) <<< 8) + 34'(c4_re_low);
+    c5_product_im <= (34'(c4_im_high) <<< 8) + 34'(c4_im_low);
+  end
+
   // P - round15(product) in one sum: adding 2^14 - 1 turns the floor of the rounded
   // product into the ceiling of its negation
-  assign c4_p_re = c_diag[4] ? {1'b0, c_p[4][15:0]} : {c_p[4][15], c_p[4][15:0]};
-  assign c4_p_im = {c_p[4][31], c_p[4][31:16]};
-  assign c4_d_re = (c4_p_re <<< 15) + 35'sh3fff - (c4_re_high <<< 8) - c4_re_low;
-  assign c4_d_im = (c4_p_im <<< 15) + 35'sh3fff - (c4_im_high <<< 8) - c4_im_low;
+  assign c5_p_re = c_diag[5] ? {1'b0, c_p[5][15:0]} : {c_p[5][15], c_p[5][15:0]};
+  assign c5_p_im = {c_p[5][31], c_p[5][31:16]};
+  assign c5_d_re = (c5_p_re <<< 15) + 35'sh3fff - c5_product_re;
+  assign c5_d_im = (c5_p_im <<< 15) + 35'sh3fff - c5_product_im;
 
   always_ff @(posedge cov_clk) begin
-    c5_d_re <= c4_d_re[33:15];
-    c5_d_im <= c4_d_im[33:15];
+    c6_d_re <= c5_d_re[33:15];
+    c6_d_im <= c5_d_im[33:15];
   end
 
   // decay(t, n) = t + ~(t >>> n) + 1 - t[n-1], so each step is one sum with a carry in
-  assign c5_term_re = cp_shift_q == 4'd0 ? 19'sd0 : ~(c5_d_re >>> cp_shift_q);
-  assign c5_term_im = cp_shift_q == 4'd0 ? 19'sd0 : ~(c5_d_im >>> cp_shift_q);
-  assign c5_carry_re = cp_shift_q != 4'd0 && !c5_d_re[cp_shift_q - 4'd1] ? 19'sd1 : 19'sd0;
-  assign c5_carry_im = cp_shift_q != 4'd0 && !c5_d_im[cp_shift_q - 4'd1] ? 19'sd1 : 19'sd0;
+  assign c6_term_re = cp_shift_q == 4'd0 ? 19'sd0 : ~(c6_d_re >>> cp_shift_q);
+  assign c6_term_im = cp_shift_q == 4'd0 ? 19'sd0 : ~(c6_d_im >>> cp_shift_q);
+  assign c6_carry_re = cp_shift_q != 4'd0 && !c6_d_re[cp_shift_q - 4'd1] ? 19'sd1 : 19'sd0;
+  assign c6_carry_im = cp_shift_q != 4'd0 && !c6_d_im[cp_shift_q - 4'd1] ? 19'sd1 : 19'sd0;
 
   always_ff @(posedge cov_clk) begin
-    c6_t_re <= c5_d_re + c5_term_re + c5_carry_re;
-    c6_t_im <= c5_d_im + c5_term_im + c5_carry_im;
+    c7_t_re <= c6_d_re + c6_term_re + c6_carry_re;
+    c7_t_im <= c6_d_im + c6_term_im + c6_carry_im;
   end
 
   // second decay step, process noise and saturation
-  assign c6_term_re = cp_shift_q == 4'd0 ? 20'sd0 : ~(c6_t_re >>> cp_shift_q);
-  assign c6_term_im = cp_shift_q == 4'd0 ? 20'sd0 : ~(c6_t_im >>> cp_shift_q);
-  assign c6_carry_re = cp_shift_q != 4'd0 && !c6_t_re[cp_shift_q - 4'd1] ? 20'sd1 : 20'sd0;
-  assign c6_carry_im = cp_shift_q != 4'd0 && !c6_t_im[cp_shift_q - 4'd1] ? 20'sd1 : 20'sd0;
-  assign c6_noise = c_diag[6] ? {4'd0, cp_q_q} : 20'd0;
-  assign c6_f_re = c6_t_re + c6_term_re + c6_carry_re + c6_noise;
-  assign c6_f_im = c6_t_im + c6_term_im + c6_carry_im;
+  assign c7_term_re = cp_shift_q == 4'd0 ? 20'sd0 : ~(c7_t_re >>> cp_shift_q);
+  assign c7_term_im = cp_shift_q == 4'd0 ? 20'sd0 : ~(c7_t_im >>> cp_shift_q);
+  assign c7_carry_re = cp_shift_q != 4'd0 && !c7_t_re[cp_shift_q - 4'd1] ? 20'sd1 : 20'sd0;
+  assign c7_carry_im = cp_shift_q != 4'd0 && !c7_t_im[cp_shift_q - 4'd1] ? 20'sd1 : 20'sd0;
+  assign c7_noise = c_diag[7] ? {4'd0, cp_q_q} : 20'd0;
+  assign c7_f_re = c7_t_re + c7_term_re + c7_carry_re + c7_noise;
+  assign c7_f_im = c7_t_im + c7_term_im + c7_carry_im;
 
   // the diagonal is real
   always_comb begin
-    if (c_diag[6])
-      out_re = c6_f_re[19] ? 16'h0000 : c6_f_re[18:16] != 3'd0 ? 16'hffff : c6_f_re[15:0];
-    else if (c6_f_re[19:15] != {5{c6_f_re[19]}})
-      out_re = {c6_f_re[19], {15{~c6_f_re[19]}}};
+    if (c_diag[7])
+      out_re = c7_f_re[19] ? 16'h0000 : c7_f_re[18:16] != 3'd0 ? 16'hffff : c7_f_re[15:0];
+    else if (c7_f_re[19:15] != {5{c7_f_re[19]}})
+      out_re = {c7_f_re[19], {15{~c7_f_re[19]}}};
     else
-      out_re = c6_f_re[15:0];
-    if (c_diag[6])
+      out_re = c7_f_re[15:0];
+    if (c_diag[7])
       out_im = 16'h0000;
-    else if (c6_f_im[19:15] != {5{c6_f_im[19]}})
-      out_im = {c6_f_im[19], {15{~c6_f_im[19]}}};
+    else if (c7_f_im[19:15] != {5{c7_f_im[19]}})
+      out_im = {c7_f_im[19], {15{~c7_f_im[19]}}};
     else
-      out_im = c6_f_im[15:0];
+      out_im = c7_f_im[15:0];
   end
 
   always_ff @(posedge cov_clk) begin
