@@ -110,10 +110,36 @@ proc serpentine {members} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# synchronizer stages that feed a further stage: their output may reach only that stage, so no lockup latch
+# or scan output may follow them in a chain (the database keeps the bracket of a register's name escaped)
+set inner {}
+foreach inst $flops {
+  if {![regexp {\.stage\\?\[} [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  set from [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  if {$from ne "" && [regexp {\.stage\\?\[} [[$from getInst] getName]]} {
+    dict set inner [$from getInst] 1
+  }
+}
+
+# moves a register that may not end a stretch away from its end
+proc settle_end {stretch} {
+  global inner
+  for {set i [expr {[llength $stretch] - 1}]} {$i >= 0} {incr i -1} {
+    if {![dict exists $inner [lindex $stretch $i]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    return $stretch
+  }
+  concat [lreplace $stretch $i $i] [list [lindex $stretch $i]]
+}
+
 # a chain runs through its core registers, and each other domain's registers sit between two core stretches,
 # so that every crossing is one between the core and another domain
 proc chain_order {members} {
-  global domain asynchronous
+  global domain asynchronous inner
   set core {}
   set other {}
   foreach inst [serpentine $members] {
@@ -130,16 +156,16 @@ proc chain_order {members} {
   foreach clock [concat [lsort [dict keys $other]] {{}}] {
     incr index
     set end [expr {[llength $core] * $index / $stretches}]
-    lappend order {*}[lrange $core $start $end-1]
+    lappend order {*}[settle_end [lrange $core $start $end-1]]
     set start $end
     if {$clock ne ""} {
-      lappend order {*}[dict get $other $clock]
+      lappend order {*}[settle_end [dict get $other $clock]]
     }
   }
 
   # the last register is no synchronizer stage
   for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-    if {![dict exists $asynchronous [lindex $order $i]]} {
+    if {![dict exists $asynchronous [lindex $order $i]] && ![dict exists $inner [lindex $order $i]]} {
       break
     }
   }
