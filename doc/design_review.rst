@@ -208,3 +208,11 @@ Found while building the model
        flip-flops, which keeps the shift time of a pattern and adds eight
        pins on the north edge (specification, Modes).
      - Floorplan check of the placed design (chain count and length).
+   * - M4
+     - The covariance engine's subtraction stage held a four-operand sum of
+       35 bits, against the pipelining rule, and its slack moved by a
+       nanosecond with any change of placement (placement 6 and 8).
+     - medium
+     - The product's parts are joined in a stage of their own, so the
+       subtraction is one add.
+     - Lane unit bench; placement and sign-off of route 2.

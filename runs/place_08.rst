@@ -31,7 +31,6 @@ of this revision on the same netlist:
 
 That stage holds a reduction of three operands and a carry-propagate add of
 35 bits, more than the specification's pipelining rule allows, so its slack
-moves by a nanosecond with any change of placement. The trial stitch stays
-out of this revision. The next RTL change splits that stage in two, and the
-stitch change goes in with it; until then the two crossings items stand in
-the pending list.
+moves by a nanosecond with any change of placement. The trial stitch was
+held back until that stage was split in two; both went in together
+(route 2).

@@ -19,3 +19,4 @@ route_01,"66,158 cells, 10,897 registers",routed,0.548,0.000,0.067,-,0,"2,619,83
 route_01,"66,158 cells, 10,897 registers",ECO,0.547,0.000,0.067,-,0,"2,619,906",slew and load on extracted wires; delay cell for shift-mode removal of the core reset
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_2: crossings open on two scan chain joins; all else passes
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_3: SIGNOFF OPEN with 29 checks passed; crossings open on two scan chain joins
+route_02,"66,168 cells, 11,045 registers",sign-off,-0.366,-0.575,0.064,0 edges,0,"2,619,906",full_4 and full_5: crossings pass; setup misses on the sample buffer read multiplexer
