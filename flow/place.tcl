@@ -12,6 +12,33 @@ buffer_ports
 # the stitch builds the scan enable tree by place, after this placement
 set_dont_touch scan_en
 
+# each covariance macro's write-back registers stay in the channel that its pins face, where the
+# covariance floor of the next stepping will be added beside them; the placer keeps other cells out of the region
+set block [ord::get_db_block]
+set covariance {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_covmem\.u_ram([0-5])\.u_macro} [$inst getName] -> vector]} {
+    dict set covariance $vector [$inst getBBox]
+  }
+}
+foreach pair {{0 1} {2 3} {4 5}} {
+  lassign $pair low high
+  set low_box [dict get $covariance $low]
+  set high_box [dict get $covariance $high]
+  if {[$low_box yMin] > [$high_box yMin]} {
+    lassign [list $high_box $low_box] low_box high_box
+  }
+  set region [odb::dbRegion_create $block "write_back_$low$high"]
+  odb::dbBox_create $region [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]
+  set group [odb::dbGroup_create $region "write_back_$low$high"]
+  foreach inst [$block getInsts] {
+    if {[regexp "u_covmem\\.b_(wdata|addr)\\\\?\\\[($low|$high)\\\\?\\\]" [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "place: [llength [$group getInsts]] write-back registers of macros $low and $high in their channel"
+}
+
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 estimate_parasitics -placement

@@ -20,3 +20,4 @@ route_01,"66,158 cells, 10,897 registers",ECO,0.547,0.000,0.067,-,0,"2,619,906",
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_2: crossings open on two scan chain joins; all else passes
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_3: SIGNOFF OPEN with 29 checks passed; crossings open on two scan chain joins
 route_02,"66,168 cells, 11,045 registers",sign-off,-0.366,-0.575,0.064,0 edges,0,"2,619,906",full_4 and full_5: crossings pass; setup misses on the sample buffer read multiplexer
+place_09,"66,168 cells, 11,045 registers",placed,0.425,0.000,-0.678,-,-,-,write-back registers held in a region over their channel
