@@ -206,9 +206,11 @@ Room for the covariance floor
 The B0 covariance floor adds a comparator and a multiplexer on each lane's
 write-back path. The write-back registers of the six macros sit in the
 covariance channels, and each channel keeps at least 15% of its rows free, so
-that the added cells can be placed beside their nets. The floorplan check
-holds both: in placement 7 the channels were 41%, 51% and 53% used, and 228 of
-the 240 write-back registers lay in a channel or its mouth.
+that the added cells can be placed beside their nets. The placement stage holds
+the 80 write-back registers of each facing pair in a region over its channel,
+and the placer keeps other cells out of that region. The floorplan check
+holds both: in placement 9 the channels were 4% used and all 240 write-back
+registers lay in them.
 
 Scan chains
 ===========
