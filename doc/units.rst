@@ -315,7 +315,8 @@ buffer of a complete record (a dropped record holds none); ``queue_overflow``
 ``rec_pop`` pulses in that cycle, and words that arrive while
 ``fe_reset_seen`` is high are ignored. Read port: ``rd_req`` (pulse),
 ``rd_buffer``, ``rd_chip[9:0]``; ``rd_valid`` (pulse), ``rd_data[47:0]`` from
-a flip-flop.
+a flip-flop. The read data passes two register stages: one 48-bit register
+for each pair of neighbouring macros, then the final 4:1 multiplexer.
 
 chest_seq
 ---------
@@ -343,7 +344,7 @@ Latencies
    * - ``chest_samplebuf``
      - ``rd_req``
      - ``rd_valid``
-     - 4
+     - 5
    * - ``chest_decring``
      - ``sym_req``
      - ``sym_valid``

@@ -53,8 +53,10 @@ module chest_samplebuf (
   logic        read_en;
   logic [2:0]  read_macro;
   logic [7:0]  read_addr;
-  logic [1:0]  read_pending;
+  logic [2:0]  read_pending;
   logic [2:0]  read_macro_delay [2];
+  logic [1:0]  read_pair;
+  logic [47:0] pair_data [4];
   logic [7:0]  ram_ce;
   logic [7:0]  ram_we;
   logic [7:0]  ram_read;
@@ -172,22 +174,38 @@ module chest_samplebuf (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en      <= 1'b0;
-      read_pending <= 2'd0;
+      read_pending <= 3'd0;
       rd_valid     <= 1'b0;
     end else begin
       read_en      <= rd_req;
-      read_pending <= {read_pending[0], read_en};
-      rd_valid     <= read_pending[1];
+      read_pending <= {read_pending[1:0], read_en};
+      rd_valid     <= read_pending[2];
     end
   end
 
+  // Two register stages after the macros: each pair of neighbouring macros
+  // has its own 48-bit register placed beside it, and the final 4:1
+  // multiplexer reads those registers. A single 8:1 multiplexer over the
+  // whole sample column missed setup at the slow corner.
   always_ff @(posedge clk) begin
     read_macro          <= {rd_buffer, rd_chip[9:8]};
     read_addr           <= rd_chip[7:0];
     read_macro_delay[0] <= read_macro;
     read_macro_delay[1] <= read_macro_delay[0];
-    if (read_pending[1]) begin
-      rd_data <= ram_rdata[read_macro_delay[1]];
+    read_pair           <= read_macro_delay[1][2:1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (read_pending[1] && read_macro_delay[1][2:1] == 2'(p)) begin
+        pair_data[p] <= read_macro_delay[1][0] ? ram_rdata[2 * p + 1] : ram_rdata[2 * p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending[2]) begin
+      rd_data <= pair_data[read_pair];
     end
   end
 

@@ -167,7 +167,7 @@ module tb_samplebuf;
         rd_buffer = read_buffer;
         rd_chip = 10'(read_list[read_next]);
         read_expected.push_back(stored[read_buffer][read_list[read_next]]);
-        read_due.push_back(cycle + 4);
+        read_due.push_back(cycle + 5);
         read_next++;
       end else if (read_next == read_count && read_due.size() == 0) begin
         reading = 0;
