@@ -26,25 +26,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set utilization 0.56
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-
-# 3:2 die, with margins of whole sites and rows around the core
+# The outline is fixed at RTL freeze. It was derived from the frozen netlist
+# (67,046 cells, 11,240 registers) at 56% starting utilization of cells, scan
+# growth and macros: a 3:2 die with margins of 21 sites and 3 rows around the
+# core, rounded to whole rows and sites. Later netlists keep it; the stage
+# stops if one would start above 58%.
 set row_height 3.78
 set site_width 0.48
+set rows 454
+set sites 5392
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set offset [expr {3 * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$offset + sqrt($offset ** 2 + 6 * $core_area)) / 3}]
-set rows [expr {round($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set start_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $scan_growth $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * $start_utilization}]]
+if {$start_utilization > 0.58} {
+  error [format "floorplan: the netlist starts at %.1f%% of the fixed core, above 58%%" [expr {100 * $start_utilization}]]
+}
 
 initialize_floorplan -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_x $margin_x] -site CoreSite
 
