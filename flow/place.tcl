@@ -12,8 +12,10 @@ buffer_ports
 # the stitch builds the scan enable tree by place, after this placement
 set_dont_touch scan_en
 
-# each covariance macro's write-back registers stay in the channel that its pins face, where the
-# covariance floor of the next stepping will be added beside them; the placer keeps other cells out of the region
+# each covariance pair's write-back registers stay in a band of eight rows across the middle of the
+# channel that the pair's pins face, where the covariance floor of the next stepping will be added beside
+# them; the placer keeps other cells out of the band, and the rest of the channel stays open to the
+# crossbar and the read-data registers
 set block [ord::get_db_block]
 set covariance {}
 foreach inst [$block getInsts] {
@@ -28,8 +30,12 @@ foreach pair {{0 1} {2 3} {4 5}} {
   if {[$low_box yMin] > [$high_box yMin]} {
     lassign [list $high_box $low_box] low_box high_box
   }
+  set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  set middle [expr {([$low_box yMax] + [$high_box yMin]) / 2}]
+  set band_bottom [expr {$core_y + round(double($middle - $core_y) / $row_pitch - 4) * $row_pitch}]
   set region [odb::dbRegion_create $block "write_back_$low$high"]
-  odb::dbBox_create $region [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]
+  odb::dbBox_create $region [$low_box xMin] $band_bottom [$low_box xMax] [expr {$band_bottom + 8 * $row_pitch}]
   set group [odb::dbGroup_create $region "write_back_$low$high"]
   foreach inst [$block getInsts] {
     if {[regexp "u_covmem\\.b_(wdata|addr)\\\\?\\\[($low|$high)\\\\?\\\]" [$inst getName]]} {
