@@ -12,9 +12,9 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 set block [ord::get_db_block]
 remove_fillers
 
-# reset pins that a port reaches through buffers alone
+# reset pins that a port reaches through buffers alone, by the net that drives them
 proc reset_pins {port} {
-  set pins {}
+  set pins [dict create]
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -25,7 +25,7 @@ proc reset_pins {port} {
       if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        lappend pins "[$inst getName]/RESET_B"
+        dict lappend pins [$net getName] "[$inst getName]/RESET_B"
       }
     }
   }
@@ -40,7 +40,15 @@ repair_design -cap_margin 15 -slew_margin 15
 
 # shift mode times the core reset against the registers' mean clock, and the synchronizer's leaf comes 0.14 ns later
 # at the fast corner, where removal missed by 5 ps; a delay cell before its pins costs nothing against the 7 ns bound of functional mode
-insert_buffer -load_pins [reset_pins core_rst_n] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name core_reset_delay -net_name core_reset_delayed
+# the slew repair above may have split those pins over buffers, so each net gets its own delay cell
+set index 0
+dict for {net pins} [reset_pins core_rst_n] {
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name core_reset_delay_$index -net_name core_reset_delayed_$index
+  incr index
+}
+if {$index == 0} {
+  error "eco: no reset pin found behind core_rst_n"
+}
 detailed_placement
 global_route -end_incremental
 
