@@ -168,23 +168,29 @@ xcheck-bad:
 # the whole sign-off from the sources to the gds, outside ci; signoff-timing judges a layout's timing in a few minutes
 SIGNOFF_OUT ?= build/signoff/route
 signoff: $(FLOW)/final.gds
-	signoff run signoff/chest.toml
+	@status=0; \
+	signoff run signoff/chest.toml || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) clocks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 signoff-timing: $(FLOW)/final.def
 	signoff run signoff/chest.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)
 
-# a pattern shifted through each chain of the placed netlist, and a copy with one scan input tied low that must fail it
+# a pattern shifted through each chain of the final netlist, and a copy with one scan input tied low that must fail it
 SCAN := build/scan_shift
 
-scan-shift: $(FLOW)/placed.def
-	$(call scan_shift_sim,$(SCAN),$(FLOW)/placed.v,$(FLOW)/scan_chains.txt)
+scan-shift: $(FLOW)/final.def
+	$(call scan_shift_sim,$(SCAN),$(FLOW)/final.v,$(FLOW)/scan_chains.txt)
 
-scan-shift-bad: $(FLOW)/placed.def
+scan-shift-bad: $(FLOW)/final.def
 	mkdir -p $(SCAN)/bad
-	line=$$(grep -n '\.SCD(' $(FLOW)/placed.v | sed -n 5000p | cut -d: -f1) && \
-	  sed "$${line}s/\.SCD([^)]*)/.SCD(1'b0)/" $(FLOW)/placed.v > $(SCAN)/bad/placed.v
-	! cmp -s $(FLOW)/placed.v $(SCAN)/bad/placed.v
-	if $(call scan_shift_sim,$(SCAN)/bad,$(SCAN)/bad/placed.v,$(FLOW)/scan_chains.txt); then echo "scan shift passed the copy with a scan input tied low"; false; fi
+	line=$$(grep -n '\.SCD(' $(FLOW)/final.v | sed -n 5000p | cut -d: -f1) && \
+	  sed "$${line}s/\.SCD([^)]*)/.SCD(1'b0)/" $(FLOW)/final.v > $(SCAN)/bad/final.v
+	! cmp -s $(FLOW)/final.v $(SCAN)/bad/final.v
+	if $(call scan_shift_sim,$(SCAN)/bad,$(SCAN)/bad/final.v,$(FLOW)/scan_chains.txt); then echo "scan shift passed the copy with a scan input tied low"; false; fi
 	grep -q '^SCAN chain [0-9]* broken' $(SCAN)/bad/scan_shift.log
 
 # every step runs, so that one failure does not hide the others
