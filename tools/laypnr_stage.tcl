@@ -26,4 +26,24 @@ set allowed {
   eco {STA-1556 STA-9764 DRT-9890 DRT-9919}
 }
 check_run -allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}] [dict get $checks $stage]
+
+# steps that only this tool has; the stage scripts name them by purpose
+proc flow_hook {name args} {
+  switch $name {
+    tracks {
+      align_tracks
+    }
+    routed_repair {
+      # sign-off reads 12% more wire capacitance at the slow corner than the extraction here, which left
+      # it 0.44 to 0.48 ns below the stage's own figure on the sample buffer's read path in two runs
+      lassign $args rules
+      repair_routed_timing -rounds 3 -setup_margin 0.5 -extract_args [list -ext_model_file $rules] \
+        -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -design_args {-cap_margin 15 -slew_margin 15}
+    }
+    default {
+      error "flow_hook: no step $name"
+    }
+  }
+}
+
 source [file join [file dirname [info script]] .. flow $stage.tcl]
