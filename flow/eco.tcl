@@ -52,8 +52,9 @@ if {$index == 0} {
 detailed_placement
 global_route -end_incremental
 
-repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
-  -design_args {-cap_margin 15 -slew_margin 15}
+# setup, hold, slew and load repaired on extracted wires in rounds that route and extract again,
+# with a setup margin for the capacitance that sign-off adds at the slow corner
+flow_hook routed_repair $rules
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

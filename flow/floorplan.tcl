@@ -56,7 +56,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_pitch 0.48 -y_pitch 0.42
 }
 make_tracks TopMetal1
-align_tracks
+# tracks moved into step with the rows where they miss the cells' pins
+flow_hook tracks
 set_routing_layers -signal Metal2-Metal5
 
 # macros by master and instance name
