@@ -113,13 +113,63 @@ proc serpentine {members} {
 # synchronizer stages that feed a further stage: their output may reach only that stage, so no lockup latch
 # or scan output may follow them in a chain (the database keeps the bracket of a register's name escaped)
 set inner {}
+set stage_before {}
 foreach inst $flops {
   if {![regexp {\.stage\\?\[} [$inst getName]]} continue
   set net [[$inst findITerm D] getNet]
   set from [expr {$net eq "NULL" ? "" : [driver_of $net]}]
   if {$from ne "" && [regexp {\.stage\\?\[} [[$from getInst] getName]]} {
     dict set inner [$from getInst] 1
+    if {[dict exists $domain [$from getInst]] && [dict get $domain [$from getInst]] eq [dict get $domain $inst]} {
+      dict set stage_before $inst [$from getInst]
+    }
   }
+}
+
+# a stage goes into the region of the stage that it feeds, so that the chain can run from one to the other
+set stage_after {}
+dict for {later earlier} $stage_before {
+  dict set stage_after $earlier $later
+}
+proc last_stage {inst} {
+  global stage_after
+  while {[dict exists $stage_after $inst]} {
+    set inst [dict get $stage_after $inst]
+  }
+  return $inst
+}
+set region_of {}
+for {set k 0} {$k < [llength $regions]} {incr k} {
+  foreach inst [lindex $regions $k] {
+    dict set region_of $inst $k
+  }
+}
+set regions [lmap members $regions {
+  lmap inst $members { expr {[dict get $region_of [last_stage $inst]] == [dict get $region_of $inst] ? $inst : [continue]} }
+}]
+dict for {inst k} $region_of {
+  set home [dict get $region_of [last_stage $inst]]
+  if {$home != $k} {
+    lset regions $home [concat [lindex $regions $home] [list $inst]]
+  }
+}
+
+# each stage sits in its chain just ahead of the stage that it feeds, whose scan input it then drives as well
+proc group_stages {members} {
+  global stage_before stage_after
+  set grouped {}
+  foreach inst $members {
+    if {[dict exists $stage_after $inst]} continue
+    set run [list $inst]
+    while {[dict exists $stage_before [lindex $run 0]]} {
+      set run [linsert $run 0 [dict get $stage_before [lindex $run 0]]]
+    }
+    lappend grouped {*}$run
+  }
+  if {[llength $grouped] != [llength $members]} {
+    error "scan stitch: grouping the synchronizer stages lost registers"
+  }
+  return $grouped
 }
 
 # moves a register that may not end a stretch away from its end
@@ -142,7 +192,7 @@ proc chain_order {members} {
   global domain asynchronous inner
   set core {}
   set other {}
-  foreach inst [serpentine $members] {
+  foreach inst [group_stages [serpentine $members]] {
     if {[dict get $domain $inst] eq "clk_core"} {
       lappend core $inst
     } else {
