@@ -60,7 +60,9 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # the read pointer and the core reset reach the front end through synchronizers, so the wire delay is bounded by the core period
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
-# the clocks are asynchronous, so no hold relation exists between them
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {hclk clk_fe}]
-# the clocks are asynchronous, so no hold relation exists between them
-set_false_path -hold -from [get_clocks {hclk clk_fe}] -to [get_clocks clk_core]
+# the clocks are asynchronous, so no hold relation exists between them; in shift mode one tester clock drives
+# all three trees, so each crossing path is held at 0.5 ns or more to outlast the skew between the trees
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {hclk clk_fe}]
+# the clocks are asynchronous, so no hold relation exists between them; in shift mode one tester clock drives
+# all three trees, so each crossing path is held at 0.5 ns or more to outlast the skew between the trees
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks {hclk clk_fe}] -to [get_clocks clk_core]

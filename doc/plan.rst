@@ -413,9 +413,14 @@ In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1 and the tester drives all three clocks at 25 MHz, in phase from one
 source. Every flip-flop is a scan flip-flop. There are twelve chains
 (``scan_in[11:0]``, ``scan_out[11:0]``) of at most 1,000 flip-flops,
-stitched by placement; the design holds about 10,900 flip-flops. A chain changes clock
+stitched by placement; the design holds 11,240 flip-flops. A chain changes clock
 domain only through a lockup latch and never ends on a synchronizer's first
-stage. Clock gates are ``sg13g2_slgcp_1`` behind ``chest_cg``, with the test
+stage. The stages of one synchronizer lie in one chain in their own order, so
+that a stage's scan output drives only the next stage. Because one tester
+clock drives all three clock trees in shift mode, every path between two
+domains is held to at least 0.5 ns at every corner, which outlasts the skew
+between the trees. The functional constraints state this bound in place of a
+hold check between the asynchronous clocks. Clock gates are ``sg13g2_slgcp_1`` behind ``chest_cg``, with the test
 enable driven by ``test_mode``. Coarse gates switch off an idle lane's
 engines, the gain unit, the innovation unit and the sample write path.
 
