@@ -8,7 +8,7 @@ SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
 .PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
-.PHONY: cts global_route route eco gds clocks pictures signoff signoff-timing
+.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,6 +164,10 @@ xcheck-bad:
 	! cmp -s rtl/chest_ahb.sv $(XCHECK)/bad_rtl/chest_ahb.sv
 	if $(call xcheck_sim,$(XCHECK)/bad,$(XCHECK)/bad_rtl); then echo "xcheck passed the copy without the reset of hresp"; false; fi
 	grep -q 'hresp x' $(XCHECK)/bad/xcheck.log
+
+# supply feed points of the ir drop analysis, written from the routed layout into the sign-off configuration
+feed-points: $(FLOW)/final.def
+	python3 scripts/feed_points.py $(FLOW)/final.def signoff/chest_feed.toml
 
 # the whole sign-off from the sources to the gds, outside ci; signoff-timing judges a layout's timing in a few minutes
 SIGNOFF_OUT ?= build/signoff/route

@@ -88,3 +88,12 @@ supply grid. Its supply pins are the TopMetal1 straps, which the top reaches
 from TopMetal2. TopMetal2 is free over the whole block. The static IR drop
 inside the block is held to 3% of the supply on each rail; the top's own drop
 adds to it.
+
+The block's drop is computed with the supply fed only where the top's
+TopMetal2 straps cross the block's TopMetal1 straps. The top must run
+horizontal TopMetal2 straps of each rail over the block at most 200 um apart,
+with vias to every TopMetal1 strap of the same net that they cross. The
+analysis places the VDD straps 100 um above the die's bottom edge and every
+200 um from there, and the VSS straps 100 um above each VDD strap.
+``scripts/feed_points.py`` writes these points from the routed DEF into the
+sign-off configuration.

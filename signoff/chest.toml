@@ -1,4 +1,4 @@
-include = "signoff/chest.limits.toml"
+include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml"]
 design = "design.json"
 
 [files]
