@@ -8,7 +8,10 @@ with 5% on-chip variation (hold at the fast corner as well), the placement
 overflow, the router's DRC count and the area of the cells. Before the
 clock tree, clocks are ideal, so hold slack is shown but not repaired, and
 DRC counts wait for routing. Each run has a record below; ``placed.png`` is
-the layout of placement 3.
+the layout of placement 3, ``route_01.png`` and ``route_03.png`` the routed
+layouts of routes 1 and 3, and the ``_congestion.png`` files the congestion
+maps of their global routing. ``signoff.csv`` holds the figures of the last
+whole sign-off run that recorded them.
 
 The netlist of placement 4 has 66,116 standard cells of 1,053,986 um2 at
 ``LANES = 2``, and 63,029 cells of 1,025,801 um2 without buffers, besides
@@ -35,3 +38,18 @@ the 16 SRAMs.
    * - ``route_01.rst``
      - clock trees with an early SRAM tree, routing, ECO and the first whole
        sign-off runs; crossings open on two scan chain joins
+   * - ``place_05.rst``
+     - eight chains of 1,000 cannot hold the flip-flops; twelve chains
+   * - ``place_06.rst``
+     - legalization undid part of the setup repair; a second repair round
+   * - ``place_08.rst``
+     - synchronizer stages at the ends of chain stretches
+   * - ``place_09.rst``
+     - write-back registers held in a region over their channel
+   * - ``route_02.rst``
+     - the split subtraction stage; setup at the slow corner misses on the
+       sample buffer's read multiplexer
+   * - ``route_03.rst``
+     - a register stage on the sample read path and the RTL freeze; the
+       write-back band, the synchronizer stages kept together in the chains
+       and the 0.5 ns bound on crossing paths; SIGNOFF PASS

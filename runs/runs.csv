@@ -21,3 +21,10 @@ route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,
 route_01,"66,158 cells, 10,897 registers",sign-off,0.174,0.000,0.003,-,0,"2,619,906",full_3: SIGNOFF OPEN with 29 checks passed; crossings open on two scan chain joins
 route_02,"66,168 cells, 11,045 registers",sign-off,-0.366,-0.575,0.064,0 edges,0,"2,619,906",full_4 and full_5: crossings pass; setup misses on the sample buffer read multiplexer
 place_09,"66,168 cells, 11,045 registers",placed,0.425,0.000,-0.678,-,-,-,write-back registers held in a region over their channel
+place_10,"67,046 cells, 11,240 registers",global route,-3.363,-131.223,-0.498,GRT-0115,-,-,read register stage per sample macro pair; write-back region over the whole channel crowded the channel mouths; stopped before detailed routing
+place_11,"67,046 cells, 11,240 registers",ECO,0.347,0.000,0.028,0 edges,0,-,write-back registers in a band of eight rows mid-channel
+place_11,"67,046 cells, 11,240 registers",sign-off,-0.094,-0.094,0.001,0 edges,0,-,full_6: setup misses on the 4:1 sample read multiplexer; crossings fail on one scan join at a synchronizer; shift hold at +0.001 ns
+route_03,"67,046 cells, 11,240 registers",placed,0.544,0.000,-0.692,-,-,-,synchronizer stages kept together in the chains; crossing paths held to 0.5 ns
+route_03,"67,046 cells, 11,240 registers",routed,-0.103,-0.293,0.081,0 edges,0,"2,659,806",no router violation
+route_03,"67,046 cells, 11,240 registers",ECO,0.515,0.000,0.078,0 edges,0,"2,660,093",routed repair with a 0.5 ns setup margin
+route_03,"67,046 cells, 11,240 registers",sign-off,0.335,0.000,0.065,0 edges,0,"2,660,093",full_8: SIGNOFF PASS with 29 checks passed
