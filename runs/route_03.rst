@@ -102,3 +102,19 @@ The IR drop was computed with the supply fed only where the top's TopMetal2
 straps cross the block's TopMetal1 straps, as the integration notes ask:
 0.17% (2.1 mV). The kit's extra DRC rules were not run (``[decks]
 extra_rules = false``).
+
+The release check: ``make signoff`` on a machine with an empty build folder,
+at commit 8a02ae0, rebuilt the layout from synthesis to GDS in 11 minutes,
+with the same stage figures (ECO stage +0.515 ns setup, +0.078 ns hold), and
+the sign-off command (version 1.6d) ended in SIGNOFF PASS with 30 checks
+passed, the figures equal to those that ``full_8`` recorded (its record
+check passed). The project's scan shift (12 chains), four-state check (5,661
+samples, no unknown control output), clock report and floorplan check
+passed in the same run.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS chest: 30 passed; not applicable: frozen, rebuilt, levels, faults
