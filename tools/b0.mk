@@ -1,24 +1,31 @@
 # equivalence of the B0 layout with the patched rtl, on the job of tools/eqcheck_job.sh
 
 B0_EQ_TOOL_FILES := tools/b0.mk tools/tools.mk tools/eqcheck_job.sh
-B0_EQ_BUDGET_S ?= 2400
+B0_EQ_BUDGET_S ?= 900
 
-# the layout grew from A0's netlist, so A0's synthesis stages guide the unchanged logic and B0's the patch.
-# eqcheck takes each middle netlist name once over all hint folders, so B0's copy gets names of its own.
-b0_eq_stages = rm -rf $(2) && cp -r $(1) $(2) && \
-  sed -i -E 's/^middle ([a-z0-9_]+) /middle b0_\1 /; s/^guide .*$$/guide b0_cells b0_adders b0_mapped/' $(2)/hints.lec && \
-  sed -i -E 's/^stage\t([a-z0-9_]+)\t/stage\tb0_\1\t/' $(2)/ladder.txt
+# equivalence of B0 in two proofs, whose chain ties the layout to the patched rtl:
+# the patched rtl against B0's synthesis netlist, guided by that synthesis's stages as A0's proof is,
+# and that netlist against the routed B0 netlist, with no hints: the ECO copied B0's logic into A0's,
+# so the two netlists share their structure and their registers' names.
+# $(1) the folder, which must exist, $(2) the rtl files, $(3) B0's synthesis netlist, $(4) its stages
+b0_equivalence_rtl = $(call equivalence,$(1),$(2),$(3),$(4))
 
-# $(1) the folder, $(2) the rtl files, $(3) the netlist, $(4) A0's stages, $(5) B0's stages
-b0_equivalence = cd $(realpath $(1)) && mkdir -p eq_in && \
-  taskset -c $(CPUS) gatesyn ref --top chest $(foreach l,$(SLOW_LIBS),--lib $(l)) --remove-port scan_out \
-    --findings eq_in/reference.findings -o eq_in/reference.v $(foreach f,$(2),$(abspath $(f))) > reference.log 2>&1 && \
-  $(call b0_eq_stages,$(5),b0_stages) && \
-  sh $(abspath tools/eqcheck_job.sh) $(3) $(4) $(THREADS) $(SLOW_LIBS) \
-    | sed -e "s|^hints: .*|hints: ['$(4)', '$(realpath $(1))/b0_stages']|" -e 's/^budget_wall_s: .*/budget_wall_s: $(B0_EQ_BUDGET_S)/' > eqcheck.yaml && \
-  grep -q "^budget_wall_s: $(B0_EQ_BUDGET_S)$$" eqcheck.yaml && grep -q "^hints: .*b0_stages'\]$$" eqcheck.yaml && \
+# $(1) the folder, $(2) B0's synthesis netlist (the golden), $(3) the routed netlist
+b0_equivalence_layout = mkdir -p $(abspath $(1)) && cd $(abspath $(1)) && rm -rf eq_in && mkdir -p eq_in && \
+  sh $(abspath tools/eqcheck_job.sh) $(2) none $(THREADS) $(SLOW_LIBS) > /dev/null && mv eq_in/netlist.v eq_in/golden.v && \
+  printf '/* no boxes: both sides are gate netlists */\n' > eq_in/golden.boxes && \
+  sh $(abspath tools/eqcheck_job.sh) $(3) none $(THREADS) $(SLOW_LIBS) \
+    | sed -e "s|'eq_in/reference.v', 'eq_in/reference.v.boxes'|'eq_in/golden.v', 'eq_in/golden.boxes'|" \
+          -e "s|'eq_in/netlist.v', 'eq_in/reference.v.boxes'|'eq_in/netlist.v', 'eq_in/golden.boxes'|" \
+          -e 's|^hints: .*|hints: []|' -e 's/^golden_x: .*/golden_x: free/' -e 's/^budget_wall_s: .*/budget_wall_s: $(B0_EQ_BUDGET_S)/' > eqcheck.yaml && \
+  test $$(grep -c "golden.boxes'\]$$" eqcheck.yaml) = 2 && grep -q '^hints: \[\]$$' eqcheck.yaml && grep -q '^golden_x: free$$' eqcheck.yaml && \
   taskset -c $(CPUS) eqcheck --config eqcheck.yaml > eqcheck.log 2>&1 \
   || { tail -30 eqcheck.log; false; }
+
+# a copy of the routed netlist with the first new nor gate of the ECO turned into a nand must fail the second proof
+b0_equivalence_bad = mkdir -p $(1) && \
+  awk '!done && /^ *sg13g2_nor2_[0-9]+ eco_b0_/ { sub(/sg13g2_nor2_/, "sg13g2_nand2_"); done = 1 } { print }' $(2) > $(1)/final_bad.v && \
+  ! cmp -s $(2) $(1)/final_bad.v
 
 # layout: the ECO stage sources these steps in place of some of the stage wrapper's
 B0_STAGE_HOOKS := tools/b0_hooks.tcl

@@ -1,5 +1,6 @@
 #!/bin/sh
 # eqcheck_job.sh NETLIST STAGES THREADS LIB..: writes eq_in/netlist.v without scan_out and prints the job
+# scan_out may stand on a line of its own in the module's header (the layout's netlists) or end a line of it (synthesis)
 set -e
 netlist=$1
 stages=$2
@@ -8,6 +9,7 @@ shift 3
 
 awk '
   /^module chest[ (]/ { in_ports = 1 }
+  in_ports && /, scan_out\);/ { sub(/, scan_out\);/, ");") }
   in_ports && /^ *scan_out[,)]/ { sub(/scan_out/, ""); if ($0 ~ /^ *\);/) { sub(/,[ \t]*$/, "", previous) } else if ($0 ~ /^ *,/) next }
   in_ports && /\);/ { in_ports = 0 }
   /^ *output \[[0-9]+:0\] scan_out;/ { sub(/output/, "wire") }
