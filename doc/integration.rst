@@ -103,8 +103,8 @@ sign-off configuration.
 
 The feed points are also the points at which the top's own analysis should
 join the block. With them, the block's share of the static drop in the whole
-sign-off run ``full_8`` of route 3 is 2.04 mV on VDD and 2.05 mV on VSS
-(0.17% of 1.2 V each), against the 3% that the block is allowed. The top's
+sign-off run ``full_11`` of route 4 (A0) is 1.87 mV on VDD and 1.81 mV on VSS
+(0.16% and 0.15% of 1.2 V), against the 3% that the block is allowed. The top's
 drop on its TopMetal2 straps up to the feed points comes on top of this.
 
 Hand-off views
@@ -171,7 +171,8 @@ Pin order
 edge, layer, centre and size, written from the routed DEF. The place counts
 from 1 on each edge, from west to east on the north and south edges and from
 south to north on the east and west edges. The supply pins are listed strap
-by strap with the edge ``area``. In route 3 the pins lie as follows.
+by strap with the edge ``area``. In route 4 (A0) and in B0, whose pins the
+ECO keeps, the pins lie as follows.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +216,14 @@ Clock insertion delay
 
 The top's tree must allow for the block's insertion delay, which the
 timing views carry as the clock tree path of each clock pin. The table gives
-the views' figures of route 3 at an input transition of 0.1 ns, from ``make
-views-a0`` with ``A0_LAYOUT`` set to the route 3 layout. The least path of ``clk_core`` is that to the
-SRAMs' clock pins, which the tree reaches first. The mean is the
-mean arrival at the block's registers in the same sessions, from which the
-port budgets count, and the last column is the figure that the whole
-sign-off run ``full_8`` of route 3 gives for that mean.
+the figures of A0's views of route 4 at an input transition of 0.1 ns. The
+least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
+reaches about 1 ns ahead of the registers. The mean is the mean arrival at
+the block's registers in the same sessions, from which the port budgets
+count, and the last column is the figure that the whole sign-off run
+``full_11`` of route 4 gives for that mean. ``scripts/insertion_table.py``
+prints the table from the views' folder (``build/views/raw/a0``) and the
+run's report.
 
 .. list-table::
    :header-rows: 1
@@ -233,60 +236,67 @@ sign-off run ``full_8`` of route 3 gives for that mean.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.894
-     - 1.941
-     - 1.650
-     - 1.741
+     - 0.893
+     - 2.571
+     - 1.978
+     - 2.053
    * - ``clk_core``
      - typical
-     - 0.601
-     - 1.307
-     - 1.073
-     - 1.130
+     - 0.605
+     - 1.744
+     - 1.277
+     - 1.322
    * - ``clk_core``
      - fast
-     - 0.429
-     - 0.938
-     - 0.744
-     - 0.779
+     - 0.435
+     - 1.259
+     - 0.884
+     - 0.911
    * - ``hclk``
      - slow
-     - 1.804
-     - 1.844
-     - 1.769
-     - 1.807
+     - 1.972
+     - 2.024
+     - 1.942
+     - 2.092
    * - ``hclk``
      - typical
-     - 1.153
-     - 1.185
-     - 1.121
-     - 1.144
+     - 1.261
+     - 1.302
+     - 1.234
+     - 1.317
    * - ``hclk``
      - fast
-     - 0.804
-     - 0.830
-     - 0.779
-     - 0.793
+     - 0.880
+     - 0.916
+     - 0.860
+     - 0.904
    * - ``clk_fe``
      - slow
-     - 1.789
-     - 1.899
-     - 1.775
-     - 1.810
+     - 2.025
+     - 2.434
+     - 2.029
+     - 2.095
    * - ``clk_fe``
      - typical
-     - 1.161
-     - 1.226
-     - 1.142
-     - 1.162
+     - 1.314
+     - 1.604
+     - 1.308
+     - 1.345
    * - ``clk_fe``
      - fast
-     - 0.805
-     - 0.855
-     - 0.791
-     - 0.803
+     - 0.909
+     - 1.140
+     - 0.911
+     - 0.931
 
-The views' mean lies 2 to 5% below sign-off's, since the views are timed on
+B0's tree is A0's: the ECO adds no cell to it and hangs its twelve new
+flip-flops on existing leaves. B0's views give the same least paths and
+means within 6 ps (the mean of ``clk_core`` is 1.984, 1.281 and 0.887 ns at
+the slow, typical and fast corners), and a most path of ``clk_core`` up to
+27 ps longer (2.598, 1.766 and 1.277 ns), at a leaf that the new flip-flops
+load. ``hclk`` and ``clk_fe`` are unchanged.
+
+The views' mean lies 2 to 7% below sign-off's, since the views are timed on
 their own extraction and sign-off on its own. A top that balances its tree to
 the views should keep that much margin on hold across the boundary.
 
@@ -302,11 +312,14 @@ layer. The LEF writer gives the same figures layer by layer, and
 ``scripts/lef_antenna.py`` fails if its own sums from the DEF differ from
 them, and adds them to any pin that lacks them.
 
-In route 3 the inputs carry 0.18 to 2.90 um2 of gate, and 39 inputs have a
-diode (``sg13g2_antennanp``, 2.0154 um2) that the router's antenna repair
-put on their nets. Each output carries its driver's diffusion, 0.63 to
-0.71 um2, and no gate of the block. Ten inputs reach no gate, since the block
-does not read them: ``haddr[1:0]``, ``hburst``, ``hprot`` and ``htrans[0]``.
+In route 4 (A0) and in B0 every one of the 294 inputs has a fixed diode
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion) at most 19.4 um inside its
+pin, and the inputs carry 0.11 to 2.18 um2 of gate. Each of the 115 outputs
+carries its driver's diffusion, 0.63 to 0.71 um2, and no gate of the block.
+Ten inputs reach no gate, since the block does not read them:
+``haddr[1:0]``, ``hburst``, ``hprot`` and ``htrans[0]``; their diode is
+still there. B0 differs from A0 on one pin, whose net feeds one more gate
+of the floor's logic.
 
 The block holds its own nets to the kit's antenna rule. The top must still
 check every net that reaches a block pin in its own GDS with the figures of
@@ -316,11 +329,12 @@ fails, most of all on the wires into the block's inputs.
 Scan chains and test ports
 ==========================
 
-The block holds 12 scan chains of 931 to 943 flip-flops each. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. A chain changes clock domain only
-through a lockup latch, and chains 5 and 9 are the only ones that do (between
-``clk_core`` and ``hclk``, and between ``clk_core`` and ``clk_fe``). The
-figures are those of the scan stitch of route 3.
+The block holds 12 scan chains, of 925 to 948 flip-flops in A0 (route 4's
+scan stitch) and 926 to 952 in B0, whose ECO adds its twelve new flip-flops
+to chains 4 (7), 5 (4) and 9 (1). Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. A chain changes clock domain only through a lockup latch;
+chain 5 crosses between ``clk_core`` and ``hclk``, and chains 8 and 9
+between ``clk_core`` and ``clk_fe``.
 
 .. list-table::
    :header-rows: 1

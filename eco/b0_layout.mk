@@ -13,7 +13,7 @@ ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
 
 .PHONY: b0-synth b0-cones b0-eco b0-gds b0-equivalence b0-scan-shift b0-frozen b0-frozen-bad b0-signoff-logic b0-signoff-timing
 
-$(B0_SYNTH) $(B0_FLOW) $(B0_EQ):
+$(B0_SYNTH) $(B0_FLOW) $(B0_EQ) $(B0_EQ)/rtl:
 	mkdir -p $@
 
 # a stage reruns when the content of its inputs changes, as the Makefile's keys do
@@ -64,12 +64,24 @@ b0-cones: $(B0_FLOW)/cones.txt
 b0-eco: $(B0_FLOW)/final.def
 b0-gds: $(B0_FLOW)/final.gds
 
-# the routed b0 netlist against the patched rtl, with scan_en held at 0
+# the routed b0 netlist against the patched rtl, with scan_en held at 0, in two proofs:
+# the patched rtl against b0's synthesis netlist, and that netlist against the routed one
+.PHONY: b0-equivalence-bad
 b0-equivalence: $(B0_EQ)/equivalence.done
-$(B0_EQ)/equivalence.done: $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)
+$(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)/rtl
 	rm -f $@
-	$(call b0_equivalence,$(B0_EQ),$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_FLOW))/final.v,$(realpath $(ECO_START_DIR))/stages,$(realpath $(B0_SYNTH))/stages)
+	$(call b0_equivalence_rtl,$(B0_EQ)/rtl,$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_SYNTH))/stages)
+	grep 'Verdict:' $(B0_EQ)/rtl/eqcheck.log
+	$(call b0_equivalence_layout,$(B0_EQ)/layout,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_FLOW))/final.v)
+	grep 'Verdict:' $(B0_EQ)/layout/eqcheck.log
 	touch $@
+
+# a routed netlist with one gate of the ECO changed must fail the second proof
+b0-equivalence-bad: $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)
+	$(call b0_equivalence_bad,$(B0_EQ)/bad,$(B0_FLOW)/final.v)
+	if ( $(call b0_equivalence_layout,$(B0_EQ)/bad,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_EQ))/bad/final_bad.v) ) > $(B0_EQ)/bad/make.log 2>&1; then \
+	  echo "the second proof passed a netlist with a changed gate"; false; fi
+	grep 'Verdict:' $(B0_EQ)/bad/eqcheck.log
 
 # a pattern through each chain of the b0 netlist, at the lengths that the ECO wrote
 b0-scan-shift: $(B0_FLOW)/final.def

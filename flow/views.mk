@@ -59,6 +59,7 @@ $(VIEWS)/%.lib: $(VIEWS)/raw/%.lib
 	! grep -n generated-by $@
 
 $(VIEWS)/%/chest.lef: $(VIEWS)/raw/%/chest_abstract.lef $(VIEWS)/raw/%/final.def scripts/lef_antenna.py scripts/def_read.py
+	mkdir -p $(@D)
 	python3 scripts/lef_antenna.py $(VIEWS)/raw/$*/final.def $< $@ $(foreach lef,$(VIEW_CELL_LEFS),--cell-lef $(lef)) \
 	  --report $(VIEWS)/raw/$*/antenna.txt --revision $(call revision_name,$*)
 

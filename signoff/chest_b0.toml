@@ -2,9 +2,9 @@ include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/ches
 name = "chest_b0"
 design = "eco/chest_b0.json"
 
-# the A0 layout that the ECO started from
+# the A0 layout that the ECO started from: the one that make builds, as ECO_START does by default
 [vars]
-a0_flow = "build/a0_route4"
+a0_flow = "build/flow"
 
 [files]
 synth = "build/b0/synth/synth.v"
@@ -30,3 +30,16 @@ max = 250
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# hand-off views of B0, committed and rebuilt by make views-b0
+[[rebuilt]]
+committed = "views/b0/chest.lef"
+built = "build/views/b0/chest.lef"
+
+[[rebuilt]]
+committed = "views/b0/chest_*.lib"
+built = "build/views/b0/chest_*.lib"
+
+[[rebuilt]]
+committed = "views/b0/chest_pins.csv"
+built = "build/views/b0/chest_pins.csv"
