@@ -181,7 +181,7 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) b0-gds b0-cases views-b0 || status=1; \
 	signoff run signoff/chest_b0.toml --release --out build/signoff/chest_b0 || status=1; \
-	$(MAKE) b0-equivalence b0-scan-shift b0-frozen b0-frozen-bad || status=1; \
+	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad || status=1; \
 	exit $$status
 
 signoff-timing: $(FLOW)/final.def

@@ -76,12 +76,15 @@ $(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.def $(B0_EQ_TOOL
 	grep 'Verdict:' $(B0_EQ)/layout/eqcheck.log
 	touch $@
 
-# a routed netlist with one gate of the ECO changed must fail the second proof
+# a routed netlist with one gate of the ECO changed must fail the second proof, which names the points that differ;
+# a trace from reset to them is deep (a register write, then a slot), so the job gets a short budget and ends undecided
+b0-equivalence-bad: B0_EQ_BUDGET_S = 300
 b0-equivalence-bad: $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)
 	$(call b0_equivalence_bad,$(B0_EQ)/bad,$(B0_FLOW)/final.v)
 	if ( $(call b0_equivalence_layout,$(B0_EQ)/bad,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_EQ))/bad/final_bad.v) ) > $(B0_EQ)/bad/make.log 2>&1; then \
 	  echo "the second proof passed a netlist with a changed gate"; false; fi
 	grep 'Verdict:' $(B0_EQ)/bad/eqcheck.log
+	grep -o 'points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*' $(B0_EQ)/bad/eqcheck.log
 
 # a pattern through each chain of the b0 netlist, at the lengths that the ECO wrote
 b0-scan-shift: $(B0_FLOW)/final.def

@@ -114,13 +114,15 @@ Start
 =====
 
 The ECO starts from A0's route 4 database after its hold margin was taken
-into its ECO stage (``build/a0_route4``: ECO stage setup +0.518 ns, hold
-+0.116 ns). Its synthesis netlist is the one the earlier B0 runs used. All
-make targets and sign-off runs below were given that start
-(``ECO_START=build/a0_route4/final.odb``, and ``a0_flow`` in
-``signoff/chest_b0.toml``). The placement tries were made on the older
-route 4 database, where the stage also added about 900 hold buffers, and
-are not signed off.
+into its ECO stage (ECO stage setup +0.518 ns, hold +0.116 ns), the layout
+that ``make`` builds in ``build/flow``: ``ECO_START`` defaults to
+``build/flow/final.odb``, and ``a0_flow`` in ``signoff/chest_b0.toml`` to
+``build/flow``. The first runs of this record were given a copy of that
+layout in another folder (``build/a0_route4``, byte for byte the same DEF,
+GDS, netlists and chain report); the stage rerun from ``build/flow`` on four
+threads gave a DEF equal byte for byte to the one from the copy. The
+placement tries were made on an older route 4 database, where the stage
+also added about 900 hold buffers, and are not signed off.
 
 Results
 =======
@@ -221,18 +223,41 @@ synthesis stages alone, whose netlist differs from the layout's in
 structure throughout, and the proof stayed undecided with 7,103 compare
 points open in the stages' chain. With A0's stages ahead of B0's, A0's
 chain settled all but the 101 changed points, and B0's stages were refused
-because both name the same middle netlists. The B0 job now gives both,
-B0's in a copy under names of its own, and a budget of 2,400 s (see the
-tools README).
+because both name the same middle netlists. A job that gave both, B0's in
+a copy under names of their own, with a budget of 2,400 s, stayed
+undecided at 1,847 s: the chain of A0's stages again left the 101 changed
+points open (the write data of the covariance macros, 421 gates over 58
+inputs and registers, among them), which shows that the checker did not
+take B0's renamed stages, and it then found no relation between the
+registers (8,138 of the reference's registers unknown).
 
-The run on the final netlist (``build/b0/eq``, three threads) stayed
-undecided at 1,847 s, so the equivalence is not proved. The chain of A0's
-stages again left the 101 changed points open, which shows that the
-checker did not take B0's renamed stages either, and it then found no
-relation between the registers (8,138 of the reference's registers
-unknown). The open points are the changed inputs themselves, such as the
-write data of the covariance macros (421 gates over 58 inputs and
-registers). Sign-off's own equivalence check of the same layout passes.
+The proof is now a chain of two jobs (``make b0-equivalence``, see the tools
+README), each of which the checker decides on its own:
+
+1. The patched RTL against B0's synthesis netlist, guided by B0's stages,
+   as A0's proof of its placed netlist is guided by A0's.
+2. B0's synthesis netlist against the routed B0 netlist, with no hints. The
+   cone transfer matched every net of the layout that it kept or reused to
+   a net of B0's synthesis by function and proved each match, so the two
+   netlists share the registers' names and most of their structure.
+
+.. code-block:: text
+
+   rtl/eqcheck.log     Verdict: EQUIVALENT (exit 0) ... boxes, compared at
+                       their pins alone: 16
+   layout/eqcheck.log  Verdict: EQUIVALENT (exit 0) ... instances dropped:
+                       0 in the golden, 153450 in the candidate; cells of the
+                       candidate that only load a net let off: 294
+
+Both hold ``scan_en`` at 0 and start from the three resets; the dropped
+instances are the layout's fill and tap cells, and the 294 cells that only
+load a net are the input diodes. Each job took about a minute on four
+threads. ``make b0-equivalence-bad`` gives the second job a copy of the
+routed netlist in which the first NOR gate of the ECO is a NAND, and the
+job must not pass it. A trace from reset to a differing point needs a
+register write and then a slot, deeper than the job searches, so the job
+names the points that differ and ends undecided; the make rule asks for
+both.
 
 Checks
 ======
@@ -260,9 +285,19 @@ Checks
    * - GDS
      - ``make b0-gds``
      - ``gds merge: 65 cells, 950542 instances in chest``
-   * - Equivalence of the B0 netlist with the patched RTL
+   * - Equivalence of the B0 netlist with the patched RTL, one job with
+       both hint ladders (first version)
      - ``make b0-equivalence CPUS=11-13 THREADS=3``
      - fails: undecided (exit 2) after 1,847 s of the 2,400 s budget; not a pass
+   * - Equivalence of the B0 netlist with the patched RTL, two jobs
+     - ``make b0-equivalence CPUS=8-14 THREADS=4``
+     - passes: both jobs ``EQUIVALENT (exit 0)``
+   * - The second job on a netlist with one ECO gate changed, which must
+       fail
+     - ``make b0-equivalence-bad CPUS=8-14 THREADS=4``
+     - fails as it should: 96 points differ (``u_covmem.b_wdata[1][0]``
+       first); no trace from reset within the 300 s budget, so the job ends
+       undecided (exit 2), which is not a pass
    * - Scan shift at the new chain lengths
      - ``make b0-scan-shift``
      - ``SCAN PASS``, 11,252 flip-flops on the chains and in the netlist

@@ -14,3 +14,18 @@ chest,setup_slack_ns,0.330008
 chest,synth_cells,67030
 chest,timed_endpoints,49192
 chest,wire_length_um,5.49332e+06
+chest_b0,bench_slot_cycles,37026
+chest_b0,bench_update_latency_cycles,991
+chest_b0,cell_area_um2,1.39868e+06
+chest_b0,core_area_um2,4.44159e+06
+chest_b0,die_area_um2,4.53535e+06
+chest_b0,excepted_endpoints,320
+chest_b0,exceptions,12
+chest_b0,hold_slack_ns,0.026323
+chest_b0,max_delays_ns,7
+chest_b0,period_ns,7.142
+chest_b0,power_mw,100.109
+chest_b0,setup_slack_ns,0.3011
+chest_b0,synth_cells,67129
+chest_b0,timed_endpoints,49260
+chest_b0,wire_length_um,5.5272e+06
