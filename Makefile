@@ -8,7 +8,7 @@ SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 
 .PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
-.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing
+.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra
 .DELETE_ON_ERROR:
 
 all: place
@@ -222,3 +222,9 @@ include eco/b0_bench.mk
 include eco/b0_layout.mk
 include flow/views.mk
 include scripts/reports.mk
+
+# the kit's extra DRC rules on the final GDS of A0 and of B0, which a release run of this size leaves out (about 65 minutes each on 8 cores)
+DRC_EXTRA_CORES ?= 8
+drc-extra: $(FLOW)/final.gds $(B0_FLOW)/final.gds
+	signoff run signoff/chest_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_a0
+	signoff run signoff/chest_b0_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_b0

@@ -8,10 +8,11 @@ with 5% on-chip variation (hold at the fast corner as well), the placement
 overflow, the router's DRC count and the area of the cells. Before the
 clock tree, clocks are ideal, so hold slack is shown but not repaired, and
 DRC counts wait for routing. Each run has a record below; ``placed.png`` is
-the layout of placement 3, ``route_01.png`` and ``route_03.png`` the routed
-layouts of routes 1 and 3, and the ``_congestion.png`` files the congestion
-maps of their global routing. ``signoff.csv`` holds the figures of the last
-whole sign-off run that recorded them.
+the layout of placement 3, ``route_01.png``, ``route_03.png`` and
+``route_04.png`` the routed layouts of routes 1, 3 and 4, and the
+``_congestion.png`` files the congestion maps of their global routing.
+``signoff.csv`` holds, for A0 (``chest``) and B0 (``chest_b0``), the figures
+of the last whole sign-off run that recorded them.
 
 The netlist of placement 4 has 66,116 standard cells of 1,053,986 um2 at
 ``LANES = 2``, and 63,029 cells of 1,025,801 um2 without buffers, besides
@@ -53,3 +54,13 @@ the 16 SRAMs.
      - a register stage on the sample read path and the RTL freeze; the
        write-back band, the synchronizer stages kept together in the chains
        and the 0.5 ns bound on crossing paths; SIGNOFF PASS
+   * - ``route_04.rst``
+     - input diodes, the SRAM clock lead restored with wide SRAM trees,
+       tie cells in place of buffer trees; the delay cell table, worst
+       paths and the kit's extra DRC rules; SIGNOFF PASS (A0)
+   * - ``eco_b0.rst``
+     - the covariance floor by ECO on route 4's database: cone transfer,
+       placement, equivalence in two jobs; SIGNOFF PASS (B0)
+   * - ``release_10.rst``
+     - release 1.0: ``make signoff`` from an empty build folder, both
+       revisions

@@ -315,14 +315,37 @@ Checks
      - ``signoff run ... --only frozen,equiv,goals,slack,electrical,clocks``
      - fails on goals only: frozen 8 of 8, equiv 6 of 6, slack 42 of 42, electrical 19 of 19 and clocks 22 of 22 pass, and goals passes ``cells_added`` (207 of 250) and ``cells_moved`` (31 of 300) but cannot judge the bench and size goals, whose checks were not in the run
 
+Whole sign-off runs
+===================
+
+``signoff run signoff/chest_b0.toml --record`` (``full_b0_1``, at commit
+b261b10 with the B0 layout above) and the release run of release 1.0 (commit
+16e34d6, from an empty build folder, *Release 1.0: both revisions from an
+empty build*) both end in SIGNOFF PASS:
+
+.. code-block:: text
+
+   full_b0_1    SIGNOFF PASS chest_b0: 31 passed; not applicable: levels, faults, record
+   release 1.0  SIGNOFF PASS chest_b0: 32 passed; not applicable: levels, faults
+
+Both read setup +0.301, +2.017 and +2.713 ns and hold +0.325, +0.122 and
++0.026 ns at the slow, typical and fast corners of functional mode; frozen
+8 of 8, goals 5 of 5 (``cells_added`` 207, ``cells_moved`` 31), equivalence
+6 of 6 (11,252 registers), DRC 0 markers on sign-off's 590 rules, LVS clean,
+IR drop 0.16%, power 100.11 mW. ``full_b0_1`` wrote B0's figures to
+``runs/signoff.csv``; the release run's record check compared them, 17 of
+17. The B0 bench (twelve runs), coverage (1,404 of 1,404 lines, 626 of 626
+branches) and mutants (28 of 30, 15 of 20 control) ran on the patched copy
+in both runs. CI runs the B0 model, cases, bench and their broken copies
+(``make ci-b0``) on every stop.
+
 Open
 ====
 
-* The equivalence of the routed netlist with the patched RTL is not
-  decided. Whether the checker takes a second, renamed set of stages at
-  all is not known; a next try is to compare the changed units on their
-  own, or to give the B0 stages a netlist with the layout's structure.
-* The bench and size goals were not judged, and no whole sign-off run was
-  made.
-* The ``b0-cases-bad`` and ``b0-bench-bad`` checks ran with ``ci-b0`` on the
-  patch before the layout work and were not repeated.
+* The kit's extra DRC rules passed with 0 markers on B0's GDS (*Route 4:
+  input diodes, the SRAM clock lead and the tie cells*); its density rules
+  were not run.
+* The new flip-flops were not placed in the write-back bands (0 of 12); the
+  floor's gates sit at the ``cp_wr_data`` registers that they read, which
+  are in the bands, and the new configuration registers and the diagonal
+  flags at their loads.

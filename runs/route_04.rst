@@ -93,9 +93,31 @@ worst hold endpoints at the fast corner are scan data pins from the lanes'
 capture leaf is 0.39 ns later than the launch leaf; a delay cell on each or a
 chain order that keeps neighbours on one leaf would be tried.
 
-Not done
-========
+The kit's extra DRC rules
+=========================
 
-The kit's extra DRC rules ran on route 4's GDS from 09:29 and had not ended
-when this record was written; their result is open. Sign-off's own DRC deck
-passed with 590 rules.
+The kit's extra rules (``signoff/chest_extra.toml``, ``[decks] extra_rules
+= true``) ran on route 4's GDS with ``signoff run signoff/chest_extra.toml
+--only drc -j 8 --out /var/cache/drc_extra_r4j`` in 3,940 s, after a run on
+one core had been stopped by the end of a session with its front-end tables
+unfinished (the maximum rule set had then read 0 markers in 9,192 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3940 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+             RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist,
+             RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck  ran 862 KLayout rules; markers in /var/cache/drc_extra_r4j/drc
+
+Every one of the nine report databases (six parts of the maximum rule set,
+wells, back end and front end) holds 0 markers, so nothing is listed in
+``signoff/pending``. The same rules on B0's GDS (``signoff/chest_b0_extra.toml``,
+``-j 6``, ``--out /var/cache/drc_extra_b0``) passed with 0 markers in all
+nine databases in 4,008 s. ``make drc-extra`` runs both.
+
+Not run: the kit's density rules (``[decks] density``), since the block
+carries no metal fill and the top's fill makes the density; and the stricter
+antenna deck that counts a driver only on the layers that join it, which
+the notes on closing give for a top's GDS.

@@ -7,6 +7,6 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# the kit's extra rules, run once on the final layout by 'make drc-extra'
+# the kit's extra rules on A0's final layout, run with --only drc by 'make drc-extra'
 [decks]
 extra_rules = true
