@@ -4,10 +4,10 @@ B0_EQ_TOOL_FILES := tools/b0.mk tools/tools.mk tools/eqcheck_job.sh
 B0_EQ_BUDGET_S ?= 900
 
 # equivalence of B0 in two proofs, whose chain ties the layout to the patched rtl:
-# the patched rtl against B0's synthesis netlist, guided by that synthesis's stages as A0's proof is,
+# the patched rtl against B0's synthesis netlist, guided by that synthesis's hints as A0's proof is,
 # and that netlist against the routed B0 netlist, with no hints: the ECO copied B0's logic into A0's,
 # so the two netlists share their structure and their registers' names.
-# $(1) the folder, which must exist, $(2) the rtl files, $(3) B0's synthesis netlist, $(4) its stages
+# $(1) the folder, which must exist, $(2) the rtl files, $(3) B0's synthesis netlist, $(4) its hints
 b0_equivalence_rtl = $(call equivalence,$(1),$(2),$(3),$(4))
 
 # $(1) the folder, $(2) B0's synthesis netlist (the golden), $(3) the routed netlist

@@ -1,9 +1,10 @@
 #!/bin/sh
-# eqcheck_job.sh NETLIST STAGES THREADS LIB..: writes eq_in/netlist.v without scan_out and prints the job
+# eqcheck_job.sh NETLIST HINTS THREADS LIB..: writes eq_in/netlist.v without scan_out and prints the job
+# the proof covers the functional mode: test_mode opens every clock gate, the inferred ones only in the layout
 # scan_out may stand on a line of its own in the module's header (the layout's netlists) or end a line of it (synthesis)
 set -e
 netlist=$1
-stages=$2
+hints=$2
 threads=$3
 shift 3
 
@@ -42,10 +43,11 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core', 'hclk', 'clk_fe']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+clock_gates: as_enables
 reset: {core_rst_n: 0, fe_rst_n: 0, hresetn: 0}
 reset_cycles: 4
-hints: ['$stages']
+hints: ['$hints']
 threads: $threads
 budget_wall_s: 900
 report_json: 'eqcheck.json'

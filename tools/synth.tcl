@@ -12,8 +12,8 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# the scan swap adds scan flops, lockup latches and tie cells by name after the floorplan
-set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_dllr* sg13g2_dlhr* sg13g2_dlhq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+# the scan swap adds scan flops, lockup latches and tie cells by name after the floorplan; clock gates are the wrappers' and the inferred ones below
+set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_dllr* sg13g2_dlhr* sg13g2_dlhq_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 
 set sources {}
 foreach line [split [string trim [read [set channel [open $file_list]]]] \n] {
@@ -23,13 +23,27 @@ foreach line [split [string trim [read [set channel [open $file_list]]]] \n] {
 }
 close $channel
 
+set_reset_inputs {core_rst_n fe_rst_n hresetn}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 read_rtl -top chest {*}$sources
 
+set ::synthesis_resets_as_inputs 1
 read_sdc -read_dir /opt/signoff $sdc
+
+# clock gates for banks of eight or more registers on a free clock that share an enable, but for the excepted ones
+set exceptions {}
+foreach line [split [read [set channel [open $::env(CLOCK_GATING_EXCEPTIONS)]]] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend exceptions $line
+  }
+}
+close $channel
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 64 -not_behind_gates -except $exceptions
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt

@@ -9,7 +9,7 @@ FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(fore
 
 # synthesis: gatesyn with its Tcl script, macros' Liberty last
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
-synthesize = SYNTH_THREADS=$(THREADS) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+synthesize = SYNTH_THREADS=$(THREADS) CLOCK_GATING_EXCEPTIONS=$(abspath $(CLOCK_GATING_EXCEPTIONS)) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   CELL_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)" \
   taskset -c $(CPUS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(SLOW_LIBS) > $(1)/synth.log 2>&1 \
