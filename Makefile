@@ -6,6 +6,7 @@ RTL_FILES = $(shell cat $(RTL_LIST))
 SDC_FUNC := constraints/chest_func.sdc
 SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
+CLOCK_GATING_EXCEPTIONS := constraints/clock_gating_exceptions.txt
 
 .PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
 .PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra
@@ -17,8 +18,8 @@ $(FLOW):
 	mkdir -p $@
 
 # a stage reruns when the content of its inputs changes: each key holds their hashes and is rewritten only when these differ
-KEY_synth = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES)
-KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_synth = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(CLOCK_GATING_EXCEPTIONS) $(SYNTH_TOOL_FILES)
+KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl flow/pin_plan.csv $(SETUP) $(PNR_TOOL_FILES)
 KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl flow/supply_check.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
@@ -45,7 +46,7 @@ $(FLOW)/gds.key: $(FLOW)/final.def
 
 # synthesis and the equivalence reference read one copy of the sources, so that edits in between cannot part them
 $(FLOW)/synth.v: $(FLOW)/synth.key
-	rm -rf $(FLOW)/stages $(FLOW)/rtl
+	rm -rf $(FLOW)/stages $(FLOW)/hints $(FLOW)/rtl
 	mkdir -p $(FLOW)/rtl
 	cp $(RTL_FILES) $(FLOW)/rtl/
 	for file in $(RTL_FILES); do echo $(abspath $(FLOW))/rtl/$$(basename $$file); done > $(FLOW)/rtl/files.f
@@ -138,7 +139,7 @@ $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 # the placed netlist against the rtl, with scan_en held at 0
 equivalence: $(FLOW)/equivalence.done
 $(FLOW)/equivalence.done: $(FLOW)/placed.def $(EQ_TOOL_FILES)
-	$(call equivalence,$(FLOW),$(shell cat $(FLOW)/rtl/files.f),placed.v,stages)
+	$(call equivalence,$(FLOW),$(shell cat $(FLOW)/rtl/files.f),placed.v,hints)
 	touch $@
 
 early: $(FLOW)/placed.def
@@ -180,6 +181,7 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) clocks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) b0-gds b0-cases views-b0 || status=1; \
+	$(MAKE) footprint footprint-bad || status=1; \
 	signoff run signoff/chest_b0.toml --release --out build/signoff/chest_b0 || status=1; \
 	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad || status=1; \
 	exit $$status

@@ -46,10 +46,17 @@ set_input_delay {*}$front_end -max 14.6 $sample_in
 set_input_delay {*}$front_end -min 0 $sample_in
 
 # asynchronous resets
-# core_rst_n and fe_rst_n are asserted at any time and released through two-stage synchronizers, so only their delay to the first stages is bounded
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
-# hold has no meaning for an input that has no clock
-set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
+if {[info exists ::synthesis_resets_as_inputs]} {
+  # synthesis keeps the hold multiplexer of every enable that a path with an exception reaches, and the resets reach
+  # nearly all enables through the synchronizers' clear pins, so synthesis times them as inputs at the start of the cycle
+  set_input_delay {*}$core -max 0 [get_ports core_rst_n]
+  set_input_delay {*}$front_end -max 0 [get_ports fe_rst_n]
+} else {
+  # core_rst_n and fe_rst_n are asserted at any time and released through two-stage synchronizers, so only their delay to the first stages is bounded
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
+  # hold has no meaning for an input that has no clock
+  set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
+}
 
 # clock domain crossings
 # the core and the ahb side meet only at synchronizers and at the handshake's held address and data, so the wire delay is bounded by the core period

@@ -216,3 +216,60 @@ Found while building the model
      - The product's parts are joined in a stage of their own, so the
        subtraction is one add.
      - Lane unit bench; placement and sign-off of route 2.
+
+Release 1.1
+===========
+
+The clock gating of release 1.1 was reviewed once against the requirements
+and the whole plan before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The first estimate took the size table's 10,866 ``a22oi`` gates for
+       hold multiplexers and promised 55,000 cells and 90 mW. Most of them
+       are read multiplexers. Of the 3,766 registers with an enable, 1,151
+       already sit behind wrapper gates, and only about 1,650 ``a22oi``
+       gates hold a register, so about 62,000 cells remain with every hold
+       multiplexer gone.
+     - high
+     - The banks are counted from the synthesis netlist's enabled registers
+       on free clocks (2,615), and the targets are at most 63,500
+       synthesized cells for A0 and at most 92 mW for A0 and B0.
+     - Power split and register census of release 1.0, and the trial
+       synthesis with its cell count and the enabled registers left
+       ungated (*Release 1.1: clock gating*, run record).
+   * - R12
+     - B0 is made by the same ECO. Its five floor bits share the enable of
+       ``KALMAN_CFG``; behind an inferred gate they would need that gate's
+       leaf, which has at most four free places, and the frozen tree takes
+       no new buffer. A B0 synthesis that gates an A0 register otherwise,
+       or infers a gate that A0 lacks, stops the cone transfer.
+     - high
+     - ``KALMAN_CFG``, its slot copy in the sequencer and the lanes'
+       write-back registers stay ungated, and the A0 and B0 syntheses read
+       one exception list. The cone transfer matches the two syntheses'
+       inferred gates by the registers behind them and stops on a gate that
+       A0 lacks.
+     - ``make b0-cones`` and ``make b0-eco`` on the first A0 layout of the
+       release, then B0's sign-off with its frozen, equivalence and
+       electrical checks.
+   * - R13
+     - Synthesis ties an inferred gate's test enable low. In shift the
+       registers behind it would then be clocked only when their functional
+       enable happens to be true, so their chain breaks, and the
+       equivalence check, which holds ``scan_en`` at 0, cannot see it.
+     - medium
+     - The scan swap ties every inferred gate's ``SCE`` to ``test_mode``,
+       as the wrappers do, and the floorplan and scan check holds this for
+       every clock gate.
+     - Scan shift simulation through all twelve chains of the final
+       netlist; the floorplan check's broken copy with one gate's ``SCE``
+       tied low (``gate_sce_low``).

@@ -18,7 +18,7 @@ $(B0_SYNTH) $(B0_FLOW) $(B0_EQ) $(B0_EQ)/rtl:
 
 # a stage reruns when the content of its inputs changes, as the Makefile's keys do
 B0_RTL_FILES = $(addprefix $(dir $(B0_RTL_LIST)),$(notdir $(shell cat $(B0_RTL_LIST))))
-KEY_b0_synth = $(B0_RTL_LIST) $(B0_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES)
+KEY_b0_synth = $(B0_RTL_LIST) $(B0_RTL_FILES) $(SDC_FILES) $(CLOCK_GATING_EXCEPTIONS) $(SYNTH_TOOL_FILES)
 KEY_b0_cones = $(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.v $(B0_SYNTH)/synth.v scripts/eco_cones.py
 KEY_b0_eco = $(ECO_START) $(ECO_START_DIR)/scan_chains.txt $(B0_FLOW)/cones.txt flow/eco_b0.tcl flow/tree_report.tcl \
   flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
@@ -36,7 +36,7 @@ $(B0_FLOW)/gds.key: FORCE $(B0_FLOW)/final.def | $(B0_FLOW)
 
 # synthesis of the patched sources with A0's script and constraints, from a copy that the equivalence reference reads too
 $(B0_SYNTH)/synth.v: $(B0_SYNTH)/synth.key
-	rm -rf $(B0_SYNTH)/stages $(B0_SYNTH)/rtl
+	rm -rf $(B0_SYNTH)/stages $(B0_SYNTH)/hints $(B0_SYNTH)/rtl
 	mkdir -p $(B0_SYNTH)/rtl
 	cp $(B0_RTL_FILES) $(B0_SYNTH)/rtl/
 	for file in $(B0_RTL_FILES); do echo $(abspath $(B0_SYNTH))/rtl/$$(basename $$file); done > $(B0_SYNTH)/rtl/files.f
@@ -70,7 +70,7 @@ b0-gds: $(B0_FLOW)/final.gds
 b0-equivalence: $(B0_EQ)/equivalence.done
 $(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)/rtl
 	rm -f $@
-	$(call b0_equivalence_rtl,$(B0_EQ)/rtl,$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_SYNTH))/stages)
+	$(call b0_equivalence_rtl,$(B0_EQ)/rtl,$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_SYNTH))/hints)
 	grep 'Verdict:' $(B0_EQ)/rtl/eqcheck.log
 	$(call b0_equivalence_layout,$(B0_EQ)/layout,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_FLOW))/final.v)
 	grep 'Verdict:' $(B0_EQ)/layout/eqcheck.log

@@ -278,8 +278,8 @@ diff -ruN a/rtl/chest_core.sv b/rtl/chest_core.sv
  
  endmodule
 diff -ruN a/rtl/chest_lane.sv b/rtl/chest_lane.sv
---- a/rtl/chest_lane.sv	2026-12-23 07:35:31.165483792 +0000
-+++ b/rtl/chest_lane.sv	2026-12-23 07:35:31.423355627 +0000
+--- a/rtl/chest_lane.sv	2026-12-23 19:48:05.059229288 +0000
++++ b/rtl/chest_lane.sv	2026-12-23 19:48:05.265993009 +0000
 @@ -24,6 +24,9 @@
    input  logic [5:0]           cp_es,
    input  logic [3:0]           cp_shift,
@@ -309,13 +309,18 @@ diff -ruN a/rtl/chest_lane.sv b/rtl/chest_lane.sv
    logic [15:0]                    out_im;
  
    // clock gates
-@@ -479,6 +485,14 @@
- 
-   always_ff @(posedge cov_clk) begin
+@@ -481,4 +487,19 @@
      cp_wr_data <= {out_im, out_re};
-+    cp_wr_diag <= c_diag[7];
    end
  
++  // the diagonal flag takes the covariance gate's enable on the free clock, since the stepping adds no clock buffer
++  // and every leaf behind the covariance gate may be full
++  always_ff @(posedge clk) begin
++    if (cp_start | cp_busy) begin
++      cp_wr_diag <= c_diag[7];
++    end
++  end
++
 +  // covariance floor of B0 on the written diagonal, behind the register, where the write has time to the macros;
 +  // the diagonal's real part is unsigned, so it lies below 2^(15-k) when its bits from 15-k up are clear.
 +  // the diagonal flag is carried beside the data rather than decoded from cp_wr_addr, to keep the compare off the

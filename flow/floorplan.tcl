@@ -185,7 +185,7 @@ foreach {lower upper} $cov_macros {
   create_blockage -region [list [expr {$cov_right - $mouth_depth}] $y1 $cov_right $y2] -max_density $mouth_density
 }
 
-# sample stream at the sample channel nearest mid-height
+# the sample channel nearest mid-height, which the sample stream pins face
 set middle [expr {$die_height / 2}]
 set best {}
 foreach {lower upper} $sample_macros {
@@ -197,20 +197,37 @@ foreach {lower upper} $sample_macros {
   }
 }
 lassign $best distance fe_y1 fe_y2
-set_io_pin_constraint -pin_names [get_ports {fe_* clk_fe fe_rst_n}] -region left:[expr {$fe_y1 + 2}]-[expr {$fe_y2 - 2}]
 
-# joint detector on the east edge between the tap and decision macros
-set east_y1 [expr {$tap_y + $tap_height + 20}]
-set east_y2 [expr {$dec_y - 20}]
-set_io_pin_constraint -pin_names [get_ports {dec_* mid_* tap_*}] -region right:$east_y1-$east_y2
+# signal pins where release 1.0 placed them, so that the top's footprint and pin order stay
+set placed 0
+set plan [open [file join [file dirname [info script]] pin_plan.csv]]
+foreach line [split [read $plan] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+  lassign [split $line ,] name direction edge order layer x y width height
+  if {$edge eq "area"} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the pin plan names $name, which the netlist does not have"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
+    [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]
+  $pin setPlacementStatus FIRM
+  incr placed
+}
+close $plan
+set open_pins [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]] ? [$bterm getName] : [continue]}
+}]
+if {[llength $open_pins]} {
+  error "floorplan: the pin plan leaves [llength $open_pins] pins unplaced, such as [lindex $open_pins 0]"
+}
 
-# ahb, interrupt, core clock and reset, test ports on the north edge over the east region, west of the decision macro
-set north_x1 [expr {$cov_right + 20}]
-set north_x2 [expr {$dec_x - 20}]
-set_io_pin_constraint -pin_names [get_ports {h* done_irq clk_core core_rst_n test_mode scan_*}] -region top:$north_x1-$north_x2
-
-place_pins -hor_layers Metal3 -ver_layers Metal4 -exclude bottom:*
-
+puts "floorplan: $placed signal pins from the pin plan"
 puts [format "floorplan: sample channel %.2f um, covariance channel %.2f um, strip %.2f um, fe pins %.2f..%.2f um" \
   [expr {$sample_offsets ne "" ? [lindex $sample_offsets 1] - $sample_height : 0}] \
   [expr {[lindex $cov_offsets 1] - $cov_height}] [expr {$cov_x - $sample_right}] $fe_y1 $fe_y2]

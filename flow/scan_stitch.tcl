@@ -108,7 +108,28 @@ proc serpentine {members} {
     set band [expr {$y / $band_height}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+  # the registers of a clock gate that drives them without a tree share one leaf, so they follow each other
+  # from the first of them on; a wrapper's gate feeds a tree of many leaves and keeps the order by place
+  set behind {}
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [llength [$net getITerms]] <= 17} {
+      dict lappend behind $net $inst
+    }
+  }
+  set grouped {}
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $behind $net]} {
+      lappend grouped $inst
+    } elseif {[lindex [dict get $behind $net] 0] eq $inst} {
+      lappend grouped {*}[dict get $behind $net]
+    }
+  }
+  return $grouped
 }
 
 # synchronizer stages that feed a further stage: their output may reach only that stage, so no lockup latch

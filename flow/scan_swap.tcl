@@ -31,6 +31,28 @@ foreach inst $flops {
   [$scan findITerm SCE] connect $scan_enable
 }
 
+# synthesis ties the test enable of the clock gates that it infers low; like the wrappers' gates they open in test mode,
+# so that shift and capture clock every register behind them
+set test_mode [[$block findBTerm test_mode] getNet]
+set gates 0
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  incr gates
+  set enable [$inst findITerm SCE]
+  if {[$enable getNet] eq $test_mode} continue
+  set tie [$enable getNet]
+  $enable disconnect
+  $enable connect $test_mode
+  incr opened
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie
+  }
+}
+puts "scan swap: $opened of $gates clock gates had their test enable moved to test_mode"
+
 set left [llength [lmap inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   expr {[string match sg13g2_dfrbp* $master] || [string match sg13g2_dlh* $master] || [string match sg13g2_dll* $master] ? $inst : [continue]}

@@ -109,3 +109,16 @@ views-bad: $(VIEWS)/raw/a0/chest_abstract.lef $(VIEWS)/raw/a0/final.def
 	if python3 scripts/pin_order.py $(VIEWS)/bad/final.def $(VIEWS)/bad/chest_pins.csv --revision A0 2> $(VIEWS)/bad/pins.log; then \
 	  echo "pin order passed a pin off the die's edge"; false; fi
 	grep 'touches no die edge' $(VIEWS)/bad/pins.log
+
+# release 1.0's outline, pins, supply pins and pin order, held by each revision's new views; both revisions are checked
+.PHONY: footprint footprint-bad
+FOOTPRINT := tests/cases/footprint
+footprint: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(VIEWS)/b0/chest.lef $(VIEWS)/b0/chest_pins.csv
+	@status=0; \
+	python3 scripts/footprint.py check $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(FOOTPRINT)/release_10_a0.txt || status=1; \
+	python3 scripts/footprint.py check $(VIEWS)/b0/chest.lef $(VIEWS)/b0/chest_pins.csv $(FOOTPRINT)/release_10_b0.txt || status=1; \
+	exit $$status
+
+# a copy with one pin moved and a pin order file with two rows swapped must each fail
+footprint-bad: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv
+	sh $(FOOTPRINT)/run_bad.sh $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(FOOTPRINT)/release_10_a0.txt $(VIEWS)/footprint_bad

@@ -419,6 +419,62 @@ if {$plain_flops} {
 }
 verdict chains [expr {![llength $bad]}] "lengths $lengths [join [lrange $bad 0 9] {, }]"
 
+# clock gates: each test enable on test_mode, as in shift every register behind a gate must be clocked
+proc source_port {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      return [expr {$inverted ? "inverted $port" : $port}]
+    }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
+        set input [[$iterm getInst] findITerm A]
+        set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+      }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+set bad {}
+set inferred 0
+set wrapper 0
+set most 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[string match clockgate* [$inst getName]]} {
+    incr inferred
+  } else {
+    incr wrapper
+  }
+  set test_enable [source_port [[$inst findITerm SCE] getNet]]
+  if {$test_enable ne "test_mode"} {
+    lappend bad "[$inst getName] has its test enable on {$test_enable}"
+  }
+  set clock [clock_port $inst]
+  if {$clock ni {clk_core hclk clk_fe}} {
+    lappend bad "[$inst getName] is clocked from {$clock}"
+  }
+  if {![string match clockgate* [$inst getName]]} continue
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr registers
+    }
+  }
+  if {$registers > $most} {
+    set most $registers
+  }
+}
+if {$most > 64} {
+  lappend bad "an inferred gate drives $most registers"
+}
+verdict clock_gates [expr {![llength $bad]}] "$inferred inferred and $wrapper wrapper gates, at most $most loads on an inferred gate's output [join [lrange $bad 0 9] {, }]"
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

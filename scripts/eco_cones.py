@@ -268,6 +268,20 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def rename(self, names):
+        self.cells = {names.get(name, name): cell for name, cell in self.cells.items()}
+        self.driver = {net: (names.get(name, name), pin) for net, (name, pin) in self.driver.items()}
+        self.loads = defaultdict(list, {net: [(names.get(name, name), pin) for name, pin in loads]
+                                        for net, loads in self.loads.items()})
+
+    def gated_registers(self):
+        """The registers behind each clock gate that synthesis inferred, by the gate's name."""
+        found = {}
+        for name, (master, pins) in self.cells.items():
+            if is_clock_gate(master) and name.startswith("clockgate"):
+                found[name] = frozenset(load for load, pin in self.loads[pins["GCLK"]] if pin == "CLK")
+        return found
+
     def inputs(self, name):
         master, pins = self.cells[name]
         return {pin: net for pin, net in pins.items() if pin not in self.outputs[master]}
@@ -496,6 +510,18 @@ def main():
     old = Netlist(old_path, outputs)
     new = Netlist(new_path, outputs)
     layout = Netlist(layout_path, outputs)
+    # the syntheses number the clock gates that they infer each in their own order, so the new netlist's gates
+    # take the names of the old gates with the same registers; a gate of other registers stops the ECO
+    old_gates = {registers: name for name, registers in old.gated_registers().items()}
+    names = {}
+    for name, registers in new.gated_registers().items():
+        if registers not in old_gates:
+            raise SystemExit(f"cones: the new netlist's clock gate {name} drives registers that no old gate drives, "
+                             f"first {sorted(registers)[0]}")
+        names[name] = old_gates[registers]
+    new.rename(names)
+    print(f"cones: {len(names)} inferred clock gates, {sum(1 for a, b in names.items() if a != b)} renamed")
+
     for netlist, path in ((old, old_path), (new, new_path), (layout, layout_path)):
         unknown = sorted({master for master, pins in netlist.cells.values() if pins and master not in outputs})
         if unknown:
@@ -510,7 +536,9 @@ def main():
         for name, (master, pins) in netlist.cells.items():
             if is_state(master):
                 for pin, net in netlist.inputs(name).items():
-                    if pin not in ("CLK", "GATE_N", "SCD", "SCE") or is_clock_gate(master) and pin == "SCE":
+                    # the scan swap ties the test enable of the inferred gates to test_mode
+                    if pin not in ("CLK", "GATE_N", "SCD", "SCE") or is_clock_gate(master) and pin == "SCE" \
+                            and not name.startswith("clockgate"):
                         found[(name, pin)] = net
         for port, direction in netlist.ports.items():
             if direction == "output" and not port.startswith("scan_out"):

@@ -3,7 +3,7 @@ REPORT_FLOW ?= $(FLOW)
 REPORTS ?= build/reports
 REPORT_CPUS ?= $(CPUS)
 
-.PHONY: reports delay-cells unit-size worst-paths reports-bad
+.PHONY: reports delay-cells unit-size worst-paths reports-bad power-split enable-census gate-report
 
 reports: delay-cells unit-size worst-paths
 
@@ -18,6 +18,18 @@ unit-size: | $(REPORTS)
 	taskset -c $(REPORT_CPUS) python3 scripts/unit_size.py $(REPORT_FLOW)/synth.v $(REPORTS)/unit_size.rst $(REPORTS)/unit_size.tsv \
 	  $(if $(wildcard $(REPORT_FLOW)/synth_summary.txt),--summary $(REPORT_FLOW)/synth_summary.txt) \
 	  --final $(REPORT_FLOW)/final.v --unused $(REPORTS)/unused_cells.tsv
+
+# power by class and unit from a whole sign-off run of the same layout, and the enabled registers by unit and clock
+POWER_RUN ?= build/signoff/chest
+power-split: | $(REPORTS)
+	taskset -c $(REPORT_CPUS) python3 scripts/power_split.py $(POWER_RUN)/power/instances.tsv $(REPORT_FLOW)/final.v \
+	  --report $(POWER_RUN)/report.json --csv $(REPORTS)/power_split.csv > $(REPORTS)/power_split.txt
+	cat $(REPORTS)/power_split.txt
+
+enable-census: | $(REPORTS)
+	taskset -c $(REPORT_CPUS) python3 scripts/enable_census.py $(REPORT_FLOW)/synth.v --record $(REPORT_FLOW)/synth_registers.txt \
+	  > $(REPORTS)/enable_census.txt
+	head -40 $(REPORTS)/enable_census.txt
 
 # setup at the slow corner and hold at the fast one, each in a session of its own
 worst_paths = PATHS_CORNER=$(1) PATHS_DEF=$(abspath $(REPORT_FLOW)/final.def) PATHS_SDC=$(abspath $(SDC_FUNC)) \
@@ -43,4 +55,15 @@ reports-bad: | $(REPORTS)
 	if PATHS_CORNER=slow PATHS_DEF=$(abspath $(REPORTS))/bad/missing.def PATHS_SDC=$(abspath $(SDC_FUNC)) PATHS_REPORT=$(abspath $(REPORTS))/bad/worst.txt \
 	  openroad -no_init -exit scripts/worst_paths.tcl > $(REPORTS)/bad/worst.log 2>&1; then echo "worst paths passed a missing layout"; false; fi
 	grep -q 'cannot read' $(REPORTS)/bad/worst.log
+	awk -F'\t' 'NR == 1000 { print $$1 "\t" $$2; next } { print }' $(POWER_RUN)/power/instances.tsv > $(REPORTS)/bad/instances.tsv
+	if python3 scripts/power_split.py $(REPORTS)/bad/instances.tsv $(REPORT_FLOW)/final.v > /dev/null 2> $(REPORTS)/bad/power_split.log; then \
+	  echo "power split passed a table with a line cut short"; false; fi
+	grep -q 'instances.tsv:1000: cannot parse' $(REPORTS)/bad/power_split.log
 	cat $(REPORTS)/bad/*.log | grep -E '^error|cannot read'
+
+# the inferred clock gates' distance to their registers, and hold between registers of different gates at the fast corner
+gate-report: | $(REPORTS)
+	GATES_DEF=$(abspath $(REPORT_FLOW)/final.def) GATES_SDC=$(abspath $(SDC_FUNC)) GATES_REPORT=$(abspath $(REPORTS))/gates.txt \
+	  taskset -c $(REPORT_CPUS) openroad -no_init -threads 2 -exit scripts/gate_report.tcl > $(REPORTS)/gates.log 2>&1 \
+	  || { tail -5 $(REPORTS)/gates.log; false; }
+	cat $(REPORTS)/gates.txt

@@ -53,6 +53,20 @@ switch $::env(MUTATION) {
       }
     }
   }
+  gate_sce_low {
+    foreach inst [$block getInsts] {
+      if {[string match clockgate* [$inst getName]]} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] bad_tie]
+        $tie setLocation {*}[$inst getLocation]
+        $tie setPlacementStatus PLACED
+        set low [odb::dbNet_create $block bad_tie_low]
+        [$tie findITerm L_LO] connect $low
+        [$inst findITerm SCE] disconnect
+        [$inst findITerm SCE] connect $low
+        break
+      }
+    }
+  }
   long_chain {
     set out [[$block findBTerm "scan_out\[0\]"] getNet]
     set in [[$block findBTerm "scan_in\[1\]"] getNet]

@@ -4,7 +4,7 @@ flow=$(cd "$1" && pwd)
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 status=0
-for case in orientation:orientation south_pin:pins halo:halo broken_chain:chains long_chain:chains write_back_east:b0_room far_diode:diodes; do
+for case in orientation:orientation south_pin:pins halo:halo broken_chain:chains long_chain:chains write_back_east:b0_room far_diode:diodes gate_sce_low:clock_gates; do
   mutation=${case%%:*}
   item=${case##*:}
   MUTATION=$mutation PLACED_DEF=$flow/placed.def BAD_DEF=$flow/bad_$mutation.def \
