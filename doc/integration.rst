@@ -103,8 +103,8 @@ sign-off configuration.
 
 The feed points are also the points at which the top's own analysis should
 join the block. With them, the block's share of the static drop in the whole
-sign-off run ``full_11`` of route 4 (A0) is 1.87 mV on VDD and 1.81 mV on VSS
-(0.16% and 0.15% of 1.2 V), against the 3% that the block is allowed. The top's
+sign-off run ``full_13`` of release 1.1 (A0) is 1.59 mV on VDD and 2.37 mV on
+VSS (0.13% and 0.20% of 1.2 V), against the 3% that the block is allowed. The top's
 drop on its TopMetal2 straps up to the feed points comes on top of this.
 
 Hand-off views
@@ -171,8 +171,8 @@ Pin order
 edge, layer, centre and size, written from the routed DEF. The place counts
 from 1 on each edge, from west to east on the north and south edges and from
 south to north on the east and west edges. The supply pins are listed strap
-by strap with the edge ``area``. In route 4 (A0) and in B0, whose pins the
-ECO keeps, the pins lie as follows.
+by strap with the edge ``area``. In both revisions of release 1.0 and release 1.1, whose floorplan
+places the pins from release 1.0's pin order, the pins lie as follows.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +216,12 @@ Clock insertion delay
 
 The top's tree must allow for the block's insertion delay, which the
 timing views carry as the clock tree path of each clock pin. The table gives
-the figures of A0's views of route 4 at an input transition of 0.1 ns. The
+the figures of A0's views of release 1.1 at an input transition of 0.1 ns. The
 least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
 reaches about 1 ns ahead of the registers. The mean is the mean arrival at
 the block's registers in the same sessions, from which the port budgets
 count, and the last column is the figure that the whole sign-off run
-``full_11`` of route 4 gives for that mean. ``scripts/insertion_table.py``
+``full_13`` of release 1.1 gives for that mean. ``scripts/insertion_table.py``
 prints the table from the views' folder (``build/views/raw/a0``) and the
 run's report.
 
@@ -236,65 +236,69 @@ run's report.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.893
-     - 2.571
-     - 1.978
-     - 2.053
+     - 0.929
+     - 2.355
+     - 1.933
+     - 2.023
    * - ``clk_core``
      - typical
-     - 0.605
-     - 1.744
-     - 1.277
-     - 1.322
+     - 0.637
+     - 1.575
+     - 1.260
+     - 1.314
    * - ``clk_core``
      - fast
-     - 0.435
-     - 1.259
-     - 0.884
-     - 0.911
+     - 0.462
+     - 1.117
+     - 0.878
+     - 0.910
    * - ``hclk``
      - slow
-     - 1.972
-     - 2.024
-     - 1.942
-     - 2.092
+     - 2.065
+     - 2.128
+     - 2.039
+     - 2.108
    * - ``hclk``
      - typical
-     - 1.261
-     - 1.302
-     - 1.234
-     - 1.317
+     - 1.320
+     - 1.370
+     - 1.296
+     - 1.334
    * - ``hclk``
      - fast
-     - 0.880
      - 0.916
-     - 0.860
-     - 0.904
+     - 0.954
+     - 0.897
+     - 0.918
    * - ``clk_fe``
      - slow
      - 2.025
-     - 2.434
-     - 2.029
-     - 2.095
+     - 2.168
+     - 2.006
+     - 2.051
    * - ``clk_fe``
      - typical
-     - 1.314
-     - 1.604
-     - 1.308
-     - 1.345
+     - 1.309
+     - 1.437
+     - 1.294
+     - 1.320
    * - ``clk_fe``
      - fast
-     - 0.909
-     - 1.140
-     - 0.911
-     - 0.931
+     - 0.917
+     - 1.031
+     - 0.905
+     - 0.920
 
 B0's tree is A0's: the ECO adds no cell to it and hangs its twelve new
-flip-flops on existing leaves. B0's views give the same least paths and
-means within 6 ps (the mean of ``clk_core`` is 1.984, 1.281 and 0.887 ns at
-the slow, typical and fast corners), and a most path of ``clk_core`` up to
-27 ps longer (2.598, 1.766 and 1.277 ns), at a leaf that the new flip-flops
-load. ``hclk`` and ``clk_fe`` are unchanged.
+flip-flops on existing leaves. B0's views give the same figures within 2 ps.
+
+Release 1.0's views gave ``clk_core`` a mean of 1.978, 1.277 and 0.884 ns
+and a most path of 2.571, 1.744 and 1.259 ns at the slow, typical and fast
+corners. In release 1.1 the registers behind the inferred clock gates are
+reached through their gate, and the tree builder balanced the rest to them:
+the mean moved by -45, -17 and -6 ps and the most path shortened by up to
+0.22 ns. ``hclk`` and ``clk_fe`` moved by less than 0.1 ns. A top balanced
+to release 1.0's views must be balanced again to these.
 
 The views' mean lies 2 to 7% below sign-off's, since the views are timed on
 their own extraction and sign-off on its own. A top that balances its tree to
@@ -312,10 +316,10 @@ layer. The LEF writer gives the same figures layer by layer, and
 ``scripts/lef_antenna.py`` fails if its own sums from the DEF differ from
 them, and adds them to any pin that lacks them.
 
-In route 4 (A0) and in B0 every one of the 294 inputs has a fixed diode
+In both revisions of release 1.1 every one of the 294 inputs has a fixed diode
 (``sg13g2_antennanp``, 2.0154 um2 of diffusion) at most 19.4 um inside its
 pin, and the inputs carry 0.11 to 2.18 um2 of gate. Each of the 115 outputs
-carries its driver's diffusion, 0.63 to 0.71 um2, and no gate of the block.
+carries its driver's diffusion, 0.68 to 0.71 um2, and no gate of the block.
 Ten inputs reach no gate, since the block does not read them:
 ``haddr[1:0]``, ``hburst``, ``hprot`` and ``htrans[0]``; their diode is
 still there. B0 differs from A0 on one pin, whose net feeds one more gate
@@ -329,12 +333,13 @@ fails, most of all on the wires into the block's inputs.
 Scan chains and test ports
 ==========================
 
-The block holds 12 scan chains, of 925 to 948 flip-flops in A0 (route 4's
-scan stitch) and 926 to 952 in B0, whose ECO adds its twelve new flip-flops
-to chains 4 (7), 5 (4) and 9 (1). Chain k runs from ``scan_in[k]`` to
+The block holds 12 scan chains, of 935 to 938 flip-flops in A0 (release
+1.1's scan stitch) and 936 to 946 in B0, whose ECO adds its twelve new
+flip-flops to chains 6 (11) and 7 (1). Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. A chain changes clock domain only through a lockup latch;
-chain 5 crosses between ``clk_core`` and ``hclk``, and chains 8 and 9
-between ``clk_core`` and ``clk_fe``.
+chain 6 crosses between ``clk_core`` and ``hclk`` and between ``clk_core``
+and ``clk_fe``, and chains 8 and 9 between ``clk_core`` and ``clk_fe``. The
+clock gates open whenever ``test_mode`` is 1, so every register shifts.
 
 .. list-table::
    :header-rows: 1

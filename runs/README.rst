@@ -9,7 +9,8 @@ overflow, the router's DRC count and the area of the cells. Before the
 clock tree, clocks are ideal, so hold slack is shown but not repaired, and
 DRC counts wait for routing. Each run has a record below; ``placed.png`` is
 the layout of placement 3, ``route_01.png``, ``route_03.png`` and
-``route_04.png`` the routed layouts of routes 1, 3 and 4, and the
+``route_04.png`` the routed layouts of routes 1, 3 and 4,
+``release_11.png`` that of release 1.1, and the
 ``_congestion.png`` files the congestion maps of their global routing.
 ``signoff.csv`` holds, for A0 (``chest``) and B0 (``chest_b0``), the figures
 of the last whole sign-off run that recorded them.
@@ -64,3 +65,8 @@ the 16 SRAMs.
    * - ``release_10.rst``
      - release 1.0: ``make signoff`` from an empty build folder, both
        revisions
+   * - ``release_11.rst``
+     - release 1.1: 305 clock gates that synthesis infers for 2,276 enabled
+       registers, the reset bound that kept synthesis from gating, pins
+       fixed from release 1.0's pin order, B0's diagonal flag on the free
+       clock; power 99.99 to 87.20 mW and 67,030 to 62,233 cells

@@ -30,3 +30,4 @@ route_03,"67,046 cells, 11,240 registers",ECO,0.515,0.000,0.078,0 edges,0,"2,660
 route_03,"67,046 cells, 11,240 registers",sign-off,0.335,0.000,0.065,0 edges,0,"2,660,093",full_8: SIGNOFF PASS with 29 checks passed
 route_03,"67,046 cells, 11,240 registers",sign-off,0.335,0.000,0.065,0 edges,0,"2,660,093",make signoff from an empty build folder at 8a02ae0: SIGNOFF PASS with 30 checks passed
 route_04,"67,046 cells, 11,240 registers",sign-off,0.330,0.000,0.045,0 edges,0,"2,640,751",full_11: SIGNOFF PASS; release_a0 with views: SIGNOFF PASS, 31 passed
+release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.119,0.000,0.076,0 edges,0,"2,600,982",full_13: SIGNOFF PASS with 30 checks passed; power 87.20 mW

@@ -184,7 +184,8 @@ def endpoint_row(tracer, cell, pin, launch):
         return "shift-only paths", "scan data pin"
     if pin in ("RESET_B", "SET_B"):
         return "rest, asynchronous reset pins", unit_of(cell)
-    if pin in CLOCK_PINS:
+    # a clock gate's enable is timed like a register's data input
+    if pin in CLOCK_PINS and not (pin == "GATE" and cell_type.startswith(("sg13g2_slgcp", "sg13g2_lgcp"))):
         raise netlist.ReportError(f"delay cell reaches clock pin {cell}/{pin}")
     clock = tracer.clock_of(cell)
     if clocks - {clock}:

@@ -10,6 +10,15 @@ gds = "build/flow/final.gds"
 [decks]
 extra_rules = false
 
+# release 1.1: power and cells recovered by clock gating of the enabled register banks
+[[goal]]
+figure = "power_mw"
+max = 92
+
+[[goal]]
+figure = "synth_cells"
+max = 63500
+
 # hand-off views of A0, committed and rebuilt by make views-a0
 [[rebuilt]]
 committed = "views/a0/chest.lef"

@@ -31,6 +31,11 @@ max = 250
 figure = "cells_moved"
 max = 300
 
+# release 1.1: power recovered by clock gating of the enabled register banks
+[[goal]]
+figure = "power_mw"
+max = 92
+
 # hand-off views of B0, committed and rebuilt by make views-b0
 [[rebuilt]]
 committed = "views/b0/chest.lef"

@@ -91,10 +91,10 @@ from = ["u_fifo.g_word*.data"]
 reason = "FIFO words selected by the read pointer once the synchronized write pointer shows them"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "clockgate*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted after synthesis"
+reason = "scan flip-flops and chains are inserted after synthesis, and the scan swap ties the test enable of the clock gates that synthesis infers (clockgate*) to test_mode, which opens them in shift and capture"
 
 [[coverage.exclude]]
 module = "chest_gain"

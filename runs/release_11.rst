@@ -1,0 +1,345 @@
+=======================================================
+Release 1.1: clock gating of the enabled register banks
+=======================================================
+
+Release 1.0 spent 51.4 of its 99.99 mW in the registers and 20.8 mW in the
+clock tree. Of its 3,766 registers with an enable in the RTL, 2,615 took
+``clk_core``, ``hclk`` or ``clk_fe`` directly, so each was clocked every
+cycle and held by a multiplexer in front of D. Release 1.1 gates those banks
+with clock gates that synthesis infers, without a change of RTL or function.
+
+Power split of release 1.0
+==========================
+
+``make power-split`` on sign-off's per-instance power table of ``full_11``
+(release 1.0's A0, workload, typical corner) and route 4's final netlist.
+Clock tree is every cell on the clock networks from the ports to the
+register and SRAM clock pins, clock gates included. Register power is each
+flip-flop's own internal power (clock pin and data together, which the table
+does not split) and the switching of its output. The charging of the
+register clock pins is switching power of the clock buffers and counts under
+the clock tree.
+
+.. list-table:: Release 1.0 (``full_11``), mW
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock tree (37 wrapper gates 0.105)
+     - 2,089
+     - 9.696
+     - 11.065
+     - 0.001
+     - 20.763
+   * - Registers
+     - 11,246
+     - 47.527
+     - 3.825
+     - 0.008
+     - 51.360
+   * - SRAMs
+     - 16
+     - 10.795
+     - 0.071
+     - 0.002
+     - 10.867
+   * - Other logic
+     - 222,268
+     - 5.555
+     - 11.438
+     - 0.009
+     - 17.002
+   * - Total
+     - 235,619
+     - 73.572
+     - 26.399
+     - 0.021
+     - 99.992
+
+Combinational cells carry synthesis names, so only registers and clock
+gates can be given by unit. The enabled registers of release 1.0's synthesis
+netlist, by unit and clock (``make enable-census``), are:
+
+.. list-table:: Enabled registers of release 1.0
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Enabled
+     - On the free clock
+     - Behind a wrapper gate
+     - Register power (mW)
+   * - remodulator
+     - ``clk_core``
+     - 692
+     - 692
+     - 0
+     - 3.53
+   * - tap memory interface
+     - ``clk_core``
+     - 409
+     - 409
+     - 0
+     - 2.79
+   * - register file
+     - ``clk_core``
+     - 305
+     - 305
+     - 0
+     - 2.02
+   * - sequencer
+     - ``clk_core``
+     - 264
+     - 264
+     - 0
+     - 2.17
+   * - sample buffer
+     - ``clk_core``
+     - 263
+     - 263
+     - 0
+     - 3.56
+   * - decision ring
+     - ``clk_core``
+     - 222
+     - 222
+     - 0
+     - 1.56
+   * - covariance memory interface
+     - ``clk_core``
+     - 153
+     - 153
+     - 0
+     - 5.46
+   * - lanes 0 and 1
+     - ``clk_core``
+     - 710
+     - 108
+     - 602
+     - 27.47
+   * - AHB front end
+     - ``hclk``
+     - 81
+     - 81
+     - 0
+     - 0.31
+   * - gain unit, innovation unit
+     - ``clk_core``
+     - 603
+     - 54
+     - 549
+     - 2.00
+   * - core samples (``u_core.sample``)
+     - ``clk_core``
+     - 48
+     - 48
+     - 0
+     - 0.22
+   * - sample FIFO, sample input
+     - ``clk_core``, ``clk_fe``
+     - 16
+     - 16
+     - 0
+     - 0.24
+   * - Total
+     -
+     - 3,766
+     - 2,615
+     - 1,151
+     - 51.36 (all registers)
+
+Trial synthesis
+===============
+
+With ``set_clock_gating`` (at least 8 and at most 64 registers behind one
+gate, none behind a wrapper's gate), synthesis first gated only 178 bits
+with 23 gates and reported 470 bits "with a late or untimed enable". Trials
+with the register policy left free, with the exception list left out and
+with other gate options gave the same 23 gates, while the core alone (reset
+from a port) gated 3,164 bits. The difference was the reset constraints: the
+``set_max_delay`` bound on ``core_rst_n`` and ``fe_rst_n`` is a timing
+exception, and it reaches almost every enable through the reset
+synchronizers' clear-to-output arcs. Synthesis keeps the multiplexer of an
+enable that such a path reaches. Synthesis therefore reads the two resets as
+inputs timed at the start of their clock's cycle (a branch of the functional
+constraints that only synthesis takes), with the three resets named as
+reset inputs. The sign-off and layout constraints keep the bound. The gated
+enables are single-clock paths, and a reset assertion reaches a gate's latch
+only while the registers behind it are held in reset or carry no value that
+the reset must keep.
+
+The register policy that the sign-off RTL check needs did not stop the
+gating, so the banks are gated by synthesis, and the RTL stays as frozen.
+
+.. list-table:: Trial and final synthesis of A0
+   :header-rows: 1
+
+   * - Synthesis
+     - Inferred gates
+     - Bits gated
+     - Cells
+   * - Release 1.0
+     - 0
+     - 0
+     - 67,030
+   * - Gating, sign-off reset bound
+     - 23
+     - 178
+     - 66,935
+   * - Gating, resets timed as inputs
+     - 307
+     - 2,292
+     - 62,147
+   * - Release 1.1, status counts excepted
+     - 305
+     - 2,276
+     - 62,233
+
+The library's fanout limit of 8 holds the banks to 4 to 8 registers. B0's
+synthesis first gated ``u_regs.slot_count`` where A0 gated
+``u_regs.drop_count``, which would have stopped the cone transfer, so both
+counts are on the exception list. The list (``constraints/clock_gating_exceptions.txt``)
+also names the synchronizer stages, the reset synchronizers, the Gray
+pointers, the Gray drop count and the toggles that cross clocks,
+``KALMAN_CFG`` and its slot copy with B0's floor fields, and the lanes'
+write-back registers. Of the 2,615 enabled registers on free clocks, 339
+keep their multiplexers: the excepted registers and the sets that synthesis
+did not gate (its note counts 279 bits in small sets), among them all 54 of
+the gain and innovation units.
+
+Layout
+======
+
+At placement the inferred gates' enables have 1.219 ns of slack at the slow
+corner (``placed: clock gate enables``), the wrappers' 3.521 ns, so no bank
+needed an exception for timing. After the tree the core's registers sit at
+2.205 ns (2.172 ns in release 1.0), with the SRAM lead between 0.83 and
+1.04 ns and the wide rule on the SRAM trees as before. ``make gate-report``
+finds each inferred gate within a median of 54 um (90th percentile 99 um,
+largest 251 um) of its farthest register, and the worst fast-corner hold
+between registers of two different inferred gates is +0.104 ns
+(``u_core.u_samplebuf.rd_data[40]`` to ``u_core.sample[40]``).
+
+The stitch keeps the registers of one inferred gate together in a chain,
+since they share one leaf. The twelve chains hold 935 to 938 flip-flops.
+Delay cells on shift-only paths fell from 285 to 179 (``make delay-cells``):
+
+.. list-table:: Delay cells by endpoint group
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1
+   * - SRAM address and data inputs
+     - 178
+     - 126
+   * - Crossing paths held to 0.5 ns
+     - 266
+     - 288
+   * - Shift-only paths
+     - 285
+     - 179
+   * - Input ports to registers
+     - 164
+     - 226
+   * - Registers to output ports
+     - 68
+     - 68
+   * - Between registers of one clock (clock gate enables included)
+     - 30
+     - 68
+   * - Asynchronous reset pins
+     - 4
+     - 1
+   * - Total
+     - 995
+     - 956
+
+The floorplan placed the pins by place_pins until release 1.0, and a new
+netlist moved them: the first layout of release 1.1 failed the footprint
+check on 662 items. The floorplan now places every signal pin from
+``flow/pin_plan.csv``, release 1.0's pin order file, and ``make footprint``
+passes for A0 and B0 against release 1.0's views. Outline, macros and power
+grid come from the same scripts as in release 1.0.
+
+The B0 ECO first stopped on lane 0's diagonal flag: every leaf of the
+covariance gate's tree held eight registers (776 registers in 97 leaves), and
+the frozen tree takes no buffer. A split of that leaf in A0's tree moved the
+lane's multiplier paths from +0.29 to -0.96 ns after routing, so it was taken
+back. B0's patch now clocks ``cp_wr_diag`` from the free clock with the
+covariance gate's enable (``cp_start | cp_busy``), which loads it on exactly
+the edges on which ``cp_wr_data`` loads, and the flag joins a ``clk_core``
+leaf. The ECO then added 190 cells and moved 38 (final stage +0.307 ns).
+
+Sign-off
+========
+
+``full_12`` failed only ``rtl`` and ``equiv``: 2,132 and 2,276 registers'
+next states differed, all of them behind inferred gates, whose ``SCE`` the
+scan swap ties to ``test_mode`` while the RTL and the synthesis netlist have
+no such input. ``[[inserted]]`` now holds ``clockgate*/SCE`` at 0 beside
+``scan_en``, and both checks passed (``--only rtl,equiv``). ``full_13`` is
+the recorded whole run of this layout.
+
+.. list-table:: A0, release 1.0 (``full_11``) and release 1.1 (``full_13``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power, workload, typical corner
+     - 99.99 mW
+     - 87.20 mW
+   * - Clock tree
+     - 20.76 mW
+     - 18.14 mW (342 gates 0.86)
+   * - Registers
+     - 51.36 mW
+     - 40.30 mW
+   * - Other logic
+     - 17.00 mW
+     - 17.87 mW
+   * - SRAMs
+     - 10.87 mW
+     - 10.90 mW
+   * - Synthesized cells
+     - 67,030
+     - 62,233
+   * - Placed cell area
+     - 1,396,375 um2
+     - 1,356,605 um2
+   * - Clock gates, wrapper and inferred
+     - 37 and 0
+     - 37 and 305
+   * - Setup ``func``: slow, typical, fast
+     - +0.330, +2.021, +2.715 ns
+     - +0.119, +1.902, +2.704 ns
+   * - Setup ``shift``: slow, typical, fast
+     - +16.424, +17.746, +18.532 ns
+     - +15.998, +17.511, +18.386 ns
+   * - Hold ``func``: slow, typical, fast
+     - +0.352, +0.144, +0.045 ns
+     - +0.256, +0.182, +0.076 ns
+   * - Hold ``shift``: slow, typical, fast
+     - +0.352, +0.144, +0.045 ns
+     - +0.256, +0.182, +0.076 ns
+   * - Static IR drop
+     - 0.16%
+     - 0.20% (2.37 mV)
+
+The worst setup path is now the sample buffer's write data into SRAM 1
+(+0.119 ns), where release 1.0's was a lane datapath; the lanes' multiplier
+paths stay within 0.3 ns of the clock at the router's stage. The register
+power fell by 11.1 mW: the remodulator from 3.53 to 0.26 mW, the tap memory
+interface from 2.79 to 0.90, the register file from 2.02 to 0.51, the
+decision ring from 1.56 to 0.57.
+
+Not done or open: the gain and innovation units' 54 enabled registers on
+free clocks stay ungated; the
+power figure is the same single workload as release 1.0's, without glitch
+power; the equivalence tool's proof holds ``test_mode`` at 0, so shift mode
+rests on the scan shift simulation of both revisions.
