@@ -109,7 +109,8 @@ proc nearest_leaf {root pin inst limit} {
   set place [center $inst]
   foreach entry [tree_leaves $root $pin] {
     lassign $entry net loads
-    if {$loads >= $limit} continue
+    # the limit holds on every load of the leaf, a clock gate's or a diode's too
+    if {[llength [$net getITerms]] - 1 >= $limit} continue
     set driver [driver_of $net]
     set from [expr {$driver eq "" ? $place : [center [$driver getInst]]}]
     set span [distance $from $place]
@@ -120,6 +121,30 @@ proc nearest_leaf {root pin inst limit} {
   }
   if {$best eq ""} {
     error "eco b0: no leaf of [$root getName] can take [$inst getName]"
+  }
+  return $best
+}
+
+# among the leaves with room within a distance of the nearest one, the one that the clock reaches first at the
+# slow corner: the new flip-flops launch the floor onto the lanes' write data, which their late leaves cost 0.2 ns
+proc early_leaf {root inst limit reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nearest [nearest_leaf $root CLK $inst $limit]
+  set place [center $inst]
+  set origin [expr {[driver_of $nearest] eq "" ? $place : [center [[driver_of $nearest] getInst]]}]
+  set bound [expr {[distance $origin $place] + $reach * $dbu}]
+  set best $nearest
+  set best_arrival ""
+  foreach entry [tree_leaves $root CLK] {
+    set net [lindex $entry 0]
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] - 1 >= $limit} continue
+    if {[distance [center [$driver getInst]] $place] > $bound} continue
+    set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {$best_arrival eq "" || $arrival < $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
   }
   return $best
 }
@@ -424,7 +449,7 @@ foreach inst $new_cells {
 foreach {kind inst pin value} $pending {
   switch $kind {
     clock {
-      join_net $inst $pin [nearest_leaf [find_net $value] CLK $inst 8]
+      join_net $inst $pin [early_leaf [find_net $value] $inst 8 100]
     }
     tree {
       join_net $inst $pin [nearest_leaf [find_net $value] $pin $inst 1000000]
@@ -594,6 +619,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $build/eco_b0_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/eco_b0_antennas.rpt
+
 global_connect
 check_supplies final
 
