@@ -273,7 +273,33 @@ lane's multiplier paths from +0.29 to -0.96 ns after routing, so it was taken
 back. B0's patch now clocks ``cp_wr_diag`` from the free clock with the
 covariance gate's enable (``cp_start | cp_busy``), which loads it on exactly
 the edges on which ``cp_wr_data`` loads, and the flag joins a ``clk_core``
-leaf. The ECO then added 190 cells and moved 38 (final stage +0.307 ns).
+leaf.
+
+The first B0 run (``full_b0_2``) failed three checks. The bench ran B0's
+cases from before the patch's change, since ``make b0-cases`` had not been
+run on the new copy of the sources (``make signoff`` runs it). One leaf of
+``clk_core`` drove nine loads: the ECO counted only the clock pins of
+registers on a leaf, not the clock gate and diode beside them, and now
+counts every load. Setup missed by 0.019 ns from the sequencer's new
+``FLOOR_K`` copy through the floor compare to the covariance memory's write
+data (+0.29 ns in the stage's own extraction, which reads 12% less wire
+capacitance). The new flip-flops had joined the nearest leaf, 0.2 ns later
+than the capturing registers' leaves. They now join, among the leaves with
+room within 100 um of the nearest, the one that the clock reaches first at
+the slow corner. More repair rounds with every gain taken gained nothing,
+so they were taken back.
+
+That layout broke the slew limit on five mask pins of covariance SRAM 3
+(0.493 ns against 0.476 at the typical corner), on a tie net of 1,168 um
+that also holds the resets of a sample buffer register and two lane
+registers (1,160 um in A0, where the same pins passed).
+The repairs leave constant nets alone and the stage's timer does not time
+them. A step that gave the SRAM pins of every tie net longer than 1,000 um
+a tie cell of their own beside the macro (28 nets, 28 cells) was tried in
+the ECO: its detailed route ended with 16 spacing violations, so it was
+taken back and the slew miss stays open. The lasting fix belongs in A0,
+where the scan stitch's tie cells would serve the SRAM pins apart from the
+registers; A0 is signed off, so that is left for a later layout.
 
 Sign-off
 ========
@@ -337,6 +363,39 @@ paths stay within 0.3 ns of the clock at the router's stage. The register
 power fell by 11.1 mW: the remodulator from 3.53 to 0.26 mW, the tap memory
 interface from 2.79 to 0.90, the register file from 2.02 to 0.51, the
 decision ring from 1.56 to 0.57.
+
+B0's whole run ``full_b0_3`` (commit 00a9dee's layout) passed 30 checks
+and failed two: ``electrical`` on the five SRAM mask pins above, and
+``record``, since ``runs/signoff.csv`` keeps release 1.0's B0 figures until
+a passing B0 run records new ones.
+
+.. list-table:: B0, release 1.0 (``full_b0_1``) and release 1.1 (``full_b0_3``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Power, workload, typical corner
+     - 100.11 mW
+     - 87.28 mW (clock tree 18.19, registers 40.34)
+   * - Synthesized cells
+     - 67,129
+     - 62,249
+   * - ECO cells added and moved (250 and 300)
+     - 207 and 31
+     - 191 and 58
+   * - Setup ``func``: slow, typical, fast
+     - +0.301, +2.017, +2.713 ns
+     - +0.009, +1.960, +2.747 ns
+   * - Hold, both modes: slow, typical, fast
+     - +0.325, +0.122, +0.026 ns
+     - +0.254, +0.183, +0.077 ns
+   * - Slew at SRAM pins, typical and fast corners
+     - within the limits
+     - five mask pins of covariance SRAM 3 over (0.493 and 0.447 ns)
+
+Not run: ``make signoff`` from a clean checkout and the ``--release`` runs
+of release 1.1, which wait for a B0 layout that passes.
 
 Not done or open: the gain and innovation units' 54 enabled registers on
 free clocks stay ungated; the
