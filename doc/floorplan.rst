@@ -151,6 +151,12 @@ Metal4. The west channel offers 56 places for its 52 pins, which is why the
 sample stream enters at one channel and its capture registers sit in the
 strip. The east and north edges use 14% and 17% of their places.
 
+The pins were placed within these spans by the pin placer up to release 1.0.
+Since release 1.1 the floorplan places every signal pin where release 1.0's
+pin order file (``flow/pin_plan.csv``) lists it, so that a new netlist
+cannot move the top's footprint, and ``make footprint`` compares each
+revision's views with release 1.0's.
+
 Power grid
 ==========
 

@@ -449,7 +449,11 @@ domains is held to at least 0.5 ns at every corner, which outlasts the skew
 between the trees. The functional constraints state this bound in place of a
 hold check between the asynchronous clocks. Clock gates are ``sg13g2_slgcp_1`` behind ``chest_cg``, with the test
 enable driven by ``test_mode``. Coarse gates switch off an idle lane's
-engines, the gain unit, the innovation unit and the sample write path.
+engines, the gain unit, the innovation unit and the sample write path. Since
+release 1.1, synthesis also gates the banks of eight or fewer registers on a
+free clock that share an enable (305 gates), apart from the registers in
+``constraints/clock_gating_exceptions.txt``, and the scan swap drives their
+test enables from ``test_mode`` as well.
 
 Physical plan
 -------------
