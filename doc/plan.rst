@@ -450,8 +450,9 @@ between the trees. The functional constraints state this bound in place of a
 hold check between the asynchronous clocks. Clock gates are ``sg13g2_slgcp_1`` behind ``chest_cg``, with the test
 enable driven by ``test_mode``. Coarse gates switch off an idle lane's
 engines, the gain unit, the innovation unit and the sample write path. Since
-release 1.1, synthesis also gates the banks of eight or fewer registers on a
-free clock that share an enable (305 gates), apart from the registers in
+release 1.1, synthesis also gates the registers on a free clock that share
+an enable in sets of eight or more, with at most eight behind one gate (305
+gates), apart from the registers in
 ``constraints/clock_gating_exceptions.txt``, and the scan swap drives their
 test enables from ``test_mode`` as well.
 
