@@ -377,18 +377,66 @@ dict for {root count} $reset_roots {
 
 # the flip-flops without a reset hold RESET_B high from the netlist's two tie cells, whose nets the timing-driven
 # placement has already buffered into trees of thousands of cells: the trees go, and a tie cell sits beside every
-# eight loads in bands of four rows, its net kept from later repairs
+# eight loads in bands of four rows, its net kept from later repairs; a group ends where the band changes or 100 um
+# along it, and an SRAM's constant pins (its bit masks) take tie cells of their own beside its pin edge, since the
+# SRAM's centre is far from its pins
 proc tie_groups {loads} {
   set band [expr {4 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set reach [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set sorted [lsort -integer -index 2 [lmap load [lsort -integer -index 1 $loads] { linsert $load 2 [expr {[lindex $load 2] / $band}] }]]
   set groups {}
-  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
-    lappend groups [lmap load [lrange $sorted $first [expr {$first + 7}]] { lreplace $load 2 2 }]
+  set group {}
+  foreach load $sorted {
+    lassign $load iterm x row
+    if {[llength $group] == 8 || ([llength $group] && ($row != [lindex $group 0 2] || $x - [lindex $group 0 1] > $reach))} {
+      lappend groups [lmap member $group { lreplace $member 2 2 }]
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups [lmap member $group { lreplace $member 2 2 }]
   }
   return $groups
 }
+# an SRAM's pins, eight to a tie cell in order along its pin edge
+proc macro_tie_groups {loads} {
+  set groups {}
+  set sorted [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+    lappend groups [lrange $sorted $first [expr {$first + 7}]]
+  }
+  return $groups
+}
+# a tie cell's place: the mean of its loads' pins, moved out of an SRAM across the edge nearest to that mean
+proc tie_place {tie group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    lassign $load iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set inst [[lindex $group 0 0] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set height [[$tie getMaster] getHeight]
+    set width [[$tie getMaster] getWidth]
+    set edges [list \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 2 * $height}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $height}]] \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 2 * $width}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $width}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  }
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+}
 set tie_nets {}
 set tie_index 0
+set macro_ties 0
 set tie_cells [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} && ![string match scan_* [$inst getName]] ? $inst : [continue]}
 }]
@@ -410,29 +458,41 @@ foreach inst $tie_cells {
   set opposite [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
   set ties 0
   foreach polarity {0 1} tie_master [list $master $opposite] {
-    set loads [lmap leaf $leaves {
+    set loads {}
+    set macro_loads {}
+    foreach leaf $leaves {
       lassign $leaf iterm inverted
       if {$inverted != $polarity} continue
-      set box [[$iterm getInst] getBBox]
-      list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    }]
-    if {![llength $loads]} continue
-    foreach group [tie_groups $loads] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend macro_loads [[$iterm getInst] getName] [list $iterm $x $y]
+      } else {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set groups {}
+    if {[llength $loads]} {
+      set groups [tie_groups $loads]
+    }
+    dict for {macro pins} $macro_loads {
+      lappend groups {*}[macro_tie_groups $pins]
+      incr macro_ties [llength [macro_tie_groups $pins]]
+    }
+    foreach group $groups {
       set name "tie_[incr tie_index]"
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
       set tie_net [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $tie_net
-      set sum_x 0
-      set sum_y 0
       foreach load $group {
-        lassign $load iterm x y
-        $iterm disconnect
-        $iterm connect $tie_net
-        incr sum_x $x
-        incr sum_y $y
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $tie_net
       }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
+      tie_place $tie $group
       lappend tie_nets [$tie_net getName]
       incr ties
     }
@@ -442,6 +502,7 @@ foreach inst $tie_cells {
   odb::dbNet_destroy $root
 }
 set_dont_touch [get_nets $tie_nets]
+puts "scan stitch: $tie_index tie cells, $macro_ties of them beside SRAM pins"
 
 # the timing-driven placement takes the input buffer out of some ports that carry a diode, so each signal input
 # that meets logic gets a buffer again beside its pin, before the repairs
