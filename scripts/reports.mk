@@ -67,3 +67,40 @@ gate-report: | $(REPORTS)
 	  taskset -c $(REPORT_CPUS) openroad -no_init -threads 2 -exit scripts/gate_report.tcl > $(REPORTS)/gates.log 2>&1 \
 	  || { tail -5 $(REPORTS)/gates.log; false; }
 	cat $(REPORTS)/gates.txt
+
+# the kit's antenna deck made stricter at run time: a diode counts on a layer only once the net joins it there, so an input
+# whose driver or diode is reached only through a higher metal is judged without it (SRAM inputs and input ports);
+# single-threaded, about 17 minutes a revision; the deck is written to build/, never kept here
+ANTENNA := build/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-b0 antenna-strict-bad
+
+$(ANTENNA):
+	mkdir -p $@
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc | $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.tmp
+	test $$(grep -c "put('has_diode', 0)" $@.tmp) = 1 && test $$(grep -c '"d" => diode, var =>' $@.tmp) = 1 && \
+	  test $$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $@.tmp) = 1 && test $$(grep -c "^script_dir = '" $@.tmp) = 1 \
+	  || { echo "antenna: the kit's deck has changed, and the strict copy lacks one of its four edits"; rm -f $@.tmp; false; }
+	mv $@.tmp $@
+
+# $(1) the GDS, $(2) its top cell, $(3) the report's name
+antenna_run = taskset -c $(REPORT_CPUS) klayout -b -r $(abspath $(ANTENNA))/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(ANTENNA))/$(3).lyrdb -rd threads=1 > $(ANTENNA)/$(3).log 2>&1 || { tail -5 $(ANTENNA)/$(3).log; false; }
+
+antenna-strict: antenna-strict-a0 antenna-strict-b0
+antenna-strict-a0: $(ANTENNA)/strict.drc $(FLOW)/final.gds
+	$(call antenna_run,$(FLOW)/final.gds,chest,a0)
+	python3 scripts/antenna_markers.py $(ANTENNA)/a0.lyrdb
+antenna-strict-b0: $(ANTENNA)/strict.drc $(B0_FLOW)/final.gds
+	$(call antenna_run,$(B0_FLOW)/final.gds,chest,b0)
+	python3 scripts/antenna_markers.py $(ANTENNA)/b0.lyrdb
+
+# an inverter whose input is a long Metal1 strip with no diode, which the check must report
+antenna-strict-bad: $(ANTENNA)/strict.drc
+	$(PYTHON_EXE) tests/cases/antenna/long_gate_wire.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ANTENNA)/bad.gds
+	$(call antenna_run,$(ANTENNA)/bad.gds,antenna_bad,bad)
+	if python3 scripts/antenna_markers.py $(ANTENNA)/bad.lyrdb; then echo "antenna: the strict deck passed an input on a long strip"; false; fi
+	python3 scripts/antenna_markers.py $(ANTENNA)/bad.lyrdb --expect-markers | grep 'Ant.b_Metal1'
