@@ -103,8 +103,8 @@ sign-off configuration.
 
 The feed points are also the points at which the top's own analysis should
 join the block. With them, the block's share of the static drop in the whole
-sign-off run ``full_13`` of release 1.1 (A0) is 1.59 mV on VDD and 2.37 mV on
-VSS (0.13% and 0.20% of 1.2 V), against the 3% that the block is allowed. The top's
+sign-off run ``full_14`` of release 1.1 (A0) is 2.49 mV on VDD and 2.06 mV on
+VSS (0.21% and 0.17% of 1.2 V), against the 3% that the block is allowed. The top's
 drop on its TopMetal2 straps up to the feed points comes on top of this.
 
 Hand-off views
@@ -221,7 +221,7 @@ least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
 reaches about 1 ns ahead of the registers. The mean is the mean arrival at
 the block's registers in the same sessions, from which the port budgets
 count, and the last column is the figure that the whole sign-off run
-``full_13`` of release 1.1 gives for that mean. ``scripts/insertion_table.py``
+``full_14`` of release 1.1 gives for that mean. ``scripts/insertion_table.py``
 prints the table from the views' folder (``build/views/raw/a0``) and the
 run's report.
 
@@ -236,71 +236,72 @@ run's report.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.929
-     - 2.355
-     - 1.933
-     - 2.023
+     - 0.890
+     - 2.404
+     - 1.990
+     - 2.087
    * - ``clk_core``
      - typical
-     - 0.637
-     - 1.575
-     - 1.260
-     - 1.314
+     - 0.606
+     - 1.599
+     - 1.295
+     - 1.353
    * - ``clk_core``
      - fast
-     - 0.462
-     - 1.117
-     - 0.878
-     - 0.910
+     - 0.436
+     - 1.121
+     - 0.899
+     - 0.933
    * - ``hclk``
      - slow
-     - 2.065
-     - 2.128
-     - 2.039
-     - 2.108
+     - 2.056
+     - 2.124
+     - 2.032
+     - 2.107
    * - ``hclk``
      - typical
-     - 1.320
-     - 1.370
-     - 1.296
-     - 1.334
+     - 1.316
+     - 1.365
+     - 1.290
+     - 1.332
    * - ``hclk``
      - fast
+     - 0.913
+     - 0.950
+     - 0.892
      - 0.916
-     - 0.954
-     - 0.897
-     - 0.918
    * - ``clk_fe``
      - slow
-     - 2.025
-     - 2.168
+     - 2.003
+     - 2.112
      - 2.006
-     - 2.051
+     - 2.076
    * - ``clk_fe``
      - typical
-     - 1.309
-     - 1.437
-     - 1.294
-     - 1.320
+     - 1.285
+     - 1.377
+     - 1.288
+     - 1.328
    * - ``clk_fe``
      - fast
-     - 0.917
-     - 1.031
-     - 0.905
-     - 0.920
+     - 0.882
+     - 0.967
+     - 0.889
+     - 0.911
 
 B0's tree is A0's: the ECO adds no cell to it and hangs its twelve new
-flip-flops on existing leaves. B0's views give the same figures within 2 ps.
+flip-flops on existing leaves. B0's views give the same figures within 7 ps
+(``full_b0_4``).
 
 Release 1.0's views gave ``clk_core`` a mean of 1.978, 1.277 and 0.884 ns
 and a most path of 2.571, 1.744 and 1.259 ns at the slow, typical and fast
 corners. In release 1.1 the registers behind the inferred clock gates are
 reached through their gate, and the tree builder balanced the rest to them:
-the mean moved by -45, -17 and -6 ps and the most path shortened by up to
-0.22 ns. ``hclk`` and ``clk_fe`` moved by less than 0.1 ns. A top balanced
+the mean moved by +12, +18 and +15 ps and the most path shortened by up to
+0.17 ns. ``hclk`` and ``clk_fe`` moved by less than 0.1 ns. A top balanced
 to release 1.0's views must be balanced again to these.
 
-The views' mean lies 2 to 7% below sign-off's, since the views are timed on
+The views' mean lies 2 to 5% below sign-off's, since the views are timed on
 their own extraction and sign-off on its own. A top that balances its tree to
 the views should keep that much margin on hold across the boundary.
 
@@ -317,13 +318,12 @@ layer. The LEF writer gives the same figures layer by layer, and
 them, and adds them to any pin that lacks them.
 
 In both revisions of release 1.1 every one of the 294 inputs has a fixed diode
-(``sg13g2_antennanp``, 2.0154 um2 of diffusion) at most 19.4 um inside its
-pin, and the inputs carry 0.11 to 2.18 um2 of gate. Each of the 115 outputs
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion) at most 22.0 um from its
+pin, centre to centre (the placement stage's ``place:`` line), and the inputs carry 0.11 to 2.18 um2 of gate. Each of the 115 outputs
 carries its driver's diffusion, 0.68 to 0.71 um2, and no gate of the block.
 Ten inputs reach no gate, since the block does not read them:
 ``haddr[1:0]``, ``hburst``, ``hprot`` and ``htrans[0]``; their diode is
-still there. B0 differs from A0 on one pin, whose net feeds one more gate
-of the floor's logic.
+still there. B0's LEF equals A0's apart from its first line.
 
 The block holds its own nets to the kit's antenna rule. The top must still
 check every net that reaches a block pin in its own GDS with the figures of

@@ -69,4 +69,6 @@ the 16 SRAMs.
      - release 1.1: 305 clock gates that synthesis infers for 2,276 enabled
        registers, the reset bound that kept synthesis from gating, pins
        fixed from release 1.0's pin order, B0's diagonal flag on the free
-       clock; power 99.99 to 87.20 mW and 67,030 to 62,233 cells
+       clock, tie cells of their own for the SRAMs' constant pins; power
+       99.99 to 86.95 mW and 67,030 to 62,233 cells; SIGNOFF PASS (A0 and
+       B0)

@@ -214,50 +214,72 @@ the gain and innovation units.
 Layout
 ======
 
-At placement the inferred gates' enables have 1.219 ns of slack at the slow
-corner (``placed: clock gate enables``), the wrappers' 3.521 ns, so no bank
-needed an exception for timing. After the tree the core's registers sit at
-2.205 ns (2.172 ns in release 1.0), with the SRAM lead between 0.83 and
-1.04 ns and the wide rule on the SRAM trees as before. ``make gate-report``
-finds each inferred gate within a median of 54 um (90th percentile 99 um,
-largest 251 um) of its farthest register, and the worst fast-corner hold
-between registers of two different inferred gates is +0.104 ns
-(``u_core.u_samplebuf.rd_data[40]`` to ``u_core.sample[40]``).
+The figures of this section are those of the final A0 layout (commit
+2b107ad, whole run ``full_14``); the first layout of release 1.1
+(``full_13``) gave the figures in brackets. After placement the inferred
+gates' enables have 1.719 ns of slack at the slow corner (``placed: clock
+gate enables``; 1.219), the wrappers' 3.185 ns, so no bank needed an
+exception for timing. After the tree the core's registers sit at 2.258 ns
+(2.205; 2.172 in release 1.0), with the SRAM lead between 1.085 and
+1.104 ns and the wide rule on the SRAM trees as before. ``make gate-report``
+finds each inferred gate within a median of 53 um (90th percentile 101 um,
+largest 278 um) of its farthest register (54, 99 and 251 um), and the worst
+fast-corner hold between registers of two different inferred gates is
++0.131 ns (``u_regs.cell_q[0][15]`` to ``u_core.u_seq.q[15]``; +0.104).
 
 The stitch keeps the registers of one inferred gate together in a chain,
 since they share one leaf. The twelve chains hold 935 to 938 flip-flops.
-Delay cells on shift-only paths fell from 285 to 179 (``make delay-cells``):
+Delay cells on shift-only paths fell from 285 to 164 (``make delay-cells``):
 
 .. list-table:: Delay cells by endpoint group
    :header-rows: 1
 
    * - Group
      - Release 1.0
-     - Release 1.1
-   * - SRAM address and data inputs
+     - First layout of 1.1 (``full_13``)
+     - Final layout of 1.1 (``full_14``)
+   * - SRAM address, data and control inputs
      - 178
      - 126
+     - 359
    * - Crossing paths held to 0.5 ns
      - 266
      - 288
+     - 286
    * - Shift-only paths
      - 285
      - 179
+     - 164
    * - Input ports to registers
      - 164
      - 226
+     - 220
    * - Registers to output ports
+     - 68
      - 68
      - 68
    * - Between registers of one clock (clock gate enables included)
      - 30
      - 68
+     - 13
    * - Asynchronous reset pins
      - 4
+     - 1
      - 1
    * - Total
      - 995
      - 956
+     - 1,111
+
+In the final layout the tree stage's hold repair put 144 delay cells on the
+B-port address and data inputs of covariance SRAM 2 alone (96 data, 48
+address), three in a row on most of them. Sign-off's extraction leaves
+those pins +0.65 ns or more of hold slack at the fast corner and +1.8 ns at
+the slow one (``u_core.u_covmem.b_wdata[2][10]`` to ``B_DIN[10]``: three
+delay cells of 0.73 and 1.68 ns, against the SRAM's hold time of 0.379 and
+0.992 ns; read with a script of the worst-paths report's settings), so two
+of the three cells were not needed. The stage's estimate that asked for them
+was not traced; the delay cells of the whole layout cost 17,776 um2.
 
 The floorplan placed the pins by place_pins until release 1.0, and a new
 netlist moved them: the first layout of release 1.1 failed the footprint
@@ -299,7 +321,31 @@ a tie cell of their own beside the macro (28 nets, 28 cells) was tried in
 the ECO: its detailed route ended with 16 spacing violations, so it was
 taken back and the slew miss stays open. The lasting fix belongs in A0,
 where the scan stitch's tie cells would serve the SRAM pins apart from the
-registers; A0 is signed off, so that is left for a later layout.
+registers.
+
+Tie cells for the SRAM pins
+===========================
+
+The scan stitch had grouped each tie cell's loads by the centre of their
+instance, eight to a cell in bands of four rows. An SRAM's centre lies some
+100 um from its pins, so its mask pins joined registers far from them, and
+a group could also run on from the end of one band to the start of the
+next. The stitch now places every load by its pin, gives each SRAM's
+constant pins tie cells of their own (eight pins to a cell, in order along
+the pin edge, the cell placed just outside the edge nearest to them), and
+ends a register group at a band change or 100 um along the band. A0 was
+rebuilt from the stitch on (commit 2b107ad): 1,963 tie cells, 408 of them
+beside SRAM pins, whose nets run at most 203 um routed. Three register tie
+nets still run 511 to 1,484 um, since the timing-driven placement after the
+stitch moves registers away from their tie cell; they hold only reset pins
+of registers without a reset, whose slew is within the limits. The worst
+slew at any pin is now 0.22 ns at the typical corner (limit 0.476), at an
+SRAM data input.
+
+A0's whole run ``full_14`` ends in SIGNOFF PASS. B0 was made again by the
+unchanged ECO on this layout (192 cells added, 64 moved) and its whole run
+``full_b0_4`` ends in SIGNOFF PASS, with setup at +0.158 ns where
+``full_b0_3`` had +0.009 ns. Both runs recorded their figures.
 
 Sign-off
 ========
@@ -311,91 +357,129 @@ no such input. ``[[inserted]]`` now holds ``clockgate*/SCE`` at 0 beside
 ``scan_en``, and both checks passed (``--only rtl,equiv``). ``full_13`` is
 the recorded whole run of this layout.
 
-.. list-table:: A0, release 1.0 (``full_11``) and release 1.1 (``full_13``)
+.. list-table:: A0, release 1.0 (``full_11``), the first layout of release 1.1 (``full_13``) and its final one (``full_14``)
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - ``full_13``
+     - ``full_14``
    * - Power, workload, typical corner
      - 99.99 mW
      - 87.20 mW
+     - 86.95 mW
    * - Clock tree
      - 20.76 mW
      - 18.14 mW (342 gates 0.86)
+     - 17.95 mW (342 gates 0.86)
    * - Registers
      - 51.36 mW
      - 40.30 mW
+     - 40.11 mW
    * - Other logic
      - 17.00 mW
      - 17.87 mW
+     - 18.01 mW
    * - SRAMs
      - 10.87 mW
      - 10.90 mW
+     - 10.89 mW
    * - Synthesized cells
      - 67,030
+     - 62,233
      - 62,233
    * - Placed cell area
      - 1,396,375 um2
      - 1,356,605 um2
+     - 1,371,680 um2
    * - Clock gates, wrapper and inferred
      - 37 and 0
+     - 37 and 305
      - 37 and 305
    * - Setup ``func``: slow, typical, fast
      - +0.330, +2.021, +2.715 ns
      - +0.119, +1.902, +2.704 ns
+     - +0.133, +2.014, +2.775 ns
    * - Setup ``shift``: slow, typical, fast
      - +16.424, +17.746, +18.532 ns
      - +15.998, +17.511, +18.386 ns
-   * - Hold ``func``: slow, typical, fast
+     - +16.732, +17.918, +18.624 ns
+   * - Hold, both modes: slow, typical, fast
      - +0.352, +0.144, +0.045 ns
      - +0.256, +0.182, +0.076 ns
-   * - Hold ``shift``: slow, typical, fast
-     - +0.352, +0.144, +0.045 ns
-     - +0.256, +0.182, +0.076 ns
-   * - Static IR drop
+     - +0.399, +0.199, +0.067 ns
+   * - Static IR drop, worst rail
      - 0.16%
      - 0.20% (2.37 mV)
+     - 0.21% (2.49 mV)
 
-The worst setup path is now the sample buffer's write data into SRAM 1
-(+0.119 ns), where release 1.0's was a lane datapath; the lanes' multiplier
-paths stay within 0.3 ns of the clock at the router's stage. The register
-power fell by 11.1 mW: the remodulator from 3.53 to 0.26 mW, the tap memory
+The worst setup path of ``full_14`` is inside the sample buffer, from
+``pair_data[3][23]`` to ``rd_data[23]`` (+0.133 ns; ``full_13``'s was the
+sample buffer's write data into SRAM 1, release 1.0's a lane datapath). In
+``full_13``'s layout the lanes' multiplier paths stayed within 0.3 ns of the
+clock at the router's stage; in ``full_14``'s the router's stage read
+-0.591 ns, which the ECO stage's repair took to +0.400 ns. The register
+power fell by 11.3 mW (11.1 in ``full_13``): the remodulator from 3.53 to 0.26 mW, the tap memory
 interface from 2.79 to 0.90, the register file from 2.02 to 0.51, the
 decision ring from 1.56 to 0.57.
 
 B0's whole run ``full_b0_3`` (commit 00a9dee's layout) passed 30 checks
 and failed two: ``electrical`` on the five SRAM mask pins above, and
-``record``, since ``runs/signoff.csv`` keeps release 1.0's B0 figures until
-a passing B0 run records new ones.
+``record``, since ``runs/signoff.csv`` kept release 1.0's B0 figures until
+a passing B0 run recorded new ones. ``full_b0_4``, on the final A0 layout,
+ends in SIGNOFF PASS with 31 checks and recorded its figures.
 
-.. list-table:: B0, release 1.0 (``full_b0_1``) and release 1.1 (``full_b0_3``)
+.. list-table:: B0, release 1.0 (``full_b0_1``) and release 1.1 (``full_b0_3``, then ``full_b0_4``)
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - ``full_b0_3``
+     - ``full_b0_4``
    * - Power, workload, typical corner
      - 100.11 mW
      - 87.28 mW (clock tree 18.19, registers 40.34)
+     - 87.09 mW (clock tree 18.00, registers 40.16)
    * - Synthesized cells
      - 67,129
+     - 62,249
      - 62,249
    * - ECO cells added and moved (250 and 300)
      - 207 and 31
      - 191 and 58
+     - 192 and 64
    * - Setup ``func``: slow, typical, fast
      - +0.301, +2.017, +2.713 ns
      - +0.009, +1.960, +2.747 ns
+     - +0.158, +1.989, +2.763 ns
+   * - Setup ``shift``: slow, typical, fast
+     - 
+     - +15.997, +17.510, +18.385 ns
+     - +16.748, +17.928, +18.629 ns
    * - Hold, both modes: slow, typical, fast
      - +0.325, +0.122, +0.026 ns
      - +0.254, +0.183, +0.077 ns
+     - +0.399, +0.192, +0.064 ns
    * - Slew at SRAM pins, typical and fast corners
      - within the limits
      - five mask pins of covariance SRAM 3 over (0.493 and 0.447 ns)
+     - within the limits (worst 0.220 and 0.161 ns)
+   * - Whole run
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 30 passed
+     - SIGNOFF PASS, 31 passed
 
-Not run: ``make signoff`` from a clean checkout and the ``--release`` runs
-of release 1.1, which wait for a B0 layout that passes.
+Both revisions' equivalence jobs end in EQUIVALENT and the broken copy in
+INCONCLUSIVE, not EQUIVALENT, as before; the frozen check and its broken
+copy, the scan shift of both revisions (chains of 935 to 938 and 936 to 946
+flip-flops) and the footprint check with its broken copies pass on the
+final layouts.
+
+The kit's antenna deck, made stricter at run time so that a diode counts on
+a layer only once the net joins it there (``make antenna-strict``), was run
+on the final GDS of both revisions; it is seen to fail on a generated
+inverter whose input is a 400 um strip without a diode
+(``make antenna-strict-bad``).
 
 Not done or open: the gain and innovation units' 54 enabled registers on
 free clocks stay ungated; the
