@@ -481,8 +481,93 @@ on the final GDS of both revisions; it is seen to fail on a generated
 inverter whose input is a 400 um strip without a diode
 (``make antenna-strict-bad``).
 
+Release runs
+============
+
+Release 1.1 is commit e6a0f07. A fresh clone of that commit beside the
+project's other folders, with ``build/`` a link to an empty folder, ran
+``make signoff`` (eight pinned threads for every layout stage, the
+default, as in the runs above) and ended with exit code 0 after 40 min. A
+first clean run of the same commit, cloned into a folder outside the
+project's, passed the same way, but there the lock check had no locked
+copy to compare and printed not applicable; the figures below are those of
+the second run.
+
+The run rebuilt A0 from the RTL and B0 from the patch and the A0 layout
+just built. Both final DEFs are byte for byte those of ``full_14`` and
+``full_b0_4``, so the layouts repeat exactly from committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - A0
+     - B0
+   * - ``signoff run ... --release``
+     - ``SIGNOFF PASS chest: 31 passed; not applicable: frozen, levels,
+       faults``
+     - ``SIGNOFF PASS chest_b0: 32 passed; not applicable: levels, faults``
+   * - Lock (the locked limits copied unchanged)
+     - 3 of 3
+     - 2 of 2
+   * - Committed views against the built ones (``rebuilt``)
+     - 5 of 5
+     - 5 of 5
+   * - Record (figures against ``runs/signoff.csv``)
+     - 17 of 17
+     - 17 of 17
+   * - Goals
+     - 5 of 5 (slot, latency, die area, ``power_mw`` 86.95 of 92,
+       ``synth_cells`` 62,233 of 63,500)
+     - 6 of 6 (also ``cells_added`` 192 of 250, ``cells_moved`` 64 of
+       300, ``power_mw`` 87.09 of 92)
+   * - Setup, ``func``: slow, typical, fast (ns)
+     - +0.133, +2.014, +2.775
+     - +0.158, +1.989, +2.763
+   * - Hold, both modes: slow, typical, fast (ns)
+     - +0.399, +0.199, +0.067
+     - +0.399, +0.192, +0.064
+   * - Frozen items against the A0 layout
+     - not applicable
+     - 8 of 8 (the clock tree allows the 12 new flip-flops, as listed)
+   * - Scan shift through the final netlist
+     - ``SCAN PASS``, 11,240 flip-flops
+     - ``SCAN PASS``, 11,252 flip-flops
+   * - Four-state check after reset (RTL)
+     - ``XCHECK 5661 samples, 0 with an unknown control output``
+     -
+   * - Floorplan and scan check
+     - ``check_floorplan: all checks pass``
+     -
+   * - Footprint against release 1.0's views, and its two broken copies
+     - ``footprint: PASS``; both copies fail
+     - ``footprint: PASS``
+   * - Equivalence tool, patched RTL to B0's synthesis, and that to the
+       routed netlist
+     -
+     - both ``EQUIVALENT (exit 0)``
+   * - The same second job on a netlist with one ECO gate changed
+     -
+     - not passed: 73 points differ, ends undecided (exit 2), as the rule
+       asks
+   * - Frozen check on a copy with a moved macro
+     -
+     - fails (``u_core.u_covmem.u_ram2.u_macro moved``)
+
+Beside the release runs, on the final GDS of the working build (whose DEFs
+equal the release run's):
+
+* The kit's extra DRC rules (``make drc-extra``, 862 rules, five cores):
+  0 markers on A0 and on B0, 35 and 36 min.
+* The strict antenna deck (``make antenna-strict``): 0 markers on A0 and on
+  B0; its broken input is reported (``make antenna-strict-bad``).
+
+Not run: the kit's density rules (the layout has no metal fill).
+
 Not done or open: the gain and innovation units' 54 enabled registers on
 free clocks stay ungated; the
 power figure is the same single workload as release 1.0's, without glitch
 power; the equivalence tool's proof holds ``test_mode`` at 0, so shift mode
-rests on the scan shift simulation of both revisions.
+rests on the scan shift simulation of both revisions; the tree stage's
+surplus hold cells on covariance SRAM 2's inputs (above) stay in the
+layout.

@@ -32,3 +32,4 @@ route_03,"67,046 cells, 11,240 registers",sign-off,0.335,0.000,0.065,0 edges,0,"
 route_04,"67,046 cells, 11,240 registers",sign-off,0.330,0.000,0.045,0 edges,0,"2,640,751",full_11: SIGNOFF PASS; release_a0 with views: SIGNOFF PASS, 31 passed
 release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.119,0.000,0.076,0 edges,0,"2,600,982",full_13: SIGNOFF PASS with 30 checks passed; power 87.20 mW
 release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.133,0.000,0.067,0 edges,0,"2,616,057",full_14: SIGNOFF PASS with 30 checks passed; power 86.95 mW; SRAM pins on tie cells of their own; B0 full_b0_4: SIGNOFF PASS with 31 passed
+release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.133,0.000,0.067,0 edges,0,"2,616,057",make signoff from an empty build folder at e6a0f07: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_14 and full_b0_4
