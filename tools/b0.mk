@@ -27,6 +27,27 @@ b0_equivalence_bad = mkdir -p $(1) && \
   awk '!done && /^ *sg13g2_nor2_[0-9]+ eco_b0_/ { sub(/sg13g2_nor2_/, "sg13g2_nand2_"); done = 1 } { print }' $(2) > $(1)/final_bad.v && \
   ! cmp -s $(2) $(1)/final_bad.v
 
-# layout: the ECO stage sources these steps in place of some of the stage wrapper's
-B0_STAGE_HOOKS := tools/b0_hooks.tcl
-B0_PNR_TOOL_FILES := $(PNR_TOOL_FILES) tools/b0.mk $(B0_STAGE_HOOKS)
+# layout: the ECO's stages run on the stage wrapper as A0's do
+B0_PNR_TOOL_FILES := $(PNR_TOOL_FILES) tools/b0.mk
+
+# metal-only route of a patch: $(1) the folder, $(2) the patched DEF, $(3) the list of nets to route
+route_held = PATCHED_DEF=$(abspath $(2)) CHANGED_NETS=$(abspath $(3)) $(call run_stage,route_held,$(1),$(SDC_FUNC))
+
+# spare mapping: gatesyn maps the module of the ECO's new gates with every cell of the library barred
+# but the spare types; $(1) the module, $(2) the netlist, $(3) the spare types
+SPARE_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_TOOL_FILES := tools/b0.mk tools/tools.mk
+spare_library_cells = $(shell sed -n 's/^ *cell *[^A-Za-z0-9_] *"*\([A-Za-z0-9_]*\).*/\1/p' $(SPARE_LIB) | sort -u)
+spare_synthesize = taskset -c $(CPUS) gatesyn --top b0_cones --lib $(SPARE_LIB) --threads $(THREADS) --effort max --goal area \
+  $(addprefix --dont-use ,$(filter-out $(3),$(spare_library_cells))) -o $(2) $(1) > $(basename $(2)).log 2>&1 \
+  || { tail -20 $(basename $(2)).log; false; }
+
+# the spare netlist against the module of the original gates, output by output; $(1) the folder, which must exist,
+# $(2) the original gates, $(3) the spare netlist
+spare_equivalence = cd "$$(realpath $(1))" && rm -rf eq_in && mkdir eq_in && cp $(abspath $(2)) eq_in/golden.v && \
+  cp $(abspath $(3)) eq_in/spare.v && \
+  taskset -c $(CPUS) eqcheck eq_in/golden.v eq_in/spare.v --top b0_cones --lib $(SPARE_LIB) --paired \
+    --threads $(THREADS) --wall 300 > eqcheck.log 2>&1 \
+  || { tail -20 eqcheck.log; false; }
+spare_equivalence_verdict = grep -E '^[A-Z-]+ \(mode' $(1)/eqcheck.log
+spare_equivalence_differs = grep '^NOT-EQUIVALENT ' $(1)/eqcheck.log

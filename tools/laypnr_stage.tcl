@@ -6,16 +6,21 @@ set checks {
   scan_swap {}
   pdn {power_grid}
   place {}
+  spares {}
   scan_stitch {placement power_grid timed}
   cts {placement power_grid clocked}
   global_route {placement power_grid clocked}
   detailed_route {placement power_grid routed route_violations antennas clocked}
   eco {placement power_grid routed route_violations antennas clocked}
-  eco_b0 {placement power_grid routed route_violations antennas clocked}
+  eco_b0 {placement power_grid}
+  route_held {routed route_violations antennas}
+  eco_b0_check {placement power_grid routed route_violations antennas clocked}
 }
 # the unstitched scan data pins are unconstrained until the stitch, and the end checks time both corners
 # behind the tree laypnr takes the inputs that drive nothing for endpoints (STA-9764) and fails its timed check on them,
 # so these stages leave that check to their own report, which counts every other gap
+# in the held route every wire is special, and the placement check takes held Metal1 over a cell for a blocked layer (DPL-0010),
+# so that stage leaves placement to the check of the spliced layout
 # the router keeps none of the LEF's density, current density and preferred enclosure rules (DRT-9890), which the decks judge,
 # and the root clock wires taper to the plain rule at their pins (DRT-9919)
 set allowed {
@@ -25,7 +30,9 @@ set allowed {
   global_route {STA-1556 STA-9764}
   detailed_route {STA-1556 STA-9764 DRT-9890 DRT-9919}
   eco {STA-1556 STA-9764 DRT-9890 DRT-9919}
-  eco_b0 {STA-1556 STA-9764 DRT-9890 DRT-9919}
+  eco_b0 {STA-1556 STA-9764}
+  route_held {DRT-9890}
+  eco_b0_check {STA-1556 STA-9764 DRT-9890 DRT-9919}
 }
 check_run -allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}] [dict get $checks $stage]
 
