@@ -8,7 +8,7 @@ SDC_FILES := constraints/chest_func.sdc constraints/chest_common.sdc
 SETUP := flow/setup.tcl
 CLOCK_GATING_EXCEPTIONS := constraints/clock_gating_exceptions.txt
 
-.PHONY: all synth floorplan scan_swap pdn place picture equivalence early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
+.PHONY: all synth floorplan scan_swap pdn spares place picture equivalence early check-floorplan check-floorplan-final check-floorplan-bad check-floorplan-final-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
 .PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra
 .DELETE_ON_ERROR:
 
@@ -23,11 +23,12 @@ KEY_floorplan = $(FLOW)/synth.v flow/floorplan.tcl flow/pin_plan.csv $(SETUP) $(
 KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl flow/supply_check.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_scan_stitch = $(FLOW)/place.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/port_diodes.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_spares = $(FLOW)/place.odb flow/spares.tcl flow/buffer_tree.tcl $(SETUP) $(PNR_TOOL_FILES)
+KEY_scan_stitch = $(FLOW)/spares.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/port_diodes.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_cts = $(FLOW)/placed.odb flow/cts.tcl flow/port_diodes.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/port_diodes.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_detailed_route = $(FLOW)/global_route.odb flow/detailed_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_eco = $(FLOW)/routed.odb flow/eco.tcl flow/port_diodes.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_eco = $(FLOW)/routed.odb flow/eco.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_gds = $(FLOW)/final.def scripts/gds_merge.py
 
 $(FLOW)/%.key: FORCE | $(FLOW)
@@ -37,7 +38,8 @@ $(FLOW)/floorplan.key: $(FLOW)/synth.v
 $(FLOW)/scan_swap.key: $(FLOW)/floorplan.odb
 $(FLOW)/pdn.key: $(FLOW)/scan_swap.odb
 $(FLOW)/place.key: $(FLOW)/pdn.odb
-$(FLOW)/scan_stitch.key: $(FLOW)/place.odb
+$(FLOW)/spares.key: $(FLOW)/place.odb
+$(FLOW)/scan_stitch.key: $(FLOW)/spares.odb
 $(FLOW)/cts.key: $(FLOW)/placed.def
 $(FLOW)/global_route.key: $(FLOW)/cts.odb
 $(FLOW)/detailed_route.key: $(FLOW)/global_route.odb
@@ -68,6 +70,10 @@ $(FLOW)/place.odb: $(FLOW)/place.key
 	$(call run_stage,place,$(FLOW),$(SDC_FUNC))
 	grep '^place:' $(FLOW)/place.log
 
+$(FLOW)/spares.odb: $(FLOW)/spares.key
+	$(call run_stage,spares,$(FLOW),$(SDC_FUNC))
+	grep '^spares:' $(FLOW)/spares.log
+
 $(FLOW)/placed.def: $(FLOW)/scan_stitch.key
 	$(call run_stage,scan_stitch,$(FLOW),$(SDC_FUNC))
 	grep -E '^(scan stitch|placed):' $(FLOW)/scan_stitch.log
@@ -96,6 +102,7 @@ synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 scan_swap: $(FLOW)/scan_swap.odb
 pdn: $(FLOW)/pdn.odb
+spares: $(FLOW)/spares.odb
 place: $(FLOW)/placed.def
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
@@ -147,10 +154,17 @@ early: $(FLOW)/placed.def
 
 # floorplan and scan targets held against the placed design, and a broken copy that must fail them
 check-floorplan: $(FLOW)/placed.def
-	FLOW_DIR=$(abspath $(FLOW)) PLACED_DEF=$(abspath $(FLOW)/placed.def) openroad -no_init -exit scripts/check_floorplan.tcl
+	FLOW_DIR=$(abspath $(FLOW)) PLACED_DEF=$(abspath $(FLOW)/placed.def) SPARES=$(abspath $(FLOW)/spares.txt) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the spare cells, chains and clock gates held again on the routed layout
+check-floorplan-final: $(FLOW)/final.def
+	ROUTED=1 FLOW_DIR=$(abspath $(FLOW)) PLACED_DEF=$(abspath $(FLOW)/final.def) SPARES=$(abspath $(FLOW)/spares.txt) openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(FLOW)/placed.def
 	sh tests/cases/floorplan/run.sh $(FLOW)
+
+check-floorplan-final-bad: $(FLOW)/final.def
+	sh tests/cases/floorplan/run.sh $(FLOW) routed
 
 # control outputs known after reset, and a copy without the reset of hresp that must fail it
 XCHECK := build/xcheck

@@ -32,6 +32,68 @@ foreach inst [$block getInsts] {
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_cells -root_buf sg13g2_buf_16 -max_skew 0.15 -apply_ndr root_only
 
+# spare flip-flops at a floor site join a leaf of that site's registers where the builder clustered them apart,
+# so that a later change clocks them with the registers that they extend
+set floor_registers {
+  crossbar01 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[01]\\?\]}
+  crossbar23 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[23]\\?\]}
+  crossbar45 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[45]\\?\]}
+  config {^u_regs\.ar_shift}
+  slot_copy {^u_core\.u_seq\.ar_shift}
+}
+set site_leaves {}
+foreach inst [$block getInsts] {
+  dict for {site pattern} $floor_registers {
+    if {[regexp $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict set site_leaves $site [[[$inst findITerm CLK] getNet] getName] 1
+    }
+  }
+}
+set rejoined 0
+set swapped 0
+set apart 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_sdfrbp_1_\d+$} [$inst getName] -> site] || ![dict exists $site_leaves $site]} continue
+  set clock [$inst findITerm CLK]
+  if {[dict exists $site_leaves $site [[$clock getNet] getName]]} continue
+  set best ""
+  foreach name [dict keys [dict get $site_leaves $site]] {
+    set loads [expr {[llength [[$block findNet $name] getITerms]] - 1}]
+    if {$loads < 8 && ($best eq "" || $loads < [lindex $best 0])} {
+      set best [list $loads $name]
+    }
+  }
+  # on full leaves the spare trades places with a register of another group
+  if {$best eq ""} {
+    set pattern [dict get $floor_registers $site]
+    foreach name [dict keys [dict get $site_leaves $site]] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdf* [[$other getMaster] getName]] ||
+            [regexp $pattern [$other getName]] || [string match spare_* [$other getName]]} continue
+        set best [list swap $name $iterm]
+        break
+      }
+      if {$best ne ""} break
+    }
+  }
+  if {$best eq ""} {
+    incr apart
+    continue
+  }
+  set leaf [$clock getNet]
+  $clock disconnect
+  if {[lindex $best 0] eq "swap"} {
+    set other [lindex $best 2]
+    $other disconnect
+    $other connect $leaf
+    incr swapped
+  }
+  $clock connect [$block findNet [lindex $best 1]]
+  incr rejoined
+}
+puts "cts: $rejoined floor spare flip-flops moved to their site's leaves ($swapped in trade for another register), $apart left apart"
+
 # sram trees from a root buffer beside the port; clusters up to 300 um wide keep them four levels deep
 set trees {}
 dict for {port pins} $sram_clocks {

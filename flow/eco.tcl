@@ -2,13 +2,15 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
+source [file join [file dirname [info script]] spare_access.tcl]
 
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5
+# clock trunks as in global routing
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set block [ord::get_db_block]
 remove_fillers
@@ -76,6 +78,7 @@ check_antennas -report_file $build/eco_antennas.rpt
 global_connect
 check_supplies final
 
+puts "final: [release_spare_outputs] spare outputs released"
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

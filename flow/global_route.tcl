@@ -2,18 +2,24 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
+source [file join [file dirname [info script]] spare_access.tcl]
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5
+# clock trunks stay on Metal4 and Metal5, where the detailed router puts them anyway. Left free, the global router
+# ran 1.7 mm of the sram tree's widest net on Metal2 and Metal3, and the estimate from it had sram 2's clock 0.6 ns late
+# at the fast corner, for which hold repair put three delay cells before most of its write pins
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # crowded Metal2 slows detailed routing most, and Metal5 is the only layer across the srams
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+puts "global_route: [reserve_spare_outputs] spare outputs keep Metal2 free above them"
 
 global_route -allow_congestion -congestion_report_file $build/global_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] buffer_tree.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 
-read_db $build/place.odb
+read_db $build/spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
@@ -438,7 +438,7 @@ set tie_nets {}
 set tie_index 0
 set macro_ties 0
 set tie_cells [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} && ![string match scan_* [$inst getName]] ? $inst : [continue]}
+  expr {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} && ![regexp {^(scan|spare)_} [$inst getName]] ? $inst : [continue]}
 }]
 foreach inst $tie_cells {
   set master [[$inst getMaster] getName]

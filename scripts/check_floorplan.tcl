@@ -18,6 +18,12 @@ proc verdict {name ok text} {
     incr failures
   }
 }
+# on a routed layout the placement figures and the wire walk are left to the placed check and to sign-off
+set routed [info exists ::env(ROUTED)]
+proc skipped {name text} {
+  puts [format "%-14s %s  %s" $name skip $text]
+}
+
 proc um {value} {
   global dbu
   expr {double($value) / $dbu}
@@ -43,7 +49,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 verdict outline [expr {abs($die_width / $die_height - 1.5) < 0.01}] [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-verdict utilization [expr {$utilization >= 55.5 && $utilization <= 65.0}] [format "%.1f%% of the core after placement, from 56%% at the floorplan" $utilization]
+if {$routed} {
+  skipped utilization "judged on the placed layout"
+} else {
+  verdict utilization [expr {$utilization >= 55.5 && $utilization <= 65.0}] [format "%.1f%% of the core after placement, from 56%% at the floorplan" $utilization]
+}
 
 # macros: orientation, clearances, spacing
 set bad {}
@@ -221,7 +231,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
+foreach net [expr {$routed ? {} : [$block getNets]}] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
@@ -241,7 +251,7 @@ foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
     }
   }
 }
-verdict layers [expr {![llength $bad]}] "signals on Metal1 to Metal5, supply pins on TopMetal1 [join [lrange $bad 0 9] {, }]"
+verdict layers [expr {![llength $bad]}] "signals on Metal1 to Metal5[expr {$routed ? " (pins and settings only)" : ""}], supply pins on TopMetal1 [join [lrange $bad 0 9] {, }]"
 
 # room for the covariance floor: each covariance channel keeps 15% of its rows free, and the write-back registers sit in the channels
 set pairs_by_height [lsort -integer -index 0 [lmap inst $macros {
@@ -298,7 +308,11 @@ foreach inst [$block getInsts] {
 if {$write_back == 0 || $in_channel < 0.9 * $write_back} {
   lappend bad "$in_channel of $write_back write-back registers in the channels"
 }
+if {$routed} {
+  skipped b0_room "judged on the placed layout"
+} else {
 verdict b0_room [expr {[llength $channels] == 3 && ![llength $bad]}] "covariance channels used [join $used_text {, }], $in_channel of $write_back write-back registers in them [join $bad {, }]"
+}
 
 # scan chains: traced from each scan_in through buffers, flip-flops and lockup latches to its scan_out
 # loads of a chain net behind buffers, hold delay cells and inverter pairs; an odd number of inverters shows as its own kind
@@ -366,6 +380,7 @@ set bad {}
 set lengths {}
 set stitched 0
 set chain_count 12
+set chain_of {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set port [$block findBTerm "scan_in\[$k\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
@@ -392,6 +407,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set clock [clock_port $inst]
     if {$kind eq "flop"} {
       incr length
+      dict set chain_of [$inst getName] $k
       if {$previous eq "flop" && $clock ne $previous_clock} {
         lappend bad "chain $k crosses from $previous_clock to $clock without a lockup latch"
       }
@@ -418,6 +434,119 @@ if {$plain_flops} {
   lappend bad "$plain_flops flip-flops or latches without scan"
 }
 verdict chains [expr {![llength $bad]}] "lengths $lengths [join [lrange $bad 0 9] {, }]"
+
+# spare cells: each as the spares stage placed it, gates with every input tied and no load, flip-flops on
+# a leaf of the free core clock in a chain, and at a floor site on a leaf that clocks the site's own registers
+# once the tree is built
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc free_leaf {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+# the lanes' write-back registers run on the covariance gate's clock, so a lane site's flip-flops need a free leaf only
+set site_registers {
+  crossbar01 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[01]\\?\]}
+  crossbar23 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[23]\\?\]}
+  crossbar45 {^u_core\.u_covmem\.b_(wdata|addr)\\?\[[45]\\?\]}
+  config {^u_regs\.ar_shift}
+  slot_copy {^u_core\.u_seq\.ar_shift}
+}
+set bad {}
+set spare_count 0
+set spare_flops 0
+set floor_flops 0
+if {![info exists ::env(SPARES)] || ![file readable $::env(SPARES)]} {
+  lappend bad "no spare list"
+} else {
+  set list [open $::env(SPARES)]
+  foreach line [split [string trim [read $list]] \n] {
+    if {[llength $line] != 5} {
+      lappend bad "unreadable spare line {$line}"
+      continue
+    }
+    lassign $line name master site x y
+    incr spare_count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend bad "$name is missing"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend bad "$name is a [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      lappend bad "$name moved to [$inst getLocation]"
+    }
+    if {$master eq "sg13g2_sdfrbp_1"} {
+      incr spare_flops
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf eq "NULL" || ![free_leaf $leaf]} {
+        lappend bad "$name is not on a leaf of the free clk_core"
+        continue
+      }
+      set own 0
+      set pre_tree [llength [$leaf getBTerms]]
+      foreach iterm [expr {$pre_tree ? {} : [$leaf getITerms]}] {
+        set other [[$iterm getInst] getName]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend bad "$name shares its leaf with the SRAM $other"
+        }
+        if {[dict exists $site_registers $site] && [regexp [dict get $site_registers $site] $other]} {
+          set own 1
+        }
+      }
+      if {[dict exists $site_registers $site]} {
+        incr floor_flops
+        if {!$own && !$pre_tree} {
+          lappend bad "$name at the $site site is on a leaf without the site's registers"
+        }
+      }
+      if {![dict exists $chain_of $name]} {
+        lappend bad "$name is in no chain"
+      }
+      if {[[$inst findITerm D] getNet] eq "NULL" || [[$inst findITerm RESET_B] getNet] eq "NULL"} {
+        lappend bad "$name has an open data or reset pin"
+      }
+    } elseif {[regexp {^sg13g2_tie} $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 9} {
+          lappend bad "$name drives more than eight inputs"
+        }
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend bad "$name drives a load"
+          }
+        } elseif {$net eq "NULL" || [set driver [net_driver $net]] eq "" ||
+                  ![regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} {
+          lappend bad "$name has its input [[$iterm getMTerm] getName] untied"
+        }
+      }
+    }
+  }
+  close $list
+}
+verdict spares [expr {$spare_count && ![llength $bad]}] "$spare_count spare cells, $spare_flops flip-flops ($floor_flops at floor sites) on free clk_core leaves and in chains [join [lrange $bad 0 9] {, }]"
 
 # clock gates: each test enable on test_mode, as in shift every register behind a gate must be clocked
 proc source_port {net} {

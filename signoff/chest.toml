@@ -1,10 +1,14 @@
 include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/chest_common.toml"]
 design = "design.json"
 
+# the layout that make builds; a trial layout in another folder is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # the kit's extra rules run on one core and take most of an hour at this size; a release over 10,000 cells leaves them out too
 [decks]

@@ -67,6 +67,22 @@ switch $::env(MUTATION) {
       }
     }
   }
+  spare_gated_leaf {
+    set gated ""
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_*lgcp_1 [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        break
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match spare_*sdfrbp_1_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $gated
+        break
+      }
+    }
+  }
   long_chain {
     set out [[$block findBTerm "scan_out\[0\]"] getNet]
     set in [[$block findBTerm "scan_in\[1\]"] getNet]
