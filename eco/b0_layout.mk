@@ -20,7 +20,9 @@ $(B0_SYNTH) $(B0_FLOW) $(B0_EQ) $(B0_EQ)/rtl:
 B0_RTL_FILES = $(addprefix $(dir $(B0_RTL_LIST)),$(notdir $(shell cat $(B0_RTL_LIST))))
 KEY_b0_synth = $(B0_RTL_LIST) $(B0_RTL_FILES) $(SDC_FILES) $(CLOCK_GATING_EXCEPTIONS) $(SYNTH_TOOL_FILES)
 KEY_b0_cones = $(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.v $(B0_SYNTH)/synth.v scripts/eco_cones.py
-KEY_b0_eco = $(ECO_START) $(ECO_START_DIR)/scan_chains.txt $(B0_FLOW)/cones.txt flow/eco_b0.tcl flow/tree_report.tcl \
+KEY_b0_eco = $(ECO_START) $(B0_FLOW)/cones_spare.txt flow/eco_b0.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
+KEY_b0_route = $(B0_FLOW)/patched.def $(B0_FLOW)/changed_nets.txt flow/route_held.tcl $(SETUP) $(B0_PNR_TOOL_FILES)
+KEY_b0_check = $(B0_FLOW)/final.def $(ECO_START_DIR)/scan_chains.txt flow/eco_b0_check.tcl flow/tree_report.tcl \
   flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
 KEY_b0_gds = $(B0_FLOW)/final.def scripts/gds_merge.py
 stage_key = sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
@@ -29,8 +31,12 @@ $(B0_SYNTH)/synth.key: FORCE $(B0_RTL_LIST) | $(B0_SYNTH)
 	@$(call stage_key,$(KEY_b0_synth))
 $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_cones))
-$(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones.txt | $(B0_FLOW)
+$(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_eco))
+$(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def | $(B0_FLOW)
+	@$(call stage_key,$(KEY_b0_route))
+$(B0_FLOW)/check.key: FORCE $(B0_FLOW)/final.def | $(B0_FLOW)
+	@$(call stage_key,$(KEY_b0_check))
 $(B0_FLOW)/gds.key: FORCE $(B0_FLOW)/final.def | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_gds))
 
@@ -50,10 +56,25 @@ $(B0_FLOW)/cones.txt: $(B0_FLOW)/cones.key
 	  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) > $(B0_FLOW)/cones.log 2>&1 || { tail -20 $(B0_FLOW)/cones.log; false; }
 	grep '^cones:' $(B0_FLOW)/cones.log
 
-$(B0_FLOW)/final.def: $(B0_FLOW)/eco_b0.key
-	ECO_START=$(abspath $(ECO_START)) ECO_CHAINS=$(abspath $(ECO_START_DIR)/scan_chains.txt) STAGE_HOOKS=$(abspath $(B0_STAGE_HOOKS)) \
-	  $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
-	grep -E '^(eco b0|final):' $(B0_FLOW)/eco_b0.log
+# the patch on A0's spares, its changed nets routed with every other wire held, spliced into the patched layout
+$(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
+	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
+	grep -E '^eco b0:' $(B0_FLOW)/eco_b0.log
+
+$(B0_FLOW)/changed_nets.txt: $(B0_FLOW)/patched.def
+
+$(B0_FLOW)/held_routed.def: $(B0_FLOW)/route.key
+	$(call route_held,$(B0_FLOW),$(B0_FLOW)/patched.def,$(B0_FLOW)/changed_nets.txt)
+	grep '^route held:' $(B0_FLOW)/route_held.log
+
+$(B0_FLOW)/final.def: $(B0_FLOW)/held_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --top-layer Metal4 \
+	  $(B0_FLOW)/patched.def $< $(B0_FLOW)/changed_nets.txt $@
+
+# chains, antennas, supplies and timing of the spliced layout, and its netlist
+$(B0_FLOW)/final.v: $(B0_FLOW)/check.key
+	ECO_CHAINS=$(abspath $(ECO_START_DIR)/scan_chains.txt) $(call run_stage,eco_b0_check,$(B0_FLOW),$(SDC_FUNC))
+	grep -E '^final:' $(B0_FLOW)/eco_b0_check.log
 
 $(B0_FLOW)/final.gds: $(B0_FLOW)/gds.key
 	$(PYTHON_EXE) scripts/gds_merge.py $(B0_FLOW)/final.def $@ > $(B0_FLOW)/gds_merge.log 2>&1 || { tail -5 $(B0_FLOW)/gds_merge.log; false; }
@@ -61,14 +82,14 @@ $(B0_FLOW)/final.gds: $(B0_FLOW)/gds.key
 
 b0-synth: $(B0_SYNTH)/synth.v
 b0-cones: $(B0_FLOW)/cones.txt
-b0-eco: $(B0_FLOW)/final.def
+b0-eco: $(B0_FLOW)/final.v
 b0-gds: $(B0_FLOW)/final.gds
 
 # the routed b0 netlist against the patched rtl, with scan_en held at 0, in two proofs:
 # the patched rtl against b0's synthesis netlist, and that netlist against the routed one
 .PHONY: b0-equivalence-bad
 b0-equivalence: $(B0_EQ)/equivalence.done
-$(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)/rtl
+$(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.v $(B0_EQ_TOOL_FILES) | $(B0_EQ)/rtl
 	rm -f $@
 	$(call b0_equivalence_rtl,$(B0_EQ)/rtl,$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_SYNTH))/hints)
 	grep 'Verdict:' $(B0_EQ)/rtl/eqcheck.log
@@ -79,7 +100,7 @@ $(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.def $(B0_EQ_TOOL
 # a routed netlist with one gate of the ECO changed must fail the second proof, which names the points that differ;
 # a trace from reset to them is deep (a register write, then a slot), so the job gets a short budget and ends undecided
 b0-equivalence-bad: B0_EQ_BUDGET_S = 300
-b0-equivalence-bad: $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)
+b0-equivalence-bad: $(B0_FLOW)/final.v $(B0_EQ_TOOL_FILES) | $(B0_EQ)
 	$(call b0_equivalence_bad,$(B0_EQ)/bad,$(B0_FLOW)/final.v)
 	if ( $(call b0_equivalence_layout,$(B0_EQ)/bad,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_EQ))/bad/final_bad.v) ) > $(B0_EQ)/bad/make.log 2>&1; then \
 	  echo "the second proof passed a netlist with a changed gate"; false; fi
@@ -87,7 +108,7 @@ b0-equivalence-bad: $(B0_FLOW)/final.def $(B0_EQ_TOOL_FILES) | $(B0_EQ)
 	grep -o 'points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*' $(B0_EQ)/bad/eqcheck.log
 
 # a pattern through each chain of the b0 netlist, at the lengths that the ECO wrote
-b0-scan-shift: $(B0_FLOW)/final.def
+b0-scan-shift: $(B0_FLOW)/final.v
 	$(call scan_shift_sim,$(B0_FLOW)/scan_shift,$(B0_FLOW)/final.v,$(B0_FLOW)/scan_chains.txt)
 
 # macros and supply shapes against the start, and a copy with one macro moved that must fail
@@ -109,3 +130,63 @@ b0-signoff-logic: $(B0_FLOW)/final.gds
 
 b0-signoff-timing: $(B0_FLOW)/final.def
 	$(B0_SIGNOFF) --only slack,electrical --out $(B0)/signoff_timing
+
+# the new gates mapped onto the spare cells of A0, with the census of spares by group; the netlist of the first
+# AOI gate gives the patch, and the second is only counted
+SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2
+SPARE_AOI ?= sg13g2_a21oi_1
+SPARE_AOI_OTHER ?= sg13g2_a22oi_1
+B0_SPARE := $(B0_FLOW)/spare
+KEY_b0_spare = $(B0_FLOW)/cones.txt $(ECO_START_DIR)/final.def scripts/spare_cones.py scripts/eco_cones.py $(SPARE_TOOL_FILES)
+
+.PHONY: b0-spare-cones b0-spare-equivalence b0-spare-equivalence-bad
+
+$(B0_SPARE) $(B0_SPARE)/proof $(B0_SPARE)/records $(B0_SPARE)/bad $(B0_SPARE)/bad_records:
+	mkdir -p $@
+
+# the spare types are part of the key, as they are settings of this file
+$(B0_FLOW)/spare.key: FORCE $(B0_FLOW)/cones.txt | $(B0_SPARE)
+	@{ sha256sum $(KEY_b0_spare) && echo "spare types $(SPARE_GATES) $(SPARE_AOI) $(SPARE_AOI_OTHER)"; } > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(B0_FLOW)/cones_spare.txt: $(B0_FLOW)/spare.key
+	taskset -c $(CPUS) python3 scripts/spare_cones.py module $(B0_FLOW)/cones.txt $(SPARE_LIB) \
+	  $(B0_SPARE)/b0_cones.v $(B0_SPARE)/b0_cones_gates.v
+	$(call spare_synthesize,$(B0_SPARE)/b0_cones.v,$(B0_SPARE)/spare_$(SPARE_AOI).v,$(SPARE_GATES) $(SPARE_AOI))
+	$(call spare_synthesize,$(B0_SPARE)/b0_cones.v,$(B0_SPARE)/spare_$(SPARE_AOI_OTHER).v,$(SPARE_GATES) $(SPARE_AOI_OTHER))
+	taskset -c $(CPUS) python3 scripts/spare_cones.py patch $(B0_FLOW)/cones.txt $(SPARE_LIB) $(ECO_START_DIR)/final.def \
+	  $@ $(B0_FLOW)/spare_census.txt $(SPARE_AOI)=$(B0_SPARE)/spare_$(SPARE_AOI).v \
+	  $(SPARE_AOI_OTHER)=$(B0_SPARE)/spare_$(SPARE_AOI_OTHER).v > $(B0_SPARE)/spare_cones.log 2>&1 \
+	  || { tail -20 $(B0_SPARE)/spare_cones.log; false; }
+	grep -E '^(gates with|shared decode)' $(B0_FLOW)/spare_census.txt
+
+$(B0_FLOW)/spare_census.txt: $(B0_FLOW)/cones_spare.txt
+
+b0-spare-cones: $(B0_FLOW)/cones_spare.txt $(B0_FLOW)/spare_census.txt
+
+# every output of the spare netlist against the module of the original gates, and again for the module that the
+# records of cones_spare.txt make, so that the renaming and the joined ports are proved too
+b0-spare-equivalence: $(B0_FLOW)/cones_spare.txt $(SPARE_TOOL_FILES) | $(B0_SPARE)/proof $(B0_SPARE)/records
+	$(call spare_equivalence,$(B0_SPARE)/proof,$(B0_SPARE)/b0_cones_gates.v,$(B0_SPARE)/spare_$(SPARE_AOI).v)
+	$(call spare_equivalence_verdict,$(B0_SPARE)/proof)
+	python3 scripts/spare_cones.py records $(B0_FLOW)/cones.txt $(SPARE_LIB) $(B0_FLOW)/cones_spare.txt \
+	  $(B0_SPARE)/records/records.v
+	$(call spare_equivalence,$(B0_SPARE)/records,$(B0_SPARE)/b0_cones_gates.v,$(B0_SPARE)/records/records.v)
+	$(call spare_equivalence_verdict,$(B0_SPARE)/records)
+
+# a spare netlist and a patch, each with its first nor gate turned into a nand, must both fail
+b0-spare-equivalence-bad: $(B0_FLOW)/cones_spare.txt $(SPARE_TOOL_FILES) | $(B0_SPARE)/bad $(B0_SPARE)/bad_records
+	awk '!done && /^ *sg13g2_nor2_1 / { sub(/sg13g2_nor2_1/, "sg13g2_nand2_1"); done = 1 } { print }' \
+	  $(B0_SPARE)/spare_$(SPARE_AOI).v > $(B0_SPARE)/bad/spare_bad.v
+	! cmp -s $(B0_SPARE)/spare_$(SPARE_AOI).v $(B0_SPARE)/bad/spare_bad.v
+	if ( $(call spare_equivalence,$(B0_SPARE)/bad,$(B0_SPARE)/b0_cones_gates.v,$(B0_SPARE)/bad/spare_bad.v) ) \
+	  > $(B0_SPARE)/bad/make.log 2>&1; then echo "the spare proof passed a netlist with a changed gate"; false; fi
+	$(call spare_equivalence_differs,$(B0_SPARE)/bad)
+	awk '!done && /^cell eco_b0_spare_[0-9]+ sg13g2_nor2_1$$/ { sub(/sg13g2_nor2_1/, "sg13g2_nand2_1"); done = 1 } { print }' \
+	  $(B0_FLOW)/cones_spare.txt > $(B0_SPARE)/bad_records/cones_spare_bad.txt
+	! cmp -s $(B0_FLOW)/cones_spare.txt $(B0_SPARE)/bad_records/cones_spare_bad.txt
+	python3 scripts/spare_cones.py records $(B0_FLOW)/cones.txt $(SPARE_LIB) $(B0_SPARE)/bad_records/cones_spare_bad.txt \
+	  $(B0_SPARE)/bad_records/records_bad.v
+	if ( $(call spare_equivalence,$(B0_SPARE)/bad_records,$(B0_SPARE)/b0_cones_gates.v,$(B0_SPARE)/bad_records/records_bad.v) ) \
+	  > $(B0_SPARE)/bad_records/make.log 2>&1; then echo "the spare proof passed a patch with a changed gate"; false; fi
+	$(call spare_equivalence_differs,$(B0_SPARE)/bad_records)

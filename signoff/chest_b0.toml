@@ -15,21 +15,19 @@ gds = "build/b0/flow/final.gds"
 [decks]
 extra_rules = false
 
-# macros and the supply grid are held by the ECO's own frozen check, which compares them with the same start
+# a metal-only change: the same cells in the same places, and the wires of Metal5 and above as A0 has them
 [frozen]
 start = "$a0_flow/final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-except = ["u_regs.floor_*", "u_core.u_seq.floor_*", "u_core.g_lane*.u_lane.cp_wr_diag*"]
-reason = "the covariance floor's twelve new flip-flops (FLOOR_K and FLOOR_EN in the register file, their slot copies in the sequencer, and the diagonal flag beside each lane's cp_wr_data, which keeps the address compare off the write path to the macros) join existing clock leaves as sinks; no cell of the tree is added, moved or resized"
+keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal5", "TopMetal1", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0
 
 # release 1.1: power recovered by clock gating of the enabled register banks
 [[goal]]
