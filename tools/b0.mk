@@ -38,7 +38,9 @@ route_held = PATCHED_DEF=$(abspath $(2)) CHANGED_NETS=$(abspath $(3)) $(call run
 SPARE_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SPARE_TOOL_FILES := tools/b0.mk tools/tools.mk
 spare_library_cells = $(shell sed -n 's/^ *cell *[^A-Za-z0-9_] *"*\([A-Za-z0-9_]*\).*/\1/p' $(SPARE_LIB) | sort -u)
-spare_synthesize = taskset -c $(CPUS) gatesyn --top b0_cones --lib $(SPARE_LIB) --threads $(THREADS) --effort max --goal area \
+# mapped for delay within 3 ns, which took the deepest cone from 13 gates (for area) to 11, for 12 more gates
+SPARE_PERIOD_PS := 3000
+spare_synthesize = taskset -c $(CPUS) gatesyn --top b0_cones --lib $(SPARE_LIB) --threads $(THREADS) --effort max --period $(SPARE_PERIOD_PS) \
   $(addprefix --dont-use ,$(filter-out $(3),$(spare_library_cells))) -o $(2) $(1) > $(basename $(2)).log 2>&1 \
   || { tail -20 $(basename $(2)).log; false; }
 
