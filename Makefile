@@ -24,11 +24,11 @@ KEY_scan_swap = $(FLOW)/floorplan.odb flow/scan_swap.tcl $(SETUP) $(PNR_TOOL_FIL
 KEY_pdn = $(FLOW)/scan_swap.odb flow/pdn.tcl flow/supply_check.tcl $(SETUP) $(PNR_TOOL_FILES)
 KEY_place = $(FLOW)/pdn.odb flow/place.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_spares = $(FLOW)/place.odb flow/spares.tcl flow/buffer_tree.tcl $(SETUP) $(PNR_TOOL_FILES)
-KEY_scan_stitch = $(FLOW)/spares.odb flow/scan_stitch.tcl flow/buffer_tree.tcl flow/port_diodes.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_cts = $(FLOW)/placed.odb flow/cts.tcl flow/port_diodes.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_detailed_route = $(FLOW)/global_route.odb flow/detailed_route.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
-KEY_eco = $(FLOW)/routed.odb flow/eco.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_scan_stitch = $(FLOW)/spares.odb flow/scan_stitch.tcl flow/eco_room.tcl flow/buffer_tree.tcl flow/port_diodes.tcl flow/supply_check.tcl flow/place_settings.tcl flow/timing_report.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_cts = $(FLOW)/placed.odb flow/cts.tcl flow/eco_room.tcl flow/port_diodes.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_global_route = $(FLOW)/cts.odb flow/global_route.tcl flow/eco_room.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_detailed_route = $(FLOW)/global_route.odb flow/detailed_route.tcl flow/eco_room.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
+KEY_eco = $(FLOW)/routed.odb flow/eco.tcl flow/eco_room.tcl flow/port_diodes.tcl flow/spare_access.tcl flow/tree_report.tcl flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(PNR_TOOL_FILES)
 KEY_gds = $(FLOW)/final.def scripts/gds_merge.py
 
 $(FLOW)/%.key: FORCE | $(FLOW)

@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
 
 read_db $build/placed.odb
 read_sdc $::env(SDC_FUNC)
+hold_eco_room
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
 

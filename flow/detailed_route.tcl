@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 
 read_db $build/global_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+hold_eco_room
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5

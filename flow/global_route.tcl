@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 source [file join [file dirname [info script]] tree_report.tcl]
 source [file join [file dirname [info script]] supply_check.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]
@@ -7,6 +8,7 @@ source [file join [file dirname [info script]] spare_access.tcl]
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+hold_eco_room
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # clock trunks stay on Metal4 and Metal5, where the detailed router puts them anyway. Left free, the global router

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 source [file join [file dirname [info script]] place_settings.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] buffer_tree.tcl]
@@ -7,6 +8,7 @@ source [file join [file dirname [info script]] supply_check.tcl]
 
 read_db $build/spares.odb
 read_sdc $::env(SDC_FUNC)
+hold_eco_room
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
 

@@ -14,23 +14,27 @@ set grid_mix {
   sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 1 sg13g2_sdfrbp_1 2
 }
 set lane0_mix {
-  sg13g2_inv_1 8 sg13g2_nand2_1 24 sg13g2_nor2_1 12 sg13g2_a21oi_1 24 sg13g2_mux2_1 32 sg13g2_xor2_1 2
-  sg13g2_buf_2 4 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
+  sg13g2_inv_1 16 sg13g2_nand2_1 16 sg13g2_nor2_1 16 sg13g2_a21oi_1 28 sg13g2_mux2_1 30 sg13g2_xor2_1 2
+  sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
 }
 set lane1_mix {
-  sg13g2_inv_1 12 sg13g2_nand2_1 20 sg13g2_nor2_1 36 sg13g2_a21oi_1 24 sg13g2_mux2_1 32 sg13g2_xor2_1 2
-  sg13g2_buf_2 4 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
+  sg13g2_inv_1 8 sg13g2_nand2_1 28 sg13g2_nor2_1 32 sg13g2_a21oi_1 24 sg13g2_mux2_1 30 sg13g2_xor2_1 2
+  sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
+}
+set decode_mix {
+  sg13g2_inv_1 16 sg13g2_nand2_1 16 sg13g2_nor2_1 24 sg13g2_a21oi_1 12 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+  sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 6
 }
 set crossbar_mix {
-  sg13g2_inv_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_mux2_1 4 sg13g2_xor2_1 1
-  sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 2
+  sg13g2_inv_1 6 sg13g2_nand2_1 10 sg13g2_nor2_1 6 sg13g2_a21oi_1 8 sg13g2_mux2_1 4 sg13g2_xor2_1 1
+  sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 2
 }
 set config_mix {
   sg13g2_inv_1 4 sg13g2_nand2_1 44 sg13g2_nor2_1 4 sg13g2_a21oi_1 10 sg13g2_mux2_1 4 sg13g2_xor2_1 1
   sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 10
 }
 set slot_copy_mix {
-  sg13g2_inv_1 8 sg13g2_nand2_1 44 sg13g2_nor2_1 12 sg13g2_a21oi_1 8 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+  sg13g2_inv_1 28 sg13g2_nand2_1 14 sg13g2_nor2_1 20 sg13g2_a21oi_1 20 sg13g2_mux2_1 2 sg13g2_xor2_1 1
   sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 10
 }
 
@@ -208,11 +212,20 @@ proc make_group {site mix anchor span} {
   return [llength $cells]
 }
 
-# floor sites: beside each lane's write data, the crossbar in each covariance channel, KALMAN_CFG and its slot copy
+# floor sites: beside each lane's write data and between the lanes, the crossbar in each covariance channel, KALMAN_CFG
+# and its slot copy
 set floor_sites {}
+set lane_anchors {}
 foreach lane {0 1} {
-  dict set floor_sites lane$lane [list [set lane${lane}_mix] [centroid [insts_matching "^u_core\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.cp_wr_data"]] [um 90]]
+  set anchor [centroid [insts_matching "^u_core\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.cp_wr_data"]]
+  dict set floor_sites lane$lane [list [set lane${lane}_mix] $anchor [um 90]]
+  lappend lane_anchors $anchor
 }
+
+# the decode of the floor feeds both lanes, so a site for it and for the slot copy's floor registers lies between them
+lassign $lane_anchors first second
+dict set floor_sites decode [list $decode_mix [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] \
+  [expr {([lindex $first 1] + [lindex $second 1]) / 2}]] [um 90]]
 foreach region [$block getRegions] {
   if {![regexp {^write_back_(\d+)$} [$region getName] -> pair]} continue
   set box [lindex [$region getBoundaries] 0]
