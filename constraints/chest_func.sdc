@@ -73,3 +73,14 @@ set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 # the clocks are asynchronous, so no hold relation exists between them; in shift mode one tester clock drives
 # all three trees, so each crossing path is held at 0.5 ns or more to outlast the skew between the trees
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks {hclk clk_fe}] -to [get_clocks clk_core]
+
+# covariance floor of the B0 stepping, whose slot copy A0 lacks: the floor fields stand still through every covariance
+# pass and on every edge that captures a covariance write (the core's assertions floor_steady_in_pass and
+# floor_steady_at_write), so their paths into the write data take two cycles
+set floor_fields [get_nets -quiet {u_core.u_seq.floor_k* u_core.u_seq.floor_en}]
+if {[llength $floor_fields]} {
+  # two cycles from the slot copy's floor fields, as above
+  set_multicycle_path -setup 2 -through $floor_fields
+  # hold against the edge that launched the fields, as above
+  set_multicycle_path -hold 1 -through $floor_fields
+}

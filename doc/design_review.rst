@@ -273,3 +273,72 @@ and the whole plan before work on it began.
      - Scan shift simulation through all twelve chains of the final
        netlist; the floorplan check's broken copy with one gate's ``SCE``
        tied low (``gate_sce_low``).
+
+Release 1.2
+===========
+
+The spare cells of A0 and the metal-only form of B0 were reviewed once
+against the requirements and the whole plan before work on them began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A spare flip-flop joined to the nearest ``clk_core`` leaf lands on
+       a clock gate's tree beside ``KALMAN_CFG`` and on a covariance gate
+       or an SRAM tap in the channels. B0 then writes the floor with
+       k = 6 and reads 0 back, since a gated leaf clocks the register
+       only on another register's enable, and an SRAM tap runs 1.0 ns
+       early. A later clock cannot be given, as the tree is frozen.
+     - high
+     - Spare flip-flops join the free ``clk_core`` only, never a gated
+       leaf or an SRAM tap. At the sites of ``KALMAN_CFG``, its slot copy
+       and the crossbar the tree stage puts them on a leaf of the site's
+       own registers. The lanes' write data registers run on the
+       covariance gate, so the spare flip-flops beside them take a free
+       leaf nearby.
+     - The floorplan and scan check's ``spares`` item on the placed and
+       the routed layout, and its broken copies with a spare flip-flop on
+       a gated leaf (``spare_gated_leaf``); the B0 bench, which writes
+       and reads back ``FLOOR_K`` and ``FLOOR_EN`` and runs the floor at
+       k = 0, 6 and 15, on B0's RTL and, in sign-off's ``gatesim``, on
+       B0's routed netlist; B0's equivalence proofs.
+   * - R15
+     - Spare flip-flops kept from resizing and removal stop the tree
+       builder, and A0 never passes the clock tree stage.
+     - medium
+     - Only spare gates and tie cells are kept. The flip-flops stay free,
+       and the check holds their type, place, leaf and chain after
+       routing.
+     - A0's whole sign-off with the spares, and the check with its broken
+       copies.
+   * - R16
+     - One tie-high and one tie-low cell a group cannot carry its tied
+       inputs: a group holds about 18 of them, so one tie cell would
+       drive 9 or more against the library's fanout limit of 8, and the
+       repair cannot split a tie net that is kept.
+     - medium
+     - The spares stage counts each group's tied inputs and gives it a
+       tie-low cell for every eight, the last few on its tie-high cell.
+     - Sign-off's ``electrical`` check on A0 with the spares; the check's
+       ``spares`` item, which fails a tie cell with more than eight
+       loads.
+   * - R17
+     - The router also reroutes the neighbours of the nets that it
+       changes. In the covariance channels those are SRAM read nets,
+       clock taps and the lanes' multiplier paths, which need resizing
+       and buffers after routing; a metal-only change can do neither,
+       and a rerouted leaf adds skew against 0.07 ns of hold.
+     - high
+     - The changed nets are routed in a session in which every other net
+       is held as special wiring from A0's DEF, and their wiring is
+       spliced into the patched layout.
+     - B0's ``frozen`` check with ``base_layers`` and the held layers;
+       B0's whole sign-off; the count of nets rerouted against nets
+       changed in the run record.

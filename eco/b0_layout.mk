@@ -21,7 +21,7 @@ B0_RTL_FILES = $(addprefix $(dir $(B0_RTL_LIST)),$(notdir $(shell cat $(B0_RTL_L
 KEY_b0_synth = $(B0_RTL_LIST) $(B0_RTL_FILES) $(SDC_FILES) $(CLOCK_GATING_EXCEPTIONS) $(SYNTH_TOOL_FILES)
 KEY_b0_cones = $(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.v $(B0_SYNTH)/synth.v scripts/eco_cones.py
 KEY_b0_eco = $(ECO_START) $(B0_FLOW)/cones_spare.txt flow/eco_b0.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
-KEY_b0_route = $(B0_FLOW)/patched.def $(B0_FLOW)/changed_nets.txt flow/route_held.tcl $(SETUP) $(B0_PNR_TOOL_FILES)
+KEY_b0_route = $(B0_FLOW)/layers.txt $(B0_FLOW)/patched.def $(B0_FLOW)/changed_nets.txt flow/route_held.tcl $(SETUP) $(B0_PNR_TOOL_FILES)
 KEY_b0_check = $(B0_FLOW)/final.def $(ECO_START_DIR)/scan_chains.txt flow/eco_b0_check.tcl flow/tree_report.tcl \
   flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
 KEY_b0_gds = $(B0_FLOW)/final.def scripts/gds_merge.py
@@ -33,7 +33,7 @@ $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_cones))
 $(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_eco))
-$(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def | $(B0_FLOW)
+$(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def $(B0_FLOW)/layers.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_route))
 $(B0_FLOW)/check.key: FORCE $(B0_FLOW)/final.def | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_check))
@@ -56,6 +56,12 @@ $(B0_FLOW)/cones.txt: $(B0_FLOW)/cones.key
 	  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) > $(B0_FLOW)/cones.log 2>&1 || { tail -20 $(B0_FLOW)/cones.log; false; }
 	grep '^cones:' $(B0_FLOW)/cones.log
 
+# the changed nets are routed up to this layer, and every mask above it is A0's; on Metal2 to Metal4 alone the held
+# route left a short and two antenna violations, since the new nets cross the covariance SRAMs
+B0_TOP_LAYER ?= Metal5
+$(B0_FLOW)/layers.txt: FORCE | $(B0_FLOW)
+	@echo "$(B0_TOP_LAYER)" > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
 # the patch on A0's spares, its changed nets routed with every other wire held, spliced into the patched layout
 $(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
 	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
@@ -64,11 +70,11 @@ $(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
 $(B0_FLOW)/changed_nets.txt: $(B0_FLOW)/patched.def
 
 $(B0_FLOW)/held_routed.def: $(B0_FLOW)/route.key
-	$(call route_held,$(B0_FLOW),$(B0_FLOW)/patched.def,$(B0_FLOW)/changed_nets.txt)
+	TOP_LAYER=$(B0_TOP_LAYER) $(call route_held,$(B0_FLOW),$(B0_FLOW)/patched.def,$(B0_FLOW)/changed_nets.txt)
 	grep '^route held:' $(B0_FLOW)/route_held.log
 
 $(B0_FLOW)/final.def: $(B0_FLOW)/held_routed.def scripts/def_splice.py
-	python3 scripts/def_splice.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --top-layer Metal4 \
+	python3 scripts/def_splice.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --top-layer $(B0_TOP_LAYER) \
 	  $(B0_FLOW)/patched.def $< $(B0_FLOW)/changed_nets.txt $@
 
 # chains, antennas, supplies and timing of the spliced layout, and its netlist

@@ -267,13 +267,16 @@ diff -ruN a/rtl/chest_core.sv b/rtl/chest_core.sv
        .gb_rd_slot  (gb_rd_slot),
        .gb_rd_index (gb_rd_index),
        .gb_rd_data  (lane_gb_rd_data[l])
-@@ -517,6 +534,9 @@
+@@ -517,6 +534,12 @@
    end
  
    one_request_a_port : assert property (@(posedge clk) disable iff (!rst_n) !port_clash);
 +
 +  // the lanes take the floor fields without a capture of their own, so these hold through every pass
 +  floor_steady_in_pass : assert property (@(posedge clk) disable iff (!rst_n) |cp_busy |-> $stable({floor_en, floor_k}));
++
++  // the constraints give the floor fields two cycles to the write data, which holds since no write follows a change
++  floor_steady_at_write : assert property (@(posedge clk) disable iff (!rst_n) |cp_wr_ce |-> $stable({floor_en, floor_k}));
  `endif
  
  endmodule

@@ -71,7 +71,6 @@ set nets {}
 set pins {}
 set moves {}
 set pending {}
-set site_of {}
 set patch [open $::env(ECO_CONES)]
 foreach line [split [string trim [read $patch]] \n] {
   lassign [split $line " "] kind name pin value
@@ -81,7 +80,6 @@ foreach line [split [string trim [read $patch]] \n] {
     pin { lappend pins $name $pin $value }
     move { lappend moves $name $pin $value }
     clock - tree - tie { lappend pending $kind $name $pin $value }
-    group { dict set site_of $name $pin }
     default { error "eco b0: cannot apply '$line'" }
   }
 }
@@ -118,9 +116,11 @@ while 1 {
 }
 puts "eco b0: [expr {[llength $moves] / 3}] moves after $lifted loads were lifted onto the buffers that drive them"
 
-# free spares by type, and where each new cell would sit: the median of the cells that share its nets
+# free spares by type
 set free {}
 foreach inst [$block getInsts] {
+  # the new registers take the floor sites' flip-flops, which the tree put on the leaves of the registers they join
+  if {[regexp {^spare_grid\d+_sdfrbp_} [$inst getName]]} continue
   if {[regexp {^spare_} [$inst getName]] && ![regexp {^sg13g2_(tie|antenna)} [[$inst getMaster] getName]]} {
     dict lappend free [[$inst getMaster] getName] $inst
   }
@@ -135,8 +135,9 @@ set core [$block getCoreArea]
 dict for {name master} $cells {
   dict set want $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+# a cell's neighbours: the other cells on its new nets, and the driver of each old net that it reads
 proc neighbours {name} {
-  global pins moves members
+  global pins members nets
   set found {}
   foreach {cell pin value} $pins {
     if {$cell ne $name} continue
@@ -144,10 +145,8 @@ proc neighbours {name} {
       lappend found {*}[dict get $members $value]
     }
     set net [[ord::get_db_block] findNet $value]
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        lappend found [[$iterm getInst] getName]
-      }
+    if {$net ne "NULL" && ![dict exists $nets $value] && [set driver [driver_of $net]] ne ""} {
+      lappend found [[$driver getInst] getName]
     }
   }
   lsearch -all -inline -not -exact [lsort -unique $found] $name
@@ -156,52 +155,50 @@ set linked {}
 dict for {name master} $cells {
   dict set linked $name [neighbours $name]
 }
+
+# each cell at the mean of its neighbours, old cells weighing four times as much as new ones: a cone then gathers
+# beside the old logic that it joins, and the long wire between two cones is driven from one place
 proc settle {rounds} {
   global cells want linked spare_of
   for {set round 0} {$round < $rounds} {incr round} {
     dict for {name master} $cells {
-      set xs {}
-      set ys {}
+      set x 0
+      set y 0
+      set count 0
       foreach other [dict get $linked $name] {
+        set weight 1
         if {[dict exists $spare_of $other]} {
           set at [center [dict get $spare_of $other]]
         } elseif {[dict exists $want $other]} {
           set at [dict get $want $other]
         } else {
           set inst [[ord::get_db_block] findInst $other]
-          if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+          if {$inst eq "NULL"} continue
           set at [center $inst]
+          set weight 4
         }
-        lappend xs [lindex $at 0]
-        lappend ys [lindex $at 1]
+        incr x [expr {$weight * [lindex $at 0]}]
+        incr y [expr {$weight * [lindex $at 1]}]
+        incr count $weight
       }
-      if {[llength $xs]} {
-        set middle [expr {[llength $xs] / 2}]
-        dict set want $name [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+      if {$count} {
+        dict set want $name [list [expr {$x / $count}] [expr {$y / $count}]]
       }
     }
   }
 }
-settle 30
+settle 200
 
 # each new cell takes the nearest free spare of its type, the flip-flops first; rounds then let a cell take a
 # nearer spare once its neighbours have theirs
 proc take {name} {
-  global cells free want spare_of site_of
+  global cells free want spare_of
   set master [dict get $cells $name]
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "eco b0: no free spare $master for $name"
   }
-  # a cell of a floor group takes a spare of that group's site while the site has one
-  set candidates [dict get $free $master]
-  if {[dict exists $site_of $name]} {
-    set own [lmap inst $candidates { expr {[string match "spare_[dict get $site_of $name]_*" [$inst getName]] ? $inst : [continue]} }]
-    if {[llength $own]} {
-      set candidates $own
-    }
-  }
   set best ""
-  foreach inst $candidates {
+  foreach inst [dict get $free $master] {
     set span [distance [center $inst] [dict get $want $name]]
     if {$best eq "" || $span < [lindex $best 0]} {
       set best [list $span $inst]
@@ -219,10 +216,34 @@ set order [concat [lmap {name master} $cells { expr {$master eq "sg13g2_sdfrbp_1
 foreach name $order {
   take $name
 }
-for {set round 0} {$round < 4} {incr round} {
+# two cells of a type trade spares where that shortens the longer of their distances, which the nearest-first
+# choice leaves to whichever cell came first
+proc squared {name inst} {
+  global want
+  set span [distance [center $inst] [dict get $want $name]]
+  expr {double($span) * $span}
+}
+for {set round 0} {$round < 8} {incr round} {
   settle 1
   foreach name $order {
     take $name
+  }
+  set by_master {}
+  foreach name $order {
+    dict lappend by_master [dict get $cells $name] $name
+  }
+  dict for {master names} $by_master {
+    foreach first $names {
+      foreach second $names {
+        if {$first eq $second} continue
+        set a [dict get $spare_of $first]
+        set b [dict get $spare_of $second]
+        if {[squared $first $b] + [squared $second $a] < [squared $first $a] + [squared $second $b]} {
+          dict set spare_of $first $b
+          dict set spare_of $second $a
+        }
+      }
+    }
   }
 }
 
@@ -334,8 +355,106 @@ foreach {name pin value} $moves {
   attach [[find_inst $name] findITerm $pin] [net_named $value]
 }
 
+# an old net that new cells read keeps its own load: where those readers lie far from its driver, or would take it
+# over the fanout limit of 8, a free spare buffer beside the driver takes them
+proc nearest_free_buffer {at limit} {
+  global free dbu
+  set best ""
+  foreach inst [dict get $free sg13g2_buf_2] {
+    set gap [distance [center $inst] $at]
+    if {$gap < $limit * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $inst]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set inst [lindex $best 1]
+  dict set free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_2] $inst]
+  return $inst
+}
+set new_cells {}
+foreach inst [dict values $spare_of] {
+  dict set new_cells [$inst getName] 1
+}
+set isolated {}
+set repeaters {}
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ([dict exists $nets $name] && ![dict exists $renamed $name]) || [set driver [driver_of $net]] eq ""} continue
+  set origin [center [$driver getInst]]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set readers [lmap iterm $loads { expr {[dict exists $new_cells [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+  if {![llength $readers]} continue
+  set far [lmap iterm $readers { expr {[distance [center [$iterm getInst]] $origin] > 150 * $dbu ? $iterm : [continue]} }]
+  if {[llength $loads] <= 8 && ![llength $far]} continue
+  set buffer [nearest_free_buffer $origin 150]
+  if {$buffer eq ""} {
+    puts "eco b0: no spare buffer beside the driver of $name for its [llength $readers] new readers"
+    continue
+  }
+  set next [odb::dbNet_create $block "eco_b0_isolate_[llength $isolated]"]
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $next
+  foreach iterm $readers {
+    attach $iterm $next
+  }
+  lappend repeaters $buffer
+  lappend isolated [$next getName]
+}
+puts "eco b0: [llength $isolated] old nets keep their load, their new readers behind a spare buffer"
+
+# a long new net takes free spare buffers in series, each about 350 um on from the last towards the far loads
+set reach [expr {350 * $dbu}]
+foreach name [concat [dict keys $nets] [dict keys $renamed] $isolated] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    set origin [center [$driver getInst]]
+    set far [lmap iterm [$net getITerms] {
+      expr {![$iterm isOutputSignal] && [distance [center [$iterm getInst]] $origin] > $reach ? $iterm : [continue]}
+    }]
+    if {![llength $far]} break
+    set points [lmap iterm $far { center [$iterm getInst] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set span [distance $origin [list $x $y]]
+    if {$span <= $reach} break
+    set share [expr {double($reach) / $span}]
+    set target [list [expr {round([lindex $origin 0] + ($x - [lindex $origin 0]) * $share)}] \
+      [expr {round([lindex $origin 1] + ($y - [lindex $origin 1]) * $share)}]]
+    set best ""
+    foreach inst [dict get $free sg13g2_buf_2] {
+      set gap [distance [center $inst] $target]
+      if {$gap < 150 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+        set best [list $gap $inst]
+      }
+    }
+    # where macros leave no spare on the way, a buffer beside the driver takes the long wire from the weak gate
+    if {$best eq "" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      foreach inst [dict get $free sg13g2_buf_2] {
+        set gap [distance [center $inst] $origin]
+        if {$gap < 120 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+          set best [list $gap $inst]
+        }
+      }
+    }
+    if {$best eq ""} break
+    set buffer [lindex $best 1]
+    dict set free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_2] $buffer]
+    set next [odb::dbNet_create $block "eco_b0_repeat_[llength $repeaters]"]
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm X] $next
+    foreach iterm $far {
+      attach $iterm $next
+    }
+    lappend repeaters $buffer
+    set net $next
+  }
+}
+puts "eco b0: [llength $repeaters] spare buffers in series on long new nets"
+
 # every output of a used spare drives a load, and no input is left on a tie net
-set used [dict values $spare_of]
+set used [concat [dict values $spare_of] $repeaters]
 foreach inst $used {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
@@ -354,6 +473,9 @@ dict for {name inst} $spare_of {
   set span [expr {double([distance [center $inst] [dict get $want $name]]) / $dbu}]
   puts $report [format "%s %s %s %.1f" [$inst getName] [[$inst getMaster] getName] $name $span]
   dict lappend spans [[$inst getMaster] getName] $span
+}
+foreach inst $repeaters {
+  puts $report "[$inst getName] [[$inst getMaster] getName] repeater -"
 }
 close $report
 dict for {master values} $spans {

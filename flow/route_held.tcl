@@ -105,9 +105,11 @@ foreach net [$block getNets] {
 puts [format "route held: %d nets held as %d special boxes (%d patches split), %d nets to route, in %.1f s" \
   $held $held_boxes $split [dict size $changed] [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# route on Metal2 to Metal4 so that the masks of Metal5 and above stay as they are
+# route up to the given layer so that the masks above it stay as they are
+set top $::env(TOP_LAYER)
+set top_level [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel]
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_routing_layers -signal Metal2-$top -clock Metal2-$top
 set route_start [clock milliseconds]
 global_route -critical_nets_percentage 0 -verbose
 set global_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
@@ -115,7 +117,7 @@ set global_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 # antennas are cured by metal bridges alone, since a metal-only change can take no new diode, and the check below reports what is left
 set drc_report $build/route_held_drc.rpt
 file delete $drc_report
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 -no_timing -bridge_antennas \
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top -no_timing -bridge_antennas \
   -output_drc $drc_report -verbose 1
 set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
@@ -142,7 +144,7 @@ if {[llength [$block getInsts]] != $cells} {
   lappend faults "the cell count went from $cells to [llength [$block getInsts]]"
 }
 
-# length of the new wiring by layer, and no wire above Metal4
+# length of the new wiring by layer, and no wire above the top layer
 set lengths {}
 set vias {}
 set routed 0
@@ -170,7 +172,7 @@ dict for {name net} $changed {
     } else {
       set layer [$shape getTechLayer]
     }
-    if {[$layer getRoutingLevel] > 4} {
+    if {[$layer getRoutingLevel] > $top_level} {
       lappend faults "$name has wire on [$layer getName]"
     }
     if {![$shape isVia] && ![$walk isPatch]} {

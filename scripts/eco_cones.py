@@ -715,6 +715,35 @@ def main():
             reached[cell] = frozenset(found)
         return reached[cell]
 
+    scanned = {}
+
+    def scan_behind(cell, pin):
+        """Whether a scan data pin, of a flip-flop or a lockup latch, lies behind an input pin of the layout."""
+        master = layout.cells[cell][0]
+        if is_state(master):
+            return pin == "SCD" or master.startswith("sg13g2_dll") and pin == "D"
+        if cell not in scanned:
+            found = False
+            seen = set()
+            stack = [cell]
+            while stack and not found:
+                top = stack.pop()
+                if top in seen:
+                    continue
+                seen.add(top)
+                top_master, pins = layout.cells[top]
+                for output, net in pins.items():
+                    if output not in outputs[top_master]:
+                        continue
+                    for load, load_pin in layout.loads[net]:
+                        load_master = layout.cells[load][0]
+                        if not is_state(load_master):
+                            stack.append(load)
+                        elif load_pin == "SCD" or load_master.startswith("sg13g2_dll") and load_pin == "D":
+                            found = True
+            scanned[cell] = found
+        return scanned[cell]
+
     def overlay(overrides):
         """Signatures of the layout's sinks when some input pins read the given signatures."""
         cells = set()
@@ -831,9 +860,10 @@ def main():
                 chosen[output] = best[1]
                 overrides.update({load: polar(best[1]) for load in loads})
 
-        # a load stays where a sink behind it would differ from the new netlist
+        # a load stays where a sink behind it would differ from the new netlist, and where a scan data pin lies
+        # behind it, whose value the functional patterns leave free but shift mode reads
         moved = {load: output for output in chosen
-                 for load in tree_loads(layout.cells[output[0]][1][output[1]])}
+                 for load in tree_loads(layout.cells[output[0]][1][output[1]]) if not scan_behind(*load)}
         while True:
             value = overlay({load: polar(chosen[output]) for load, output in moved.items()})
             bad = {sink for load in moved for sink in reach(*load) if value(sink) != wanted(sink)}

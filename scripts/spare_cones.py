@@ -20,7 +20,6 @@ SPARE_TIE = {"1": "sg13g2_tiehi", "0": "sg13g2_tielo"}
 SPARE_GATES = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_a22oi_1",
                "sg13g2_mux2_1", "sg13g2_xor2_1", "sg13g2_buf_2"]
 GROUPS = ["lane 0", "lane 1", "register file", "sequencer", "other"]
-SITES = {"lane 0": "lane0", "lane 1": "lane1", "register file": "config", "sequencer": "slot_copy"}
 
 
 def fail(message):
@@ -35,8 +34,8 @@ class Cones:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] not in ("cell", "net", "pin", "move", "clock", "tree", "tie", "group") \
-                        or len(words) != {"cell": 3, "net": 2, "group": 3}.get(words[0], 4):
+                if words[0] not in ("cell", "net", "pin", "move", "clock", "tree", "tie") \
+                        or len(words) != {"cell": 3, "net": 2}.get(words[0], 4):
                     fail(f"{path}:{number}: cannot read '{line.strip()}'")
                 self.records.append(words)
         self.masters = {words[1]: words[2] for words in self.records if words[0] == "cell"}
@@ -459,13 +458,6 @@ def write_patch(argv):
     moved_pins = {(words[1], words[2]) for words in cones.records if words[0] == "move"}
     places, connections, left = read_layout(def_path, wanted, moved_pins)
 
-    # each cell's group names the floor site whose spares it takes
-    groups = census(cones, chosen, places, connections, left)[0]
-    for name in sorted(cones.flops):
-        groups[name] = group_of_name(name) or "other"
-    for name, group in sorted(groups.items()):
-        if group != "other":
-            records.append(("group", name, SITES[group]))
     with open(out_path, "w") as out:
         for record in records:
             out.write(" ".join(record) + "\n")

@@ -15,11 +15,12 @@ gds = "build/b0/flow/final.gds"
 [decks]
 extra_rules = false
 
-# a metal-only change: the same cells in the same places, and the wires of Metal5 and above as A0 has them
+# a metal-only change: the same cells in the same places, and the wires of TopMetal1 and TopMetal2 as A0 has them;
+# Metal5 changes, since nets that the change reroutes ran on it in A0
 [frozen]
 start = "$a0_flow/final.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal5", "TopMetal1", "TopMetal2"]
+layers = ["TopMetal1", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
