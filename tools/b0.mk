@@ -22,9 +22,10 @@ b0_equivalence_layout = mkdir -p $(abspath $(1)) && cd $(abspath $(1)) && rm -rf
   taskset -c $(CPUS) eqcheck --config eqcheck.yaml > eqcheck.log 2>&1 \
   || { tail -30 eqcheck.log; false; }
 
-# a copy of the routed netlist with the first new nor gate of the ECO turned into a nand must fail the second proof
+# a copy of the routed netlist with the first spare nor gate that the ECO used turned into a nand must fail the second proof
 b0_equivalence_bad = mkdir -p $(1) && \
-  awk '!done && /^ *sg13g2_nor2_[0-9]+ eco_b0_/ { sub(/sg13g2_nor2_/, "sg13g2_nand2_"); done = 1 } { print }' $(2) > $(1)/final_bad.v && \
+  spare=$$(awk '$$2 == "sg13g2_nor2_1" { print $$1; exit }' $(dir $(2))spares_used.txt) && test -n "$$spare" && \
+  awk -v spare="$$spare" '!done && $$1 == "sg13g2_nor2_1" && $$2 == spare { sub(/sg13g2_nor2_1/, "sg13g2_nand2_1"); done = 1 } { print }' $(2) > $(1)/final_bad.v && \
   ! cmp -s $(2) $(1)/final_bad.v
 
 # layout: the ECO's stages run on the stage wrapper as A0's do

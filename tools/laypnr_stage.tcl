@@ -51,6 +51,12 @@ proc flow_hook {name args} {
       repair_routed_timing -rounds 3 -setup_margin 0.5 -hold_margin 0.1 -extract_args [list -ext_model_file $rules] \
         -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -design_args {-cap_margin 15 -slew_margin 15}
     }
+    held_route {
+      # the held route of a metal-only change: antennas are cured with metal bridges alone, since such a change can
+      # take no new diode, and without timing, as only the changed nets are routed
+      lassign $args top report
+      detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top -no_timing -bridge_antennas -output_drc $report -verbose 1
+    }
     default {
       error "flow_hook: no step $name"
     }
