@@ -79,8 +79,9 @@ set_min_delay 0.5 -ignore_clock_latency -from [get_clocks {hclk clk_fe}] -to [ge
 # floor_steady_at_write), so their paths into the write data take two cycles
 set floor_fields [get_nets -quiet {u_core.u_seq.floor_k* u_core.u_seq.floor_en}]
 if {[llength $floor_fields]} {
+  set floor_registers [get_cells -of_objects [get_pins -of_objects $floor_fields -filter "direction == output"]]
   # two cycles from the slot copy's floor fields, as above
-  set_multicycle_path -setup 2 -through $floor_fields
+  set_multicycle_path -setup 2 -from $floor_registers
   # hold against the edge that launched the fields, as above
-  set_multicycle_path -hold 1 -through $floor_fields
+  set_multicycle_path -hold 1 -from $floor_registers
 }

@@ -367,6 +367,80 @@ All test ports are on the north edge. Their budgets are 25% of the 40 ns
 tester period in both modes. The tester must hold ``core_rst_n`` and
 ``fe_rst_n`` during shift.
 
+Spare cells
+===========
+
+A0 holds 1,943 spare cells (2.5% of its cells), so that a later change can
+be made in the metal and via masks alone. They stand in groups. A group's
+gate inputs and diodes are tied low, at most eight to a tie-low cell, the
+last few to the group's tie-high cell, and its outputs are open. The spare
+flip-flops are ``sg13g2_sdfrbp_1`` on leaves of the free ``clk_core``, reset
+from the core's synchronized reset, with ``D`` tied low, and they lie in the
+twelve scan chains like any other register. The instance names begin with
+``spare_`` and the group's name (``spare_lane0_nand2_1_3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Cells
+   * - ``lane0``, ``lane1``
+     - beside each lane's write data registers
+     - 168, 188
+   * - ``decode``
+     - between the two lanes
+     - 114
+   * - ``crossbar01``, ``crossbar23``, ``crossbar45``
+     - beside the write-back band of each covariance channel
+     - 65 each
+   * - ``config``
+     - beside ``KALMAN_CFG``
+     - 104
+   * - ``slot_copy``
+     - beside the sequencer's copy of ``KALMAN_CFG``
+     - 124
+   * - ``grid0`` to ``grid69``
+     - one each 200 um by 200 um outside the SRAMs
+     - 15 each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``
+     - 160
+   * - ``sg13g2_nand2_1``
+     - 288
+   * - ``sg13g2_nor2_1``
+     - 184
+   * - ``sg13g2_a21oi_1``
+     - 188
+   * - ``sg13g2_mux2_1``
+     - 150
+   * - ``sg13g2_xor2_1``
+     - 80
+   * - ``sg13g2_buf_2``
+     - 146
+   * - ``sg13g2_dlygate4sd3_1``
+     - 90
+   * - ``sg13g2_antennanp``
+     - 90
+   * - ``sg13g2_sdfrbp_1``
+     - 180
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 309, 78
+
+A change uses a spare by taking its inputs off the tie net and wiring them
+and its output to the logic. A spare flip-flop keeps its clock, reset, scan
+data and scan enable, so the tree and the chains stay as they are, and its
+output net already carries the chain's next scan data pin. Each open output
+had a Metal2 track kept free above it while A0 was routed. The B0 stepping is
+made this way, and its changed nets run on Metal2 to Metal5, so B0 needs new
+masks from Metal1 to Metal5 and their vias, and keeps A0's base layers,
+TopMetal1 and TopMetal2.
+
 Register changes in B0
 ======================
 

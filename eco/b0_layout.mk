@@ -11,7 +11,7 @@ include tools/b0.mk
 ECO_START ?= $(FLOW)/final.odb
 ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
 
-.PHONY: b0-synth b0-cones b0-eco b0-gds b0-equivalence b0-scan-shift b0-frozen b0-frozen-bad b0-signoff-logic b0-signoff-timing
+.PHONY: b0-synth b0-cones b0-eco b0-gds b0-equivalence b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad b0-signoff-logic b0-signoff-timing
 
 $(B0_SYNTH) $(B0_FLOW) $(B0_EQ) $(B0_EQ)/rtl:
 	mkdir -p $@
@@ -103,7 +103,7 @@ $(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.v $(B0_EQ_TOOL_F
 	grep 'Verdict:' $(B0_EQ)/layout/eqcheck.log
 	touch $@
 
-# a routed netlist with one gate of the ECO changed must fail the second proof, which names the points that differ;
+# a routed netlist with one spare gate of the ECO changed must fail the second proof, which names the points that differ;
 # a trace from reset to them is deep (a register write, then a slot), so the job gets a short budget and ends undecided
 b0-equivalence-bad: B0_EQ_BUDGET_S = 300
 b0-equivalence-bad: $(B0_FLOW)/final.v $(B0_EQ_TOOL_FILES) | $(B0_EQ)
@@ -128,6 +128,17 @@ b0-frozen-bad: $(B0_FLOW)/final.def
 	if python3 scripts/check_frozen_b0.py $(ECO_START_DIR)/final.def $(B0_FLOW)/bad_macro.def > $(B0_FLOW)/bad_macro.log 2>&1; then \
 	  echo "frozen check passed the copy with a moved macro"; false; fi
 	grep '^macro u_core.u_covmem.u_ram2.u_macro moved' $(B0_FLOW)/bad_macro.log
+
+# a copy of the B0 layout with one spare cell moved by one site must fail sign-off's base layers
+B0_BAD_SPARE := $(B0)/bad_spare
+b0-base-layers-bad: $(B0_FLOW)/final.def
+	mkdir -p $(B0_BAD_SPARE)
+	awk '!done && /^ +- spare_grid0_nand2_1_0 / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; done = 1; break } } { print }' \
+	  $(B0_FLOW)/final.def > $(B0_BAD_SPARE)/final.def
+	! cmp -s $(B0_FLOW)/final.def $(B0_BAD_SPARE)/final.def
+	if $(B0_SIGNOFF) -D b0_flow=$(B0_BAD_SPARE) --only frozen --out $(B0_BAD_SPARE)/signoff > $(B0_BAD_SPARE)/signoff.log 2>&1; then \
+	  echo "the frozen check passed the copy with a spare cell moved"; false; fi
+	grep -E '^ +fail base_layers' $(B0_BAD_SPARE)/signoff.log
 
 # sign-off of the b0 layout in parts; the start of the frozen comparison follows ECO_START
 B0_SIGNOFF = signoff run signoff/chest_b0.toml -D a0_flow=$(ECO_START_DIR)

@@ -35,8 +35,9 @@ proc find_inst {name} {
   return $inst
 }
 
-# nets whose pins change; their wires are destroyed and routed again
+# nets whose pins change, their wires destroyed and routed again, and the pins that the patch joins
 set touched {}
+set attached {}
 proc touch {net} {
   global touched
   if {$net ne "NULL"} {
@@ -63,6 +64,8 @@ proc attach {iterm net} {
   $net setDoNotTouch $held
   $inst setDoNotTouch $kept
   touch $net
+  global attached
+  dict set attached "[$inst getName]/[[$iterm getMTerm] getName]" 1
 }
 
 # the patch
@@ -71,6 +74,7 @@ set nets {}
 set pins {}
 set moves {}
 set pending {}
+set group_of {}
 set patch [open $::env(ECO_CONES)]
 foreach line [split [string trim [read $patch]] \n] {
   lassign [split $line " "] kind name pin value
@@ -80,6 +84,7 @@ foreach line [split [string trim [read $patch]] \n] {
     pin { lappend pins $name $pin $value }
     move { lappend moves $name $pin $value }
     clock - tree - tie { lappend pending $kind $name $pin $value }
+    group { dict set group_of $name $pin }
     default { error "eco b0: cannot apply '$line'" }
   }
 }
@@ -156,15 +161,59 @@ dict for {name master} $cells {
   dict set linked $name [neighbours $name]
 }
 
+# a place over an SRAM goes to its edge on the side of the old cells that the cell joins, or to the nearer edge, since
+# spares stand only in the channels
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# SRAMs placed back to back, 10 um apart under a blockage, count as one
+set merged 1
+while {$merged} {
+  set merged 0
+  set boxes {}
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set joined 0
+    for {set k 0} {$k < [llength $boxes]} {incr k} {
+      lassign [lindex $boxes $k] a0 b0 a1 b1
+      if {$x0 < $a1 && $x1 > $a0 && $y0 <= $b1 + 20 * $dbu && $y1 >= $b0 - 20 * $dbu} {
+        lset boxes $k [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend boxes $box
+    }
+  }
+  set macro_boxes $boxes
+}
+proc beside_macros {x y old_y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set toward [expr {$old_y eq "" ? $y : $old_y}]
+    return [list $x [expr {abs($toward - $y0) <= abs($toward - $y1) ? $y0 : $y1}]]
+  }
+  list $x $y
+}
+
 # each cell at the mean of its neighbours, old cells weighing four times as much as new ones: a cone then gathers
 # beside the old logic that it joins, and the long wire between two cones is driven from one place
 proc settle {rounds} {
   global cells want linked spare_of
   for {set round 0} {$round < $rounds} {incr round} {
     dict for {name master} $cells {
-      set x 0
-      set y 0
+      set xs {}
+      set ys {}
       set count 0
+      set old_ys {}
       foreach other [dict get $linked $name] {
         set weight 1
         if {[dict exists $spare_of $other]} {
@@ -176,13 +225,18 @@ proc settle {rounds} {
           if {$inst eq "NULL"} continue
           set at [center $inst]
           set weight 4
+          lappend old_ys [lindex $at 1]
         }
-        incr x [expr {$weight * [lindex $at 0]}]
-        incr y [expr {$weight * [lindex $at 1]}]
+        for {set k 0} {$k < $weight} {incr k} {
+          lappend xs [lindex $at 0]
+          lappend ys [lindex $at 1]
+        }
         incr count $weight
       }
+      set old_y [expr {[llength $old_ys] ? [tcl::mathop::+ {*}$old_ys] / [llength $old_ys] : ""}]
       if {$count} {
-        dict set want $name [list [expr {$x / $count}] [expr {$y / $count}]]
+        set middle [expr {$count / 2}]
+        dict set want $name [beside_macros [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] $old_y]
       }
     }
   }
@@ -191,14 +245,38 @@ settle 200
 
 # each new cell takes the nearest free spare of its type, the flip-flops first; rounds then let a cell take a
 # nearer spare once its neighbours have theirs
+# a new cell takes a spare of its group's floor site while that site has one: the census gives each gate its group,
+# and a new register takes the lane's site for the diagonal flag, the site between the lanes for the slot copy's floor
+# fields, which feed both lanes, and KALMAN_CFG's for the register file's
+proc register_site {name} {
+  if {[regexp {^u_core\.g_lane\\?\[(\d)\\?\]\.} $name -> lane]} {
+    return lane$lane
+  }
+  if {[string match u_core.u_seq.* $name]} {
+    return decode
+  }
+  if {[string match u_regs.* $name]} {
+    return config
+  }
+  return ""
+}
+
 proc take {name} {
-  global cells free want spare_of
+  global cells free want spare_of group_of
   set master [dict get $cells $name]
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "eco b0: no free spare $master for $name"
   }
+  set candidates [dict get $free $master]
+  set site [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : [register_site $name]}]
+  if {$site ne ""} {
+    set own [lmap inst $candidates { expr {[string match "spare_${site}_*" [$inst getName]] ? $inst : [continue]} }]
+    if {[llength $own]} {
+      set candidates $own
+    }
+  }
   set best ""
-  foreach inst [dict get $free $master] {
+  foreach inst $candidates {
     set span [distance [center $inst] [dict get $want $name]]
     if {$best eq "" || $span < [lindex $best 0]} {
       set best [list $span $inst]
@@ -216,8 +294,12 @@ set order [concat [lmap {name master} $cells { expr {$master eq "sg13g2_sdfrbp_1
 foreach name $order {
   take $name
 }
-# two cells of a type trade spares where that shortens the longer of their distances, which the nearest-first
-# choice leaves to whichever cell came first
+# two gates of a type and group trade spares where that shortens the longer of their distances, which the
+# nearest-first choice leaves to whichever gate came first
+proc group_name {name} {
+  global group_of
+  expr {[dict exists $group_of $name] ? [dict get $group_of $name] : ""}
+}
 proc squared {name inst} {
   global want
   set span [distance [center $inst] [dict get $want $name]]
@@ -233,9 +315,10 @@ for {set round 0} {$round < 8} {incr round} {
     dict lappend by_master [dict get $cells $name] $name
   }
   dict for {master names} $by_master {
+    if {$master eq "sg13g2_sdfrbp_1"} continue
     foreach first $names {
       foreach second $names {
-        if {$first eq $second} continue
+        if {$first eq $second || [group_name $first] ne [group_name $second]} continue
         set a [dict get $spare_of $first]
         set b [dict get $spare_of $second]
         if {[squared $first $b] + [squared $second $a] < [squared $first $a] + [squared $second $b]} {
@@ -355,7 +438,7 @@ foreach {name pin value} $moves {
   attach [[find_inst $name] findITerm $pin] [net_named $value]
 }
 
-# an old net that new cells read keeps its own load: where those readers lie far from its driver, or would take it
+# an old net that the patch gives new loads keeps its own: where those loads lie far from its driver, or would take it
 # over the fanout limit of 8, a free spare buffer beside the driver takes them
 proc nearest_free_buffer {at limit} {
   global free dbu
@@ -384,14 +467,29 @@ dict for {name -} $touched {
   if {$net eq "NULL" || ([dict exists $nets $name] && ![dict exists $renamed $name]) || [set driver [driver_of $net]] eq ""} continue
   set origin [center [$driver getInst]]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-  set readers [lmap iterm $loads { expr {[dict exists $new_cells [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+  set readers [lmap iterm $loads {
+    expr {[dict exists $attached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ? $iterm : [continue]}
+  }]
   if {![llength $readers]} continue
   set far [lmap iterm $readers { expr {[distance [center [$iterm getInst]] $origin] > 150 * $dbu ? $iterm : [continue]} }]
   if {[llength $loads] <= 8 && ![llength $far]} continue
-  set buffer [nearest_free_buffer $origin 150]
+  set buffer [nearest_free_buffer $origin 250]
+  # the fanout limit binds, so a net over it takes the nearest free buffer wherever it stands
+  if {$buffer eq "" && [llength $loads] > 8} {
+    set buffer [nearest_free_buffer $origin 1000]
+  }
   if {$buffer eq ""} {
     puts "eco b0: no spare buffer beside the driver of $name for its [llength $readers] new readers"
     continue
+  }
+  # where the old loads fill the net already, the farthest of them go behind the buffer too
+  set kept [lmap iterm $loads { expr {[lsearch -exact $readers $iterm] >= 0 ? [continue] : $iterm} }]
+  set kept [lsort -command [list apply {{origin a b} {
+    expr {[distance [center [$a getInst]] $origin] - [distance [center [$b getInst]] $origin]}
+  }} $origin] $kept]
+  set over [expr {[llength $kept] + 1 - 8}]
+  if {$over > 0} {
+    lappend readers {*}[lrange $kept end-[expr {$over - 1}] end]
   }
   set next [odb::dbNet_create $block "eco_b0_isolate_[llength $isolated]"]
   attach [$buffer findITerm A] $net

@@ -117,8 +117,7 @@ set global_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 # antennas are cured by metal bridges alone, since a metal-only change can take no new diode, and the check below reports what is left
 set drc_report $build/route_held_drc.rpt
 file delete $drc_report
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top -no_timing -bridge_antennas \
-  -output_drc $drc_report -verbose 1
+flow_hook held_route $top $drc_report
 set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
 
 # nothing outside the list may change

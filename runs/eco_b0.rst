@@ -2,6 +2,12 @@
 ECO B0: the covariance floor on A0's layout
 ===========================================
 
+This record is of the base-layer ECO of releases 1.0 and 1.1, which adds,
+moves and resizes cells; their commits build it. From release 1.2 on, B0 is
+a metal-only change on A0's spare cells, recorded in the run record of
+release 1.2 (*Release 1.2: spare cells in A0, and B0 as a metal-only
+change*). ``flow/eco_b0.tcl`` now holds that ECO.
+
 The B0 stepping adds the covariance floor (``FLOOR_K`` and ``FLOOR_EN`` in
 ``KALMAN_CFG``, their slot copies in the sequencer, and the floor on each
 lane's write of a diagonal entry, behind the lane's ``cp_wr_data`` register)

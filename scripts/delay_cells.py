@@ -248,6 +248,9 @@ def main():
     sys.setrecursionlimit(100000)
 
     delays = sorted(name for name, (cell_type, _) in design.cells.items() if DELAY.match(cell_type))
+    # spare delay cells that no change has used have their output open, and are counted apart
+    spares = [name for name in delays if name.startswith("spare_") and not design.output_nets(name)]
+    delays = [name for name in delays if name not in spares]
     if not delays:
         raise netlist.ReportError(f"no delay cells in {args.netlist}")
 
@@ -304,7 +307,8 @@ def main():
                   "Each is traced forward through buffers and delay cells, and past any other logic to the "
                   "registers, SRAM pins and ports that it reaches. A cell whose endpoints fall into several rows "
                   "is counted once, under the first of them in the table, and under the first macro and pin "
-                  f"in name order: {sum(shared.values())} cells reach more than one group.\n\n")
+                  f"in name order: {sum(shared.values())} cells reach more than one group. "
+                  f"Besides these, {len(spares)} spare delay cells stand unused.\n\n")
         out.write(netlist.list_table("Delay cells by endpoint group", ["Group", "Cells", "Area (um2)"],
                                      [[row, counted[row], f"{area[row]:,.1f}"] for row in ROWS]
                                      + [["Total", total, f"{delay_area:,.1f}"]]))

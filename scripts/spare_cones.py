@@ -20,6 +20,7 @@ SPARE_TIE = {"1": "sg13g2_tiehi", "0": "sg13g2_tielo"}
 SPARE_GATES = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_a22oi_1",
                "sg13g2_mux2_1", "sg13g2_xor2_1", "sg13g2_buf_2"]
 GROUPS = ["lane 0", "lane 1", "register file", "sequencer", "other"]
+SITES = {"lane 0": "lane0", "lane 1": "lane1", "register file": "config", "sequencer": "decode"}
 
 
 def fail(message):
@@ -34,8 +35,8 @@ class Cones:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] not in ("cell", "net", "pin", "move", "clock", "tree", "tie") \
-                        or len(words) != {"cell": 3, "net": 2}.get(words[0], 4):
+                if words[0] not in ("cell", "net", "pin", "move", "clock", "tree", "tie", "group") \
+                        or len(words) != {"cell": 3, "net": 2, "group": 3}.get(words[0], 4):
                     fail(f"{path}:{number}: cannot read '{line.strip()}'")
                 self.records.append(words)
         self.masters = {words[1]: words[2] for words in self.records if words[0] == "cell"}
@@ -457,6 +458,12 @@ def write_patch(argv):
         wanted |= set(run.inner)
     moved_pins = {(words[1], words[2]) for words in cones.records if words[0] == "move"}
     places, connections, left = read_layout(def_path, wanted, moved_pins)
+
+    # each gate's group names the floor site whose spares it takes first
+    groups = census(cones, chosen, places, connections, left)[0]
+    for name, group in sorted(groups.items()):
+        if group in SITES:
+            records.append(("group", name, SITES[group]))
 
     with open(out_path, "w") as out:
         for record in records:

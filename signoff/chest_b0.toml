@@ -2,14 +2,16 @@ include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/ches
 name = "chest_b0"
 design = "eco/chest_b0.json"
 
-# the A0 layout that the ECO started from: the one that make builds, as ECO_START does by default
+# the A0 layout that the ECO started from: the one that make builds, as ECO_START does by default;
+# b0_flow names the B0 layout, which a broken copy replaces
 [vars]
 a0_flow = "build/flow"
+b0_flow = "build/b0/flow"
 
 [files]
 synth = "build/b0/synth/synth.v"
-def = "build/b0/flow/final.def"
-gds = "build/b0/flow/final.gds"
+def = "$b0_flow/final.def"
+gds = "$b0_flow/final.gds"
 
 # the kit's extra rules run on one core and take most of an hour at this size
 [decks]
