@@ -29,10 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# register trees: the cells' fanout limit of 8 holds on clocks too, and the skew bound keeps the builder from spending it on timing
+# register trees: the cells' fanout limit of 8 holds on clocks too, and the skew bound keeps the builder from spending it on timing;
+# clusters stay within 150 um, since one that spanned a sample SRAM gave a register 3 mm of clock wire and 614 ps of slew
 # no distance between buffers is given: at 160 um the builder chained repeaters into 39 levels and 4.7 ns of latency, against 12 and 1.9 ns
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_cells -root_buf sg13g2_buf_16 -max_skew 0.15 -apply_ndr root_only
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 -buf_list $tree_cells -root_buf sg13g2_buf_16 -max_skew 0.15 -apply_ndr root_only
 
 # spare flip-flops at a floor site join a leaf of that site's registers where the builder clustered them apart,
 # so that a later change clocks them with the registers that they extend
@@ -95,53 +96,6 @@ foreach inst [$block getInsts] {
   incr rejoined
 }
 puts "cts: $rejoined floor spare flip-flops moved to their site's leaves ($swapped in trade for another register), $apart left apart"
-
-# a sink of the free core clock that the builder clustered across an SRAM, far from its leaf buffer, takes the nearest
-# such leaf with room: the sample buffer's channels lie between SRAMs whose tops carry the grid, and one such sink had 3 mm
-# of clock wire
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-proc middle {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set leaves {}
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_\d+_(clk_core)$} [$net getName] -> root] && [set driver [leaf_driver $net]] ne ""} {
-    dict set leaves [$net getName] [list {*}[middle $driver] $root]
-  }
-}
-set far_sinks 0
-foreach net [$block getNets] {
-  if {![dict exists $leaves [$net getName]]} continue
-  lassign [dict get $leaves [$net getName]] x y root
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    lassign [middle [$iterm getInst]] sx sy
-    if {abs($sx - $x) + abs($sy - $y) <= 250 * $dbu} continue
-    set best ""
-    dict for {name at} $leaves {
-      set other [$block findNet $name]
-      if {[lindex $at 2] ne $root || $other eq $net || [llength [$other getITerms]] - 1 >= 8} continue
-      set span [expr {abs($sx - [lindex $at 0]) + abs($sy - [lindex $at 1])}]
-      if {$best eq "" || $span < [lindex $best 0]} {
-        set best [list $span $other]
-      }
-    }
-    if {$best ne "" && [lindex $best 0] < abs($sx - $x) + abs($sy - $y)} {
-      $iterm disconnect
-      $iterm connect [lindex $best 1]
-      incr far_sinks
-    }
-  }
-}
-puts "cts: $far_sinks sinks more than 250 um from their leaf buffer moved to a nearer leaf"
 
 # sram trees from a root buffer beside the port; clusters up to 300 um wide keep them four levels deep
 set trees {}

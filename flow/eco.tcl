@@ -37,11 +37,11 @@ proc reset_pins {port} {
   return $pins
 }
 
-# slew and load limits on the extracted wires, with 15% in hand since sign-off's slow corner reads 12% more capacitance;
-# the routed repair below routes what changed and repairs what is left
+# slew and load limits on the extracted wires, with 20% in hand since sign-off's slow corner reads 12% more capacitance
+# and a net of 301 fF against 300 passed at 15%; the routed repair below routes what changed and repairs what is left
 extract_parasitics -ext_model_file $rules -for_timing
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin 20 -slew_margin 20
 
 # shift mode times the core reset against the registers' mean clock, and the synchronizer's leaf comes 0.14 ns later
 # at the fast corner, where removal missed by 5 ps; a delay cell before its pins costs nothing against the 7 ns bound of functional mode

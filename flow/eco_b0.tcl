@@ -161,6 +161,29 @@ dict for {name master} $cells {
   dict set linked $name [neighbours $name]
 }
 
+# a gate that drives old cells far from its census group's site, a copy of crossbar logic before the write-back
+# registers, is not held to the site
+set site_points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z_]+\d*?)_[a-z]} [$inst getName] -> site]} {
+    dict lappend site_points $site [center $inst]
+  }
+}
+set feeds_old {}
+foreach {cell pin value} $pins {
+  if {[dict get $cells $cell] eq "sg13g2_sdfrbp_1" || ![dict exists $members $value] || ![dict exists $group_of $cell]} continue
+  if {[[[[ord::get_db] findMaster [dict get $cells $cell]] findMTerm $pin] getIoType] ne "OUTPUT"} continue
+  set points [dict get $site_points [dict get $group_of $cell]]
+  set anchor [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+  foreach other [dict get $members $value] {
+    if {$other ne $cell && ![dict exists $cells $other] && [distance [center [find_inst $other]] $anchor] > 300 * $dbu} {
+      dict set feeds_old $cell 1
+    }
+  }
+}
+puts "eco b0: [dict size $feeds_old] gates drive old cells away from their group's site"
+
 # a place over an SRAM goes to its edge on the side of the old cells that the cell joins, or to the nearer edge, since
 # spares stand only in the channels
 set macro_boxes {}
@@ -262,13 +285,13 @@ proc register_site {name} {
 }
 
 proc take {name} {
-  global cells free want spare_of group_of
+  global cells free want spare_of group_of feeds_old
   set master [dict get $cells $name]
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "eco b0: no free spare $master for $name"
   }
   set candidates [dict get $free $master]
-  set site [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : [register_site $name]}]
+  set site [expr {[dict exists $group_of $name] && ![dict exists $feeds_old $name] ? [dict get $group_of $name] : [register_site $name]}]
   if {$site ne ""} {
     set own [lmap inst $candidates { expr {[string match "spare_${site}_*" [$inst getName]] ? $inst : [continue]} }]
     if {[llength $own]} {
@@ -549,7 +572,7 @@ foreach name [concat [dict keys $nets] [dict keys $renamed] $isolated] {
     set net $next
   }
 }
-puts "eco b0: [llength $repeaters] spare buffers in series on long new nets"
+puts "eco b0: [llength $repeaters] spare buffers beside drivers and in series on long new nets"
 
 # every output of a used spare drives a load, and no input is left on a tie net
 set used [concat [dict values $spare_of] $repeaters]

@@ -109,7 +109,11 @@ puts [format "route held: %d nets held as %d special boxes (%d patches split), %
 set top $::env(TOP_LAYER)
 set top_level [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel]
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-$top -clock Metal2-$top
+switch $top {
+  Metal4 { set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4 }
+  Metal5 { set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5 }
+  default { error "route held: routing up to $top is not provided for" }
+}
 set route_start [clock milliseconds]
 global_route -critical_nets_percentage 0 -verbose
 set global_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
