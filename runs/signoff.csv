@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_slot_cycles,37026
 chest,bench_update_latency_cycles,991
-chest,cell_area_um2,1.37168e+06
+chest,cell_area_um2,1.39942e+06
 chest,core_area_um2,4.44159e+06
 chest,die_area_um2,4.53535e+06
 chest,excepted_endpoints,324
 chest,exceptions,12
-chest,hold_slack_ns,0.067386
+chest,hold_slack_ns,0.080276
 chest,max_delays_ns,7
 chest,period_ns,7.142
-chest,power_mw,86.9539
-chest,setup_slack_ns,0.132642
+chest,power_mw,89.3359
+chest,setup_slack_ns,0.405342
 chest,synth_cells,62233
-chest,timed_endpoints,49798
-chest,wire_length_um,5.22175e+06
+chest,timed_endpoints,50518
+chest,wire_length_um,5.29053e+06
 chest_b0,bench_slot_cycles,37026
 chest_b0,bench_update_latency_cycles,991
 chest_b0,cell_area_um2,1.3741e+06
