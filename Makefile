@@ -125,13 +125,16 @@ $(FLOW)/clock_final.txt: $(FLOW)/final.def scripts/clock_report.tcl
 	$(call clock_report,final,$(FLOW)/final.def,CLOCK_ROUTED=1)
 	cat $(foreach corner,$(CLOCK_CORNERS),$(FLOW)/clock_final_$(corner).txt) > $@
 
-# pictures of the routed layout and of the global routes' congestion
+# pictures of the routed layout, of the global routes' congestion and of the spare cells
 MACRO_VIEWS = $(foreach m,$(MACROS),$(if $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef,$(KIT)/sg13g2_sram/lef/$(m).lef))
-pictures: $(FLOW)/final_small.png $(FLOW)/congestion_small.png
+pictures: $(FLOW)/final_small.png $(FLOW)/congestion_small.png $(FLOW)/spares_small.png
 $(FLOW)/final_small.png: $(FLOW)/final.def flow/picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final.png \
 	  openroad -no_init -exit $(abspath flow/picture.tcl) > final_picture.log 2>&1
 	convert $(FLOW)/final.png -resize 800x -colors 64 $@
+$(FLOW)/spares_small.png: $(FLOW)/final.def scripts/spares_map.py scripts/congestion_map.py
+	python3 scripts/spares_map.py $(FLOW)/final.def $(FLOW)/spares.txt $(FLOW)/spares.ppm $(MACRO_VIEWS)
+	convert $(FLOW)/spares.ppm -colors 64 $@
 $(FLOW)/congestion_small.png: $(FLOW)/global_route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(FLOW)/global_route.def $(FLOW)/global_route_congestion.rpt $(FLOW)/congestion.ppm $(MACRO_VIEWS)
 	convert $(FLOW)/congestion.ppm -colors 64 $@

@@ -216,12 +216,12 @@ Clock insertion delay
 
 The top's tree must allow for the block's insertion delay, which the
 timing views carry as the clock tree path of each clock pin. The table gives
-the figures of A0's views of release 1.1 at an input transition of 0.1 ns. The
+the figures of A0's views of release 1.2 at an input transition of 0.1 ns. The
 least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
 reaches about 1 ns ahead of the registers. The mean is the mean arrival at
 the block's registers in the same sessions, from which the port budgets
 count, and the last column is the figure that the whole sign-off run
-``full_14`` of release 1.1 gives for that mean. ``scripts/insertion_table.py``
+``full_16`` of release 1.2 gives for that mean. ``scripts/insertion_table.py``
 prints the table from the views' folder (``build/views/raw/a0``) and the
 run's report.
 
@@ -236,62 +236,69 @@ run's report.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.890
-     - 2.404
-     - 1.990
-     - 2.087
+     - 0.922
+     - 2.342
+     - 1.950
+     - 2.068
    * - ``clk_core``
      - typical
-     - 0.606
-     - 1.599
-     - 1.295
-     - 1.353
+     - 0.631
+     - 1.537
+     - 1.275
+     - 1.344
    * - ``clk_core``
      - fast
-     - 0.436
-     - 1.121
-     - 0.899
-     - 0.933
+     - 0.457
+     - 1.080
+     - 0.886
+     - 0.925
    * - ``hclk``
      - slow
-     - 2.056
-     - 2.124
-     - 2.032
-     - 2.107
+     - 2.044
+     - 2.102
+     - 2.015
+     - 2.080
    * - ``hclk``
      - typical
-     - 1.316
-     - 1.365
-     - 1.290
-     - 1.332
+     - 1.306
+     - 1.346
+     - 1.278
+     - 1.314
    * - ``hclk``
      - fast
-     - 0.913
-     - 0.950
-     - 0.892
-     - 0.916
-   * - ``clk_fe``
-     - slow
-     - 2.003
-     - 2.112
-     - 2.006
-     - 2.076
-   * - ``clk_fe``
-     - typical
-     - 1.285
-     - 1.377
-     - 1.288
-     - 1.328
-   * - ``clk_fe``
-     - fast
+     - 0.903
+     - 0.936
      - 0.882
-     - 0.967
-     - 0.889
-     - 0.911
+     - 0.902
+   * - ``clk_fe``
+     - slow
+     - 2.043
+     - 2.200
+     - 2.022
+     - 2.094
+   * - ``clk_fe``
+     - typical
+     - 1.322
+     - 1.428
+     - 1.306
+     - 1.347
+   * - ``clk_fe``
+     - fast
+     - 0.925
+     - 1.000
+     - 0.912
+     - 0.934
 
-B0's tree is A0's: the ECO adds no cell to it and hangs its twelve new
-flip-flops on existing leaves. B0's views give the same figures within 7 ps
-(``full_b0_4``).
+B0's tree is A0's: the metal-only change adds no cell to it, and its twelve
+new registers are spare flip-flops that were sinks of A0's tree from the
+start. B0's views give the same figures within 4 ps (``full_b0_5``).
+
+Release 1.1's views gave ``clk_core`` a mean of 1.990, 1.295 and 0.899 ns
+and a most path of 2.404, 1.599 and 1.121 ns at the slow, typical and fast
+corners. In release 1.2 the register tree keeps its clusters within 150 um
+and takes the 180 spare flip-flops among its sinks; the mean moved by -40,
+-20 and -13 ps and the most path shortened by up to 62 ps; ``hclk`` and ``clk_fe`` moved by less than 0.1 ns. A top
+balanced to release 1.1's views must be balanced again to these.
 
 Release 1.0's views gave ``clk_core`` a mean of 1.978, 1.277 and 0.884 ns
 and a most path of 2.571, 1.744 and 1.259 ns at the slow, typical and fast

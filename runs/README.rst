@@ -10,7 +10,8 @@ clock tree, clocks are ideal, so hold slack is shown but not repaired, and
 DRC counts wait for routing. Each run has a record below; ``placed.png`` is
 the layout of placement 3, ``route_01.png``, ``route_03.png`` and
 ``route_04.png`` the routed layouts of routes 1, 3 and 4,
-``release_11.png`` that of release 1.1, and the
+``release_11.png`` and ``release_12.png`` those of releases 1.1 and 1.2,
+``release_12_spares.png`` release 1.2's spare cells, and the
 ``_congestion.png`` files the congestion maps of their global routing.
 ``signoff.csv`` holds, for A0 (``chest``) and B0 (``chest_b0``), the figures
 of the last whole sign-off run that recorded them.
@@ -72,3 +73,8 @@ the 16 SRAMs.
        clock, tie cells of their own for the SRAMs' constant pins; power
        99.99 to 86.95 mW and 67,030 to 62,233 cells; SIGNOFF PASS (A0 and
        B0)
+   * - ``release_12.rst``
+     - release 1.2: spare cells in A0 from B0's census, the SRAM tree's
+       detour at global routing that asked for the surplus hold cells, and
+       B0 as a metal-only change on the spares, routed with every other
+       wire held

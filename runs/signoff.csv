@@ -16,16 +16,17 @@ chest,timed_endpoints,50518
 chest,wire_length_um,5.29053e+06
 chest_b0,bench_slot_cycles,37026
 chest_b0,bench_update_latency_cycles,991
-chest_b0,cell_area_um2,1.3741e+06
+chest_b0,cell_area_um2,1.39942e+06
 chest_b0,core_area_um2,4.44159e+06
 chest_b0,die_area_um2,4.53535e+06
-chest_b0,excepted_endpoints,324
-chest_b0,exceptions,12
-chest_b0,hold_slack_ns,0.063958
+chest_b0,excepted_endpoints,536
+chest_b0,exceptions,14
+chest_b0,hold_slack_ns,0.080219
 chest_b0,max_delays_ns,7
+chest_b0,multicycles,3
 chest_b0,period_ns,7.142
-chest_b0,power_mw,87.0865
-chest_b0,setup_slack_ns,0.158459
-chest_b0,synth_cells,62249
-chest_b0,timed_endpoints,49866
-chest_b0,wire_length_um,5.244e+06
+chest_b0,power_mw,89.5188
+chest_b0,setup_slack_ns,0.396643
+chest_b0,synth_cells,62134
+chest_b0,timed_endpoints,50538
+chest_b0,wire_length_um,5.32044e+06
