@@ -33,3 +33,5 @@ route_04,"67,046 cells, 11,240 registers",sign-off,0.330,0.000,0.045,0 edges,0,"
 release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.119,0.000,0.076,0 edges,0,"2,600,982",full_13: SIGNOFF PASS with 30 checks passed; power 87.20 mW
 release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.133,0.000,0.067,0 edges,0,"2,616,057",full_14: SIGNOFF PASS with 30 checks passed; power 86.95 mW; SRAM pins on tie cells of their own; B0 full_b0_4: SIGNOFF PASS with 31 passed
 release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0.133,0.000,0.067,0 edges,0,"2,616,057",make signoff from an empty build folder at e6a0f07: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_14 and full_b0_4
+release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare cells",sign-off,0.405,0.000,0.080,-,0,"2,643,792",full_16: SIGNOFF PASS with 30 checks passed; power 89.34 mW; 726 delay cells; B0 by metal only on the spares full_b0_5: SIGNOFF PASS with 31 passed (0 cells added or moved; base layers held)
+release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare cells",sign-off,0.405,0.000,0.080,-,0,"2,643,792",make signoff from an empty build folder at 0a56e1a: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_16 and full_b0_5
