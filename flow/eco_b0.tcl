@@ -91,7 +91,12 @@ foreach line [split [string trim [read $patch]] \n] {
 close $patch
 
 # moves lifted through buffers: where every load of a buffer's output moves to one new net, the buffer's input
-# moves instead, so that the floored bits take the buffer chains that A0 laid to the crossbar
+# moves instead, so that the floored bits take the buffer chains that A0 laid to the crossbar; not where a new cell
+# reads the buffer's output, since that reader wants the old value (lifted, a spare's input there closed a loop)
+set read_by_patch {}
+foreach {name pin value} $pins {
+  dict set read_by_patch $value 1
+}
 set lifted 0
 while 1 {
   set by_net {}
@@ -107,6 +112,7 @@ while 1 {
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]]
     set driver [driver_of $net]
     if {[llength $values] == 1 && $loads == [llength $entries] && ![llength [$net getBTerms]] && $driver ne "" &&
+        ![dict exists $read_by_patch $name] &&
         [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]] && ![[$driver getInst] isDoNotTouch]} {
       lappend next [[$driver getInst] getName] A [lindex $values 0]
       incr lifted [llength $entries]
