@@ -200,7 +200,7 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) b0-gds b0-cases views-b0 || status=1; \
 	$(MAKE) footprint footprint-bad || status=1; \
 	signoff run signoff/chest_b0.toml --release --out build/signoff/chest_b0 || status=1; \
-	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad || status=1; \
+	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad b0-sites b0-sites-bad || status=1; \
 	exit $$status
 
 signoff-timing: $(FLOW)/final.def

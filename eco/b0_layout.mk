@@ -181,6 +181,20 @@ $(B0_FLOW)/spare_census.txt: $(B0_FLOW)/cones_spare.txt
 
 b0-spare-cones: $(B0_FLOW)/cones_spare.txt $(B0_FLOW)/spare_census.txt
 
+# each floor site against twice its group's census of every type, and a census with lane 0's need of the AOI gate
+# raised by 100 that must fail it
+.PHONY: b0-sites b0-sites-bad
+b0-sites: $(B0_FLOW)/spare_census.txt
+	python3 scripts/site_check.py $(B0_FLOW)/spare_census.txt $(ECO_START_DIR)/spares.txt
+
+b0-sites-bad: $(B0_FLOW)/spare_census.txt
+	mkdir -p $(B0_FLOW)/sites_bad
+	awk '!done && /^$(SPARE_AOI) / { $$2 += 100; $$7 += 100; done = 1 } { print }' $< > $(B0_FLOW)/sites_bad/spare_census.txt
+	! cmp -s $< $(B0_FLOW)/sites_bad/spare_census.txt
+	if python3 scripts/site_check.py $(B0_FLOW)/sites_bad/spare_census.txt $(ECO_START_DIR)/spares.txt \
+	  > $(B0_FLOW)/sites_bad/site_check.log 2>&1; then echo "the site check passed a census beyond lane 0's site"; false; fi
+	grep -E '^lane0 +$(SPARE_AOI) .* short$$' $(B0_FLOW)/sites_bad/site_check.log
+
 # every output of the spare netlist against the module of the original gates, and again for the module that the
 # records of cones_spare.txt make, so that the renaming and the joined ports are proved too
 b0-spare-equivalence: $(B0_FLOW)/cones_spare.txt $(SPARE_TOOL_FILES) | $(B0_SPARE)/proof $(B0_SPARE)/records
