@@ -98,9 +98,9 @@ b0-equivalence: $(B0_EQ)/equivalence.done
 $(B0_EQ)/equivalence.done: $(B0_SYNTH)/synth.v $(B0_FLOW)/final.v $(B0_EQ_TOOL_FILES) | $(B0_EQ)/rtl
 	rm -f $@
 	$(call b0_equivalence_rtl,$(B0_EQ)/rtl,$(shell cat $(B0_SYNTH)/rtl/files.f),$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_SYNTH))/hints)
-	grep 'Verdict:' $(B0_EQ)/rtl/eqcheck.log
+	$(call b0_equivalence_verdict,$(B0_EQ)/rtl)
 	$(call b0_equivalence_layout,$(B0_EQ)/layout,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_FLOW))/final.v)
-	grep 'Verdict:' $(B0_EQ)/layout/eqcheck.log
+	$(call b0_equivalence_verdict,$(B0_EQ)/layout)
 	touch $@
 
 # a routed netlist with one spare gate of the ECO changed must fail the second proof, which names the points that differ;
@@ -110,8 +110,8 @@ b0-equivalence-bad: $(B0_FLOW)/final.v $(B0_EQ_TOOL_FILES) | $(B0_EQ)
 	$(call b0_equivalence_bad,$(B0_EQ)/bad,$(B0_FLOW)/final.v)
 	if ( $(call b0_equivalence_layout,$(B0_EQ)/bad,$(realpath $(B0_SYNTH))/synth.v,$(realpath $(B0_EQ))/bad/final_bad.v) ) > $(B0_EQ)/bad/make.log 2>&1; then \
 	  echo "the second proof passed a netlist with a changed gate"; false; fi
-	grep 'Verdict:' $(B0_EQ)/bad/eqcheck.log
-	grep -o 'points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*' $(B0_EQ)/bad/eqcheck.log
+	$(call b0_equivalence_verdict,$(B0_EQ)/bad)
+	$(call b0_equivalence_differs,$(B0_EQ)/bad)
 
 # a pattern through each chain of the b0 netlist, at the lengths that the ECO wrote
 b0-scan-shift: $(B0_FLOW)/final.v

@@ -22,6 +22,11 @@ b0_equivalence_layout = mkdir -p $(abspath $(1)) && cd $(abspath $(1)) && rm -rf
   taskset -c $(CPUS) eqcheck --config eqcheck.yaml > eqcheck.log 2>&1 \
   || { tail -30 eqcheck.log; false; }
 
+# the verdict of a job of b0_equivalence_rtl or b0_equivalence_layout in the folder $(1), and the points that a failed
+# job names as differing
+b0_equivalence_verdict = grep 'Verdict:' $(1)/eqcheck.log
+b0_equivalence_differs = grep -o 'points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*' $(1)/eqcheck.log
+
 # a copy of the routed netlist with the first spare nor gate that the ECO used turned into a nand must fail the second proof
 b0_equivalence_bad = mkdir -p $(1) && \
   spare=$$(awk '$$2 == "sg13g2_nor2_1" { print $$1; exit }' $(dir $(2))spares_used.txt) && test -n "$$spare" && \
