@@ -221,7 +221,7 @@ least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
 reaches about 1 ns ahead of the registers. The mean is the mean arrival at
 the block's registers in the same sessions, from which the port budgets
 count, and the last column is the figure that the whole sign-off run
-``full_16`` of release 1.2 gives for that mean. ``scripts/insertion_table.py``
+``full_17`` of release 1.2 gives for that mean. ``scripts/insertion_table.py``
 prints the table from the views' folder (``build/views/raw/a0``) and the
 run's report.
 
@@ -236,69 +236,72 @@ run's report.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.922
-     - 2.342
-     - 1.950
-     - 2.068
+     - 0.903
+     - 2.209
+     - 1.961
+     - 2.058
    * - ``clk_core``
      - typical
-     - 0.631
-     - 1.537
-     - 1.275
-     - 1.344
+     - 0.614
+     - 1.507
+     - 1.272
+     - 1.330
    * - ``clk_core``
      - fast
-     - 0.457
-     - 1.080
-     - 0.886
-     - 0.925
+     - 0.442
+     - 1.096
+     - 0.883
+     - 0.917
    * - ``hclk``
      - slow
-     - 2.044
-     - 2.102
-     - 2.015
-     - 2.080
+     - 2.052
+     - 2.129
+     - 2.029
+     - 2.077
    * - ``hclk``
      - typical
-     - 1.306
-     - 1.346
-     - 1.278
+     - 1.309
+     - 1.367
+     - 1.286
      - 1.314
    * - ``hclk``
      - fast
+     - 0.907
+     - 0.948
+     - 0.887
      - 0.903
-     - 0.936
-     - 0.882
-     - 0.902
    * - ``clk_fe``
      - slow
-     - 2.043
-     - 2.200
-     - 2.022
-     - 2.094
+     - 2.073
+     - 2.265
+     - 2.091
+     - 2.132
    * - ``clk_fe``
      - typical
-     - 1.322
-     - 1.428
-     - 1.306
-     - 1.347
+     - 1.342
+     - 1.483
+     - 1.345
+     - 1.368
    * - ``clk_fe``
      - fast
-     - 0.925
-     - 1.000
-     - 0.912
-     - 0.934
+     - 0.943
+     - 1.052
+     - 0.936
+     - 0.950
 
 B0's tree is A0's: the metal-only change adds no cell to it, and its twelve
 new registers are spare flip-flops that were sinks of A0's tree from the
-start. B0's views give the same figures within 4 ps (``full_b0_5``).
+start. B0's views give the same figures within 3 ps, and sign-off's mean
+within 4 ps (``full_b0_6``).
 
 Release 1.1's views gave ``clk_core`` a mean of 1.990, 1.295 and 0.899 ns
 and a most path of 2.404, 1.599 and 1.121 ns at the slow, typical and fast
 corners. In release 1.2 the register tree keeps its clusters within 150 um
-and takes the 180 spare flip-flops among its sinks; the mean moved by -40,
--20 and -13 ps and the most path shortened by up to 62 ps; ``hclk`` and ``clk_fe`` moved by less than 0.1 ns. A top
-balanced to release 1.1's views must be balanced again to these.
+and takes the 180 spare flip-flops among its sinks; the mean moved by -29,
+-23 and -16 ps and the most path shortened by up to 195 ps. ``hclk`` moved
+by less than 15 ps. ``clk_fe`` arrives later: its mean by +85, +57 and +47
+ps and its most path by up to 153 ps. A top balanced to release 1.1's views
+must be balanced again to these.
 
 Release 1.0's views gave ``clk_core`` a mean of 1.978, 1.277 and 0.884 ns
 and a most path of 2.571, 1.744 and 1.259 ns at the slow, typical and fast
@@ -377,7 +380,7 @@ tester period in both modes. The tester must hold ``core_rst_n`` and
 Spare cells
 ===========
 
-A0 holds 1,943 spare cells (2.5% of its cells), so that a later change can
+A0 holds 2,060 spare cells (2.6% of its cells), so that a later change can
 be made in the metal and via masks alone. They stand in groups. A group's
 gate inputs and diodes are tied low, at most eight to a tie-low cell, the
 last few to the group's tie-high cell, and its outputs are open. The spare
@@ -394,7 +397,7 @@ twelve scan chains like any other register. The instance names begin with
      - Cells
    * - ``lane0``, ``lane1``
      - beside each lane's write data registers
-     - 168, 188
+     - 199, 234
    * - ``decode``
      - between the two lanes
      - 114
@@ -403,10 +406,10 @@ twelve scan chains like any other register. The instance names begin with
      - 65 each
    * - ``config``
      - beside ``KALMAN_CFG``
-     - 104
+     - 119
    * - ``slot_copy``
      - beside the sequencer's copy of ``KALMAN_CFG``
-     - 124
+     - 149
    * - ``grid0`` to ``grid69``
      - one each 200 um by 200 um outside the SRAMs
      - 15 each
@@ -417,13 +420,13 @@ twelve scan chains like any other register. The instance names begin with
    * - Cell
      - Count
    * - ``sg13g2_inv_1``
-     - 160
+     - 176
    * - ``sg13g2_nand2_1``
-     - 288
+     - 318
    * - ``sg13g2_nor2_1``
-     - 184
+     - 200
    * - ``sg13g2_a21oi_1``
-     - 188
+     - 218
    * - ``sg13g2_mux2_1``
      - 150
    * - ``sg13g2_xor2_1``
@@ -437,7 +440,7 @@ twelve scan chains like any other register. The instance names begin with
    * - ``sg13g2_sdfrbp_1``
      - 180
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 309, 78
+     - 334, 78
 
 A change uses a spare by taking its inputs off the tie net and wiring them
 and its output to the logic. A spare flip-flop keeps its clock, reset, scan
@@ -447,6 +450,10 @@ had a Metal2 track kept free above it while A0 was routed. The B0 stepping is
 made this way, and its changed nets run on Metal2 to Metal5, so B0 needs new
 masks from Metal1 to Metal5 and their vias, and keeps A0's base layers,
 TopMetal1 and TopMetal2.
+
+Each floor site holds at least twice what B0's change needs of each type
+from its group, and B0 uses 243 spares (190 gates, 12 flip-flops and 41
+buffers), so the sites keep room for a later change of about B0's size.
 
 Register changes in B0
 ======================

@@ -249,11 +249,11 @@ README), each of which the checker decides on its own:
 
 .. code-block:: text
 
-   rtl/eqcheck.log     Verdict: EQUIVALENT (exit 0) ... boxes, compared at
-                       their pins alone: 16
-   layout/eqcheck.log  Verdict: EQUIVALENT (exit 0) ... instances dropped:
-                       0 in the golden, 153450 in the candidate; cells of the
-                       candidate that only load a net let off: 294
+   first proof (rtl)      EQUIVALENT; boxes, compared at their pins
+                          alone: 16
+   second proof (layout)  EQUIVALENT; instances dropped: 0 in the golden,
+                          153450 in the candidate; cells of the candidate
+                          that only load a net let off: 294
 
 Both hold ``scan_en`` at 0 and start from the three resets; the dropped
 instances are the layout's fill and tap cells, and the 294 cells that only
