@@ -659,17 +659,41 @@ behaviour, so no mapping of names was needed; the broken copy (one used
 spare NOR turned into a NAND) ends undecided with the points that differ
 named. The B0 views give A0's insertion delays within 4 ps.
 
-The stricter antenna deck (``make antenna-strict``) finds 0 markers under
-its 31 rules in the GDS of A0 and of B0 (21 minutes for both, side by side).
-
 Not run or not judged: the kit's density rules (the layout has no metal
 fill); the equivalence proofs hold ``test_mode`` at 0, so shift rests on the
 scan shift simulation of A0 and B0; the IR drop is computed at the planned
-feed points. The kit's extra DRC rules and the stricter antenna deck on
-``full_17``'s and ``full_b0_6``'s GDS: section *Release runs*.
+feed points.
+
+The kit's extra DRC rules (``make drc-extra``, 862 rules, without density)
+find 0 markers in ``full_17``'s and ``full_b0_6``'s GDS (31 and 38 minutes
+on seven cores), and the stricter antenna deck (``make antenna-strict``)
+finds 0 markers under its 31 rules in both.
 
 Release runs
 ============
+
+Release 1.2 is commit 5e73bf1. A fresh clone of it beside the project's
+other folders, with an empty build folder, ran ``make signoff`` for 49
+minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS chest: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS chest_b0: 32 passed; not applicable: levels, faults
+   first proof (rtl)      EQUIVALENT
+   second proof (layout)  EQUIVALENT
+   broken copy            INCONCLUSIVE, 167 points differ
+   frozen: PASS
+   fail base_layers: 2 changes: spare_grid0_nand2_1_0 (moved by one site)
+   SITES PASS; the raised census: lane0 sg13g2_a21oi_1 need 118 holds 40 short
+
+Both ``--release`` runs checked the lock, the rebuilt views and the
+recorded figures. The final DEFs are byte for byte those of ``full_17`` and
+``full_b0_6``. The scan shift simulation passed through the twelve chains of
+both netlists, the floorplan and scan check passed on the placed and the
+routed layout (2,060 spares, 180 flip-flops on free leaves and in the
+chains) and failed its broken copies, and the footprint check passed for
+both revisions against release 1.0's views.
 
 A first release run, at commit 0a56e1a with the smaller floor sites, ran
 ``make signoff`` from a fresh clone beside the project's other folders, with
@@ -691,5 +715,5 @@ recorded figures. The final DEFs are byte for byte those of ``full_16`` and
 both netlists, the floorplan and scan check passed on the placed and the
 routed layout and failed its broken copies, and the footprint check passed
 for both revisions against release 1.0's views. The test command (``make
-ci``) passed from a fresh clone in 10 minutes.
+ci``) passed from a fresh clone in 10 minutes at that commit.
 

@@ -36,3 +36,4 @@ release_11,"62,233 cells, 11,240 registers, 305 inferred clock gates",sign-off,0
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare cells",sign-off,0.405,0.000,0.080,-,0,"2,643,792",full_16: SIGNOFF PASS with 30 checks passed; power 89.34 mW; 726 delay cells; B0 by metal only on the spares full_b0_5: SIGNOFF PASS with 31 passed (0 cells added or moved; base layers held)
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare cells",sign-off,0.405,0.000,0.080,-,0,"2,643,792",make signoff from an empty build folder at 0a56e1a: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_16 and full_b0_5
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 2,060 spare cells",sign-off,0.277,0.000,0.110,-,0,"2,651,121",full_17: floor sites at twice B0's census with margin; SIGNOFF PASS with 30 checks passed; power 89.13 mW; 893 delay cells; B0 by metal only on the spares full_b0_6: SIGNOFF PASS with 31 passed (0 cells added or moved; base layers held; 422 nets rerouted)
+release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 2,060 spare cells",sign-off,0.277,0.000,0.110,-,0,"2,651,121",make signoff from an empty build folder at 5e73bf1: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_17 and full_b0_6
