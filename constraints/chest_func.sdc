@@ -1,4 +1,10 @@
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
+# the grade's mode variables, each grade's signoff configuration and make setting them in the environment: clk_core's period
+# and the bound on the crossings and on the asynchronous reset inputs, 7.142 and 7.0 ns in the 140 MHz part (the default)
+# and 6.25 and 6.0 ns in the 160 MHz grade
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 7.142}]
+set core_bound [expr {[info exists ::env(CORE_BOUND_NS)] ? $::env(CORE_BOUND_NS) : 7.0}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 12.5 [get_ports hclk]
 create_clock -name clk_fe -period 32.552 [get_ports clk_fe]
 
@@ -23,7 +29,7 @@ set_output_delay {*}$core -max 3.6 [get_ports done_irq]
 set_output_delay {*}$core -min 0 [get_ports done_irq]
 
 # test ports
-set test_budget [expr {0.25 * 7.142}]
+set test_budget [expr {0.25 * $core_period}]
 set test_in [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max $test_budget $test_in
 set_input_delay {*}$core -min 0 $test_in
@@ -53,20 +59,20 @@ if {[info exists ::synthesis_resets_as_inputs]} {
   set_input_delay {*}$front_end -max 0 [get_ports fe_rst_n]
 } else {
   # core_rst_n and fe_rst_n are asserted at any time and released through two-stage synchronizers, so only their delay to the first stages is bounded
-  set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
+  set_max_delay $core_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
   # hold has no meaning for an input that has no clock
   set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 }
 
 # clock domain crossings
 # the core and the ahb side meet only at synchronizers and at the handshake's held address and data, so the wire delay is bounded by the core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # the core and the ahb side meet only at synchronizers and at the handshake's held address and data, so the wire delay is bounded by the core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # samples cross in the fifo with gray pointers and the drop count is gray coded, so the wire delay is bounded by the core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # the read pointer and the core reset reach the front end through synchronizers, so the wire delay is bounded by the core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 # the clocks are asynchronous, so no hold relation exists between them; in shift mode one tester clock drives
 # all three trees, so each crossing path is held at 0.5 ns or more to outlast the skew between the trees
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {hclk clk_fe}]

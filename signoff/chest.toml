@@ -1,4 +1,4 @@
-include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/chest_common.toml"]
+include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/chest_common.toml", "signoff/chest_modes.toml"]
 design = "design.json"
 
 # the layout that make builds; a trial layout in another folder is judged with -D flow=FOLDER

@@ -1,4 +1,4 @@
-include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/chest_common.toml"]
+include = ["signoff/chest.limits.toml", "signoff/chest_feed.toml", "signoff/chest_common.toml", "signoff/chest_modes.toml"]
 name = "chest_b0"
 design = "eco/chest_b0.json"
 

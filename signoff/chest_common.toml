@@ -10,14 +10,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/chest_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/chest_shift.sdc"]
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
