@@ -1,6 +1,20 @@
 include tools/tools.mk
 
+# the 160 MHz grade, chest_fast, is built by make GRADE=fast in folders of its own, from the same sources with the define
+# CHEST_FAST and with the functional SDC's mode variables in the environment of every step
+ifeq ($(GRADE),fast)
+FLOW ?= build/fast/flow
+GRADE_BUILD := build/fast
+RTL_DEFINES := CHEST_FAST
+SIGNOFF_CONFIG := signoff/chest_fast.toml
+export CORE_PERIOD_NS := 6.25
+export CORE_BOUND_NS := 6.0
+else ifneq ($(GRADE),)
+$(error GRADE is fast or left unset)
+endif
 FLOW ?= build/flow
+GRADE_BUILD ?= build
+SIGNOFF_CONFIG ?= signoff/chest.toml
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell cat $(RTL_LIST))
 SDC_FUNC := constraints/chest_func.sdc
@@ -153,7 +167,7 @@ $(FLOW)/equivalence.done: $(FLOW)/placed.def $(EQ_TOOL_FILES)
 	touch $@
 
 early: $(FLOW)/placed.def
-	signoff run signoff/chest.toml --early $(FLOW)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(GRADE_BUILD)/signoff/early
 
 # floorplan and scan targets held against the placed design, and a broken copy that must fail them
 check-floorplan: $(FLOW)/placed.def
@@ -170,7 +184,7 @@ check-floorplan-final-bad: $(FLOW)/final.def
 	sh tests/cases/floorplan/run.sh $(FLOW) routed
 
 # control outputs known after reset, and a copy without the reset of hresp that must fail it
-XCHECK := build/xcheck
+XCHECK := $(GRADE_BUILD)/xcheck
 
 xcheck:
 	$(call xcheck_sim,$(XCHECK),rtl)
@@ -207,7 +221,7 @@ signoff-timing: $(FLOW)/final.def
 	signoff run signoff/chest.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)
 
 # a pattern shifted through each chain of the final netlist, and a copy with one scan input tied low that must fail it
-SCAN := build/scan_shift
+SCAN := $(GRADE_BUILD)/scan_shift
 
 scan-shift: $(FLOW)/final.def
 	$(call scan_shift_sim,$(SCAN),$(FLOW)/final.v,$(FLOW)/scan_chains.txt)
