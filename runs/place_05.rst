@@ -39,6 +39,7 @@ ports, but synthesis and every stage ran again.
 
 The worst placed path runs inside lane 0's covariance engine, from the high
 partial product of the complex multiplier to the subtraction stage
-(``u_cmul.im_high`` to ``c5_d_im``). Both runs meet the milestone's bound of
--0.36 ns; the difference between them is within the spread that placement 3
-showed for one netlist. Hold is not repaired before the clock tree.
+(``u_cmul.im_high`` to ``c5_d_im``). Both runs meet the bound of -0.36 ns
+(5% of the 7.142 ns period) that placed setup slack must meet before the
+clock tree is built; the difference between them is within the spread that
+placement 3 showed for one netlist. Hold is not repaired before the clock tree.

@@ -460,7 +460,7 @@ buffer whose output the patch reads.
    * - Nets changed, of them wired in A0
      - 410, 167
    * - Nets rerouted (sign-off's ``nets_rerouted``)
-     - NRR: a comparison of the NETS sections of A0's and B0's DEFs finds
+     - 422. A comparison of the NETS sections of A0's and B0's DEFs finds
        the 410 changed nets and the A0 names (``scan_q_*``) of the 12
        flip-flop output nets that took the registers' names, and no other
    * - Cells added, moved, removed, resized
