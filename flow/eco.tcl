@@ -54,6 +54,19 @@ dict for {net pins} [reset_pins core_rst_n] {
 if {$index == 0} {
   error "eco: no reset pin found behind core_rst_n"
 }
+
+# the 160 MHz grade's layout puts the front-end synchronizer's leaf 0.1 ns after clk_fe's mean at the fast corner,
+# where removal of fe_rst_n missed by 8 ps in shift mode, so its reset pins get delay cells too
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"} {
+  set index 0
+  dict for {net pins} [reset_pins fe_rst_n] {
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name fe_reset_delay_$index -net_name fe_reset_delayed_$index
+    incr index
+  }
+  if {$index == 0} {
+    error "eco: no reset pin found behind fe_rst_n"
+  }
+}
 detailed_placement
 global_route -end_incremental
 
