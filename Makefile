@@ -9,6 +9,7 @@ RTL_DEFINES := CHEST_FAST
 SIGNOFF_CONFIG := signoff/chest_fast.toml
 export CORE_PERIOD_NS := 6.25
 export CORE_BOUND_NS := 6.0
+export FLOW_GRADE := fast
 else ifneq ($(GRADE),)
 $(error GRADE is fast or left unset)
 endif
@@ -215,6 +216,17 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) footprint footprint-bad || status=1; \
 	signoff run signoff/chest_b0.toml --release --out build/signoff/chest_b0 || status=1; \
 	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad b0-sites b0-sites-bad || status=1; \
+	$(MAKE) release-12-defs release-12-defs-bad || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	exit $$status
+
+# the 160 MHz grade: its layout, views, sign-off and own checks
+signoff-fast:
+	@status=0; \
+	$(MAKE) GRADE=fast gds || status=1; \
+	$(MAKE) GRADE=fast views-fast footprint-fast || status=1; \
+	signoff run signoff/chest_fast.toml --release --out build/signoff/chest_fast || status=1; \
+	$(MAKE) GRADE=fast scan-shift xcheck clocks check-floorplan check-floorplan-final || status=1; \
 	exit $$status
 
 signoff-timing: $(FLOW)/final.def
@@ -244,6 +256,10 @@ ci:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-bad || status=1; \
 	$(MAKE) ci-b0 || status=1; \
+	signoff run signoff/chest_fast.toml --only lock,design,bench --out build/signoff/ci_fast || status=1; \
+	$(MAKE) GRADE=fast place || status=1; \
+	$(MAKE) GRADE=fast equivalence || status=1; \
+	$(MAKE) GRADE=fast early || status=1; \
 	exit $$status
 
 clean:
@@ -261,3 +277,24 @@ DRC_EXTRA_CORES ?= 8
 drc-extra: $(FLOW)/final.gds $(B0_FLOW)/final.gds
 	signoff run signoff/chest_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_a0
 	signoff run signoff/chest_b0_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_b0
+
+# release 1.2's final DEFs of A0 and B0, which the 140 MHz part rebuilds byte for byte, and a copy of A0's with one
+# placement moved by one database unit that must fail the comparison
+RELEASE_12_DEFS := flow/release_12_defs.sha256
+RELEASE_12_BAD := build/release_12_bad
+.PHONY: release-12-defs release-12-defs-bad signoff-fast
+release-12-defs: $(FLOW)/final.def $(B0_FLOW)/final.def
+	sha256sum --strict -c $(RELEASE_12_DEFS)
+
+release-12-defs-bad: $(FLOW)/final.def $(B0_FLOW)/final.def
+	rm -rf $(RELEASE_12_BAD)
+	mkdir -p $(RELEASE_12_BAD)/build/flow $(RELEASE_12_BAD)/build/b0/flow
+	awk '!done && /^COMPONENTS/ { components = 1 } components && !done && match($$0, /PLACED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); sub(/PLACED \( [0-9]+ /, "PLACED ( " x + 1 " "); done = 1 } { print }' \
+	  $(FLOW)/final.def > $(RELEASE_12_BAD)/build/flow/final.def
+	cp $(B0_FLOW)/final.def $(RELEASE_12_BAD)/build/b0/flow/final.def
+	! cmp -s $(FLOW)/final.def $(RELEASE_12_BAD)/build/flow/final.def
+	if (cd $(RELEASE_12_BAD) && sha256sum --strict -c $(abspath $(RELEASE_12_DEFS))) > $(RELEASE_12_BAD)/check.log 2>&1; then \
+	  echo "the DEF comparison passed a copy with a moved cell"; false; fi
+	grep -x 'build/flow/final.def: FAILED' $(RELEASE_12_BAD)/check.log
+	grep -x 'build/b0/flow/final.def: OK' $(RELEASE_12_BAD)/check.log

@@ -1,7 +1,8 @@
-# hand-off views of A0 and B0 from their routed layouts
+# hand-off views of A0, B0 and the 160 MHz grade from their routed layouts
 VIEWS := build/views
 A0_LAYOUT ?= $(FLOW)
 B0_LAYOUT ?= build/b0/flow
+FAST_LAYOUT ?= build/fast/flow
 VIEWS_CPUS ?= $(CPUS)
 VIEWS_THREADS ?= $(THREADS)
 VIEW_CORNERS := slow typ fast
@@ -9,13 +10,14 @@ VIEW_MODES := func shift
 VIEW_COMMITTED := chest.lef $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib) chest_pins.csv
 VIEW_FILES := $(VIEW_COMMITTED) chest.gds chest.v $(foreach corner,$(VIEW_CORNERS),chest_$(corner).spef) $(foreach mode,$(VIEW_MODES),chest_$(mode).sdc)
 VIEW_CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_VIEWS)
-revision_name = $(subst a0,A0,$(subst b0,B0,$(1)))
+revision_name = $(subst fast,chest_fast,$(subst a0,A0,$(subst b0,B0,$(1))))
 
-.PHONY: views views-a0 views-b0 views-update-a0 views-update-b0 views-bad
+.PHONY: views views-a0 views-b0 views-fast views-update-a0 views-update-b0 views-update-fast views-bad
 
 views: views-a0 views-b0
 views-a0: $(foreach file,$(VIEW_FILES),$(VIEWS)/a0/$(file))
 views-b0: $(foreach file,$(VIEW_FILES),$(VIEWS)/b0/$(file))
+views-fast: $(foreach file,$(VIEW_FILES),$(VIEWS)/fast/$(file))
 
 # each revision's layout is copied first, so that all its views come from one state of it
 # the absolute paths keep make from rebuilding the layout through the flow's own rules
@@ -26,14 +28,20 @@ $(VIEWS)/raw/a0/final.%: $(abspath $(A0_LAYOUT))/final.% FORCE
 $(VIEWS)/raw/b0/final.%: $(abspath $(B0_LAYOUT))/final.% FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
+$(VIEWS)/raw/fast/final.%: $(abspath $(FAST_LAYOUT))/final.% FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
 
-# the block's own constraints less the driving cell, which the top replaces by its own netlist
+# the block's own constraints less the driving cell, which the top replaces by its own netlist; the 160 MHz grade's
+# copies take its period and bound as their defaults, so that they read the same with or without its mode variables
+grade_defaults = $(if $(filter fast,$(1)),-e 's/ : 7\.142\}\]/ : 6.25}]/' -e 's/ : 7\.0\}\]/ : 6.0}]/')
 $(VIEWS)/raw/%/sdc/chest_func.sdc $(VIEWS)/raw/%/sdc/chest_shift.sdc: $(SDC_FILES) constraints/chest_shift.sdc
 	mkdir -p $(@D)
 	for file in chest_func chest_shift chest_common; do \
-	  sed -E '/^\s*set_driving_cell/d' constraints/$$file.sdc > $(@D)/$$file.sdc || exit 1; \
+	  sed -E -e '/^\s*set_driving_cell/d' $(call grade_defaults,$*) constraints/$$file.sdc > $(@D)/$$file.sdc || exit 1; \
 	done
 	! grep -n set_driving_cell $(@D)/*.sdc
+	$(if $(filter fast,$*),grep -q ': 6.25}]' $(@D)/chest_func.sdc && grep -q ': 6.0}]' $(@D)/chest_func.sdc)
 
 # one session a corner; make -j2 runs two side by side
 view_corner = mkdir -p $(VIEWS)/raw/$* && \
@@ -42,7 +50,7 @@ view_corner = mkdir -p $(VIEWS)/raw/$* && \
   grep '^views:' $(VIEWS)/raw/$*/views_$(1).log
 VIEW_SESSION_FILES := final.def final.gds chest.v chest_abstract.lef sdc/chest_func.sdc sdc/chest_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib chest_$(corner).spef)
-.SECONDARY: $(foreach revision,a0 b0,$(foreach file,$(VIEW_SESSION_FILES),$(VIEWS)/raw/$(revision)/$(file)))
+.SECONDARY: $(foreach revision,a0 b0 fast,$(foreach file,$(VIEW_SESSION_FILES),$(VIEWS)/raw/$(revision)/$(file)))
 VIEW_INPUTS := $(VIEWS)/raw/%/final.def $(VIEWS)/raw/%/sdc/chest_func.sdc flow/views.tcl $(VIEWS_TOOL_FILES)
 
 $(VIEWS)/raw/%/chest_slow.lib $(VIEWS)/raw/%/chest_slow.spef: $(VIEW_INPUTS)
@@ -91,6 +99,9 @@ views-update-a0: views-a0
 views-update-b0: views-b0
 	mkdir -p views/b0
 	cp $(foreach file,$(VIEW_COMMITTED),$(VIEWS)/b0/$(file)) views/b0/
+views-update-fast: views-fast
+	mkdir -p views/fast
+	cp $(foreach file,$(VIEW_COMMITTED),$(VIEWS)/fast/$(file)) views/fast/
 
 # an abstract that gives a pin another gate area, and a pin moved off the die's edge, must each fail
 views-bad: $(VIEWS)/raw/a0/chest_abstract.lef $(VIEWS)/raw/a0/final.def
@@ -110,14 +121,17 @@ views-bad: $(VIEWS)/raw/a0/chest_abstract.lef $(VIEWS)/raw/a0/final.def
 	  echo "pin order passed a pin off the die's edge"; false; fi
 	grep 'touches no die edge' $(VIEWS)/bad/pins.log
 
-# release 1.0's outline, pins, supply pins and pin order, held by each revision's new views; both revisions are checked
-.PHONY: footprint footprint-bad
+# release 1.0's outline, pins, supply pins and pin order, held by each revision's new views; both revisions are checked,
+# and the 160 MHz grade against A0's footprint by footprint-fast
+.PHONY: footprint footprint-fast footprint-bad
 FOOTPRINT := tests/cases/footprint
 footprint: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(VIEWS)/b0/chest.lef $(VIEWS)/b0/chest_pins.csv
 	@status=0; \
 	python3 scripts/footprint.py check $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(FOOTPRINT)/release_10_a0.txt || status=1; \
 	python3 scripts/footprint.py check $(VIEWS)/b0/chest.lef $(VIEWS)/b0/chest_pins.csv $(FOOTPRINT)/release_10_b0.txt || status=1; \
 	exit $$status
+footprint-fast: $(VIEWS)/fast/chest.lef $(VIEWS)/fast/chest_pins.csv
+	python3 scripts/footprint.py check $(VIEWS)/fast/chest.lef $(VIEWS)/fast/chest_pins.csv $(FOOTPRINT)/release_10_a0.txt
 
 # a copy with one pin moved and a pin order file with two rows swapped must each fail
 footprint-bad: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv

@@ -43,7 +43,7 @@ def main(report, out):
     rows = {}
     for slack, start, end in paths:
         key = (group(start), group(end))
-        count, worst = rows.get(key, (0, 0.0))
+        count, worst = rows.get(key, (0, slack))
         rows[key] = (count + 1, min(worst, slack))
     with open(out, 'w') as handle:
         handle.write('worst_ns\tendpoints\tfrom\tto\n')

@@ -24,3 +24,16 @@ max = 110
 [[goal]]
 figure = "fast_synth_cells"
 value = "synth_cells"
+
+# hand-off views of the 160 MHz grade, committed and rebuilt by make GRADE=fast views-fast
+[[rebuilt]]
+committed = "views/fast/chest.lef"
+built = "build/views/fast/chest.lef"
+
+[[rebuilt]]
+committed = "views/fast/chest_*.lib"
+built = "build/views/fast/chest_*.lib"
+
+[[rebuilt]]
+committed = "views/fast/chest_pins.csv"
+built = "build/views/fast/chest_pins.csv"
