@@ -6,10 +6,9 @@ import re
 import sys
 
 
-def group(name):
-    if '.' not in name and '/' not in name:
+def group(name, port):
+    if port:
         return 'port ' + re.sub(r'\[\d+\]$', '', name)
-    name = name.split('/')[0]
     parts = name.split('.')
     unit = '.'.join(parts[:-1]) or parts[0]
     unit = re.sub(r'g_lane\[\d+\]', 'g_lane[*]', unit)
@@ -20,29 +19,24 @@ def group(name):
 
 
 def main(report, out):
-    paths = []
-    start = end = None
     with open(report) as handle:
-        for line in handle:
-            m = re.match(r'^Startpoint: (\S+)', line)
-            if m:
-                start = m.group(1)
-                continue
-            m = re.match(r'^Endpoint: (\S+)', line)
-            if m:
-                end = m.group(1)
-                continue
-            m = re.match(r'^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)', line)
-            if m:
-                if start is None or end is None:
-                    sys.exit('failing set: a slack line without its start and end points')
-                paths.append((float(m.group(1)), start, end))
-                start = end = None
+        text = handle.read()
+    point = r'\s+(\S+)\s*\(([^)]*)\)'
+    paths = []
+    for block in re.split(r'^(?=Startpoint:)', text, flags=re.M)[1:]:
+        start = re.match(r'Startpoint:' + point, block)
+        end = re.search(r'^Endpoint:' + point, block, flags=re.M)
+        slack = re.search(r'^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)', block, flags=re.M)
+        if not (start and end and slack):
+            sys.exit('failing set: a path without its start point, end point or slack')
+        paths.append((float(slack.group(1)),
+                      group(start.group(1), 'port' in start.group(2)),
+                      group(end.group(1), 'port' in end.group(2))))
     if not paths:
         sys.exit('failing set: no path in ' + report)
     rows = {}
     for slack, start, end in paths:
-        key = (group(start), group(end))
+        key = (start, end)
         count, worst = rows.get(key, (0, slack))
         rows[key] = (count + 1, min(worst, slack))
     with open(out, 'w') as handle:

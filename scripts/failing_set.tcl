@@ -30,6 +30,16 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(FAILING_SDC)
 set_propagated_clock [all_clocks]
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(FAILING_BOUND) \
+# FAILING_FROM, if given, keeps the paths from the clock pins of the registers that it matches
+set from {}
+if {[info exists ::env(FAILING_FROM)]} {
+  set starts [get_pins -quiet $::env(FAILING_FROM)]
+  if {![llength $starts]} {
+    puts stderr "failing set: no pin matches $::env(FAILING_FROM)"
+    exit 1
+  }
+  set from [list -from $starts]
+}
+report_checks -path_delay max {*}$from -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(FAILING_BOUND) \
   -digits 3 > $::env(FAILING_REPORT)
 puts "failing set: written $::env(FAILING_REPORT)"
