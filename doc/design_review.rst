@@ -342,3 +342,129 @@ against the requirements and the whole plan before work on them began.
      - B0's ``frozen`` check with ``base_layers`` and the held layers;
        B0's whole sign-off; the count of nets rerouted against nets
        changed in the run record.
+
+Release 1.3
+===========
+
+Two plans for release 1.3 were reviewed, each once against the requirements
+and the whole plan before work on it began. The first, a derivative die 10%
+smaller than release 1.2's with the same netlist, was withdrawn on its first
+finding. The second, a 160 MHz grade (``chest_fast``) on release 1.2's
+footprint, was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Release 1.2's cells (1,406,744 um2 with the spares) exceed release
+       1.0's, since clock gating saved far less placed area than cells.
+       The largest 3:2 die 10% smaller would start at about 62%
+       utilization and route at about 66%, above the 56% that the
+       requirements give as the high end.
+     - high
+     - The derivative die was withdrawn. Only the die fixed at RTL freeze
+       is built.
+     - None, since no derivative die exists.
+   * - C2
+     - The 3:2 rule fixes the height, and the west columns (samples,
+       strip, covariance) cannot narrow, so a smaller die loses about 17%
+       of its east area, where A0's worst path and B0's floor paths lie.
+     - medium
+     - Withdrawn with C1.
+     - None.
+   * - C3
+     - The pin plan gives absolute places, so the floorplan script read for
+       a smaller die puts 357 pins outside it and the west pins over a
+       sample SRAM.
+     - medium
+     - Withdrawn with C1.
+     - None.
+   * - C4
+     - One file of supply feed points serves every configuration. Of its
+       436 points, 44 lie outside a smaller die, so that die's drop cannot
+       be computed, and a second file would overwrite A0's.
+     - medium
+     - Withdrawn with C1. The fast grade has A0's outline and grid, so it
+       reads A0's feed points.
+     - The ``ir`` check of the fast grade's whole sign-off run.
+   * - C5
+     - A new locked file fails the lock check of every configuration until
+       the project holds a copy, and an older release's commit then fails
+       it against the newer lock.
+     - low
+     - The copy of the fast grade's limits is the first commit of release
+       1.3, alone. The README states that each release was checked against
+       the lock of its time.
+     - The ``lock`` item of each configuration's release run.
+   * - R18
+     - The joint detector's input budget stays at 2.9 ns, so the logic
+       behind ``dec_*``, ``mid_*`` and ``tap_ready`` has 3.14 ns in place
+       of 4.03 ns. Paths that had +0.535 and +0.565 ns at 140 MHz would
+       miss by about 0.35 ns.
+     - high
+     - Late selection at registers beside the east pins, or else an input
+       register with ready raised one beat early, with the fast grade's
+       ready timing in the interface document. Not built: on the fast
+       grade's own layout every path from these inputs has +0.635 ns or
+       more at the slow corner, so the ready timing is that of the
+       140 MHz part.
+     - The fast grade's whole sign-off run (port paths at the slow corner);
+       the testbench's ``backpressure`` and ``overrun`` runs on the fast
+       grade.
+   * - R19
+     - Flip-flops, not cycles, are short. The twelve chains hold 11,420 and
+       stay under 1,000 each, and the footprint has no scan ports for a
+       thirteenth, so about 580 can be added. A full register stage
+       through the complex multiplier of both lanes takes about 470, and
+       power at 160 MHz is already about 102 mW for the same netlist.
+     - high
+     - A budget of about 580 flip-flops, counted before each cut, narrow
+       cuts first, and a power goal of 110 mW. No cut was needed, so no
+       flip-flop was added.
+     - The floorplan and scan check (chain lengths); the scan shift
+       simulation of the fast grade; its whole sign-off run with the power
+       goal.
+   * - R20
+     - The sample buffer drives the enables, address and write data of the
+       eight sample SRAMs from single registers along the 1.2 mm column,
+       and these would miss by about 0.56 and 0.77 ns; the SRAM clock
+       lead cannot give more than about 0.3 ns.
+     - medium
+     - Register them again beside each SRAM pair, with one more cycle on
+       the sample read, and keep the lead at 1.0 ns. Not built: on the
+       fast grade's own layout the enables have +0.496 ns, the worst path
+       of the block, and the write data +0.675 ns.
+     - The fast grade's whole sign-off run (SRAM input paths at the slow
+       corner, hold at the fast one); the testbench's ``workload`` run on
+       the fast grade.
+   * - R21
+     - The plan counted the margin twice, since sign-off slack already holds
+       uncertainty, setup time and OCV, and it charged stages against the
+       update latency without seeing that a register inside a one-cycle
+       loop costs a cycle on every iteration.
+     - medium
+     - The failing set is every path under 0.892 ns at 140 MHz, taken from
+       a sign-off report of ``full_17`` at 6.25 ns. Each stage is costed
+       where it sits, and every accumulator closes in one cycle. No stage
+       was built, so the cycle counts are those of release 1.2.
+     - The testbench's ``workload`` and ``latency`` runs on the fast grade
+       (37,026 slot cycles and an update latency of 991 cycles against the
+       locked goals).
+   * - R22
+     - The locked 6.0 ns bound applies to the longest ``set_max_delay``,
+       and the reset inputs are bounded besides the crossings. Making only
+       the period a mode variable fails the fast grade's SDC check, and
+       lowering the bounds for both parts breaks the 140 MHz part's
+       rebuild.
+     - medium
+     - The period, the crossings' bounds and the reset inputs' bounds are
+       mode variables of the functional SDC: 7.142 and 7.0 ns, or 6.25 and
+       6.0 ns.
+     - The fast grade's early run in CI; the release run's comparison of
+       the 140 MHz part's final DEFs with release 1.2's.

@@ -9,9 +9,9 @@ plan in the block specification (*Antpitta-CHEST block specification*).
 Clocks and resets
 =================
 
-``clk_core`` (140 MHz), ``hclk`` (80 MHz) and ``clk_fe`` (30.72 MHz) are
-asynchronous to each other and may come from unrelated sources. The block
-holds all its own synchronizers. Each reset may be asserted at any time, alone
+``clk_core`` (140 MHz, or 160 MHz in the fast grade), ``hclk`` (80 MHz) and
+``clk_fe`` (30.72 MHz) are asynchronous to each other and may come from
+unrelated sources. The block holds all its own synchronizers. Each reset may be asserted at any time, alone
 or with the others, and must stay low for at least 200 ns. ``hresetn`` must be
 released in step with ``hclk`` as the AHB specification requires; the other two
 may be released at any time.
@@ -480,3 +480,105 @@ registers and every other field are the same in both revisions.
      - 0
      - reads as zero, writes ignored
 
+
+The 160 MHz grade
+=================
+
+``chest_fast`` is the same block with ``clk_core`` at 6.25 ns (160 MHz). Its
+ports, pin places, outline, macros, power grid and supply pins are those of
+A0, so the top can place either part in the same footprint, and the
+footprint check against release 1.0's views passes for its views (``make
+footprint-fast``). Its RTL is that of the 140 MHz part. It is synthesized
+and laid out for its own period, so its netlist, spare cells and timing
+views differ from A0's. B0 has no fast grade in release 1.3.
+
+The port budgets keep their values in ns: the joint detector's inputs and
+outputs 2.9 ns, ``done_irq`` 3.6 ns, the AHB-Lite and sample ports as for
+A0, the test ports 25% of the period. Crossings and the asynchronous reset
+inputs are bounded at 6.0 ns. The ready timing at the joint detector is the
+140 MHz part's, in ``clk_core`` cycles, so an update's latency and a slot's
+length in cycles are the same (991 and 37,026 cycles at the testbench's
+workload) and 12.5% shorter in time.
+
+``make GRADE=fast views-fast`` writes its views to ``build/views/fast`` from
+``build/fast/flow``, and the LEF, Liberty views and pin order are committed
+under ``views/fast``. Its constraints for the top are the same SDC files,
+whose copies in the views hold 6.25 and 6.0 ns.
+
+The insertion delays below come from the fast grade's views, and the last
+column from its whole sign-off run ``fast_2``. Against A0 of release 1.2,
+``clk_core``'s mean is 50 to 57 ps earlier, ``hclk``'s within 10 ps and
+``clk_fe``'s 42 to 74 ps earlier, so a top that takes both parts must
+balance its tree to the part that it places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least (ns)
+     - Most (ns)
+     - Mean (ns)
+     - Sign-off mean (ns)
+   * - ``clk_core``
+     - slow
+     - 0.893
+     - 2.281
+     - 1.908
+     - 2.019
+   * - ``clk_core``
+     - typical
+     - 0.594
+     - 1.491
+     - 1.222
+     - 1.287
+   * - ``clk_core``
+     - fast
+     - 0.420
+     - 1.043
+     - 0.826
+     - 0.864
+   * - ``hclk``
+     - slow
+     - 2.058
+     - 2.126
+     - 2.037
+     - 2.106
+   * - ``hclk``
+     - typical
+     - 1.315
+     - 1.366
+     - 1.294
+     - 1.333
+   * - ``hclk``
+     - fast
+     - 0.912
+     - 0.950
+     - 0.894
+     - 0.916
+   * - ``clk_fe``
+     - slow
+     - 2.025
+     - 2.138
+     - 2.017
+     - 2.081
+   * - ``clk_fe``
+     - typical
+     - 1.309
+     - 1.382
+     - 1.293
+     - 1.330
+   * - ``clk_fe``
+     - fast
+     - 0.910
+     - 0.965
+     - 0.894
+     - 0.914
+
+Power at the testbench's workload is 99.53 mW at the typical corner
+(``fast_2``), against 89.13 mW for A0 at 140 MHz. The fast grade holds 2,090
+spare cells, 1,010 of them in A0's eight floor sites and the rest in a grid
+of 72 groups. The real half of the lanes' write data keeps 3.48 ns of setup
+slack at the slow corner, more than the 3.0 ns of room that A0's layout
+keeps there for B0's covariance floor. A metal-only change of the fast
+grade has not been built.

@@ -29,7 +29,7 @@ Ports
      - 1
      - 
      - north
-     - core clock, 140 MHz
+     - core clock, 140 MHz (160 MHz in the fast grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -201,6 +201,9 @@ accepted word. Words that will be discarded wait for room too. The ring holds
 64 symbols, more than a slot. Words are accepted independently of
 the midamble port, and an update starts when its word is in the ring and the
 tracker is ready for it.
+
+Both speed grades have this ready timing in ``clk_core`` cycles. At the fast
+grade's 6.25 ns period, the joint detector's inputs keep their 2.9 ns budget.
 
 Tap port
 --------

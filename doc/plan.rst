@@ -12,7 +12,8 @@ error covariance. The updated taps go back to the joint detector after each
 symbol.
 
 The block is one flat level named ``chest`` in IHP SG13G2, with its 16 SRAMs
-placed in it. The core clock is 140 MHz. Ports and registers are specified in
+placed in it. The core clock is 140 MHz, or 160 MHz in the fast grade
+(``chest_fast``). Ports and registers are specified in
 the interface document (*Antpitta-CHEST interface*); this document gives the
 function, the schedule, clocks and resets, memories, test and the physical
 plan.
@@ -375,7 +376,7 @@ Clocks, resets and modes
      - Period
      - Contents
    * - ``clk_core``
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz), 6.25 ns (160 MHz) in the fast grade
      - everything except the two items below
    * - ``hclk``
      - 12.5 ns (80 MHz)
@@ -393,6 +394,20 @@ each side's view of the other side's reset passes two. A reset therefore
 reaches the far side before a pointer or toggle that it has cleared, and
 requests, acknowledges and pops are also masked while the far side's reset
 is seen.
+
+Speed grades
+------------
+
+The block is delivered in two speed grades with one footprint. The 140 MHz
+part (``chest``) and the 160 MHz grade (``chest_fast``) have the same RTL,
+registers, ports, memories and modes, and the same outline, pin places and
+power grid. The fast grade is synthesized and laid out for its own period.
+It is selected by the define ``CHEST_FAST``, which the RTL of release 1.3
+does not read, since the fast grade met its period without a change of the
+RTL. Every cycle count of this specification, the latencies and the ready
+timing at the ports included, therefore holds for both grades. Times scale
+with the period. The longest update latency allowed, 1,200 cycles, is
+8.57 us in the 140 MHz part and 7.5 us in the fast grade.
 
 Resets
 ------

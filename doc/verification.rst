@@ -17,7 +17,7 @@ Clocks and resets
 -----------------
 
 ``clk_core`` runs at the period given by ``+period_ns`` (7.142 ns by
-default), ``hclk`` at 12.5 ns and ``clk_fe`` at 32.552 ns. Each clock starts
+default, 6.25 ns in the fast grade's runs), ``hclk`` at 12.5 ns and ``clk_fe`` at 32.552 ns. Each clock starts
 after a random part of its period, drawn from ``+seed``, so the phases
 between the domains change from seed to seed. All three resets fall at time
 0, so that an asynchronous reset acts on every register at once, and stay
@@ -829,3 +829,18 @@ Not checked in B0
 - A fault in the floor logic other than those of the table, and a mutant
   draw with another seed.
 - The gate-level runs and the netlists of B0.
+
+The 160 MHz grade
+=================
+
+The fast grade has the 140 MHz part's RTL, so its testbench, cases, mutants
+and coverage are those above. Sign-off runs them again from
+``design_fast.json``, which compiles the RTL with the define ``CHEST_FAST``
+and drives ``clk_core`` at 6.25 ns (``+period_ns=6.25``). In the whole run
+``fast_2`` all twelve runs pass, with 37,026 slot cycles and an update
+latency of 991 cycles; 28 of 30 mutants and 15 of 20 control mutants are
+caught, as for A0; line and branch coverage are 100%; and the gate-level
+runs pass on the fast grade's synthesized and routed netlists. The
+four-state check, the scan shift through the twelve chains of its final
+netlist and the equivalence proof of its placed netlist run under ``make
+GRADE=fast``.

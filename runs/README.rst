@@ -11,10 +11,12 @@ DRC counts wait for routing. Each run has a record below; ``placed.png`` is
 the layout of placement 3, ``route_01.png``, ``route_03.png`` and
 ``route_04.png`` the routed layouts of routes 1, 3 and 4,
 ``release_11.png`` and ``release_12.png`` those of releases 1.1 and 1.2,
+``release_13.png`` that of release 1.3's 160 MHz grade,
 ``release_12_spares.png`` release 1.2's spare cells, and the
 ``_congestion.png`` files the congestion maps of their global routing.
-``signoff.csv`` holds, for A0 (``chest``) and B0 (``chest_b0``), the figures
-of the last whole sign-off run that recorded them.
+``signoff.csv`` holds, for A0 (``chest``), B0 (``chest_b0``) and the 160 MHz
+grade (``chest_fast``), the figures of the last whole sign-off run that
+recorded them.
 
 The netlist of placement 4 has 66,116 standard cells of 1,053,986 um2 at
 ``LANES = 2``, and 63,029 cells of 1,025,801 um2 without buffers, besides
@@ -78,3 +80,9 @@ the 16 SRAMs.
        detour at global routing that asked for the surplus hold cells, and
        B0 as a metal-only change on the spares, routed with every other
        wire held
+   * - ``release_13.rst``
+     - release 1.3: the 160 MHz grade; release 1.2's layout timed at 6.25 ns
+       fails 246 endpoints, while the same RTL synthesized and laid out for
+       6.25 ns places inside the bound for RTL cuts, so no cut is built;
+       delay cells before ``fe_rst_n``'s reset pins; SIGNOFF PASS at
+       99.53 mW

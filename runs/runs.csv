@@ -37,3 +37,7 @@ release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 1,943 spare cells",sign-off,0.405,0.000,0.080,-,0,"2,643,792",make signoff from an empty build folder at 0a56e1a: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_16 and full_b0_5
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 2,060 spare cells",sign-off,0.277,0.000,0.110,-,0,"2,651,121",full_17: floor sites at twice B0's census with margin; SIGNOFF PASS with 30 checks passed; power 89.13 mW; 893 delay cells; B0 by metal only on the spares full_b0_6: SIGNOFF PASS with 31 passed (0 cells added or moved; base layers held; 422 nets rerouted)
 release_12,"62,233 cells, 11,240 registers and 180 spare flip-flops, 2,060 spare cells",sign-off,0.277,0.000,0.110,-,0,"2,651,121",make signoff from an empty build folder at 5e73bf1: A0 SIGNOFF PASS with 31 passed and B0 with 32; final DEFs equal full_17 and full_b0_6
+fast_on_full17,"62,233 cells, release 1.2's A0 layout (full_17) timed with the 160 MHz grade's constraints",sign-off,-0.615,-47.020,0.110,-,-,"2,651,121","246 of 23,906 setup endpoints under 0 ns at 6.25 ns, in 53 groups: the failing set before any RTL change"
+fast_grade,"62,829 cells, release 1.2's RTL synthesized at 6.25 ns, 11,240 registers and 184 spare flip-flops, 2,090 spare cells",placed,0.153,0.000,-0.664,-,-,-,"placed slack inside the plan's bound for RTL cuts (about -0.31 ns), so no cut was built"
+fast_base0,"62,829 cells, the fast grade's first routed layout",sign-off,0.496,0.000,-0.008,-,0,-,"slack, electrical and clocks only: removal of fe_rst_n at the front-end synchronizer in shift mode at the fast corner missed by 8 ps"
+fast_2,"62,829 cells, the fast grade with delay cells before fe_rst_n's reset pins",sign-off,0.376,0.000,0.090,-,0,"2,663,295","SIGNOFF PASS with 30 passed at 6.25 ns; power 99.53 mW; 735 delay cells; real write data of the lanes keeps 3.48 ns of room (fast_1 was the same layout without committed views and record)"

@@ -30,3 +30,19 @@ chest_b0,setup_slack_ns,0.277049
 chest_b0,synth_cells,62134
 chest_b0,timed_endpoints,50538
 chest_b0,wire_length_um,5.29586e+06
+chest_fast,bench_slot_cycles,37026
+chest_fast,bench_update_latency_cycles,991
+chest_fast,cell_area_um2,1.41892e+06
+chest_fast,core_area_um2,4.44159e+06
+chest_fast,die_area_um2,4.53535e+06
+chest_fast,excepted_endpoints,320
+chest_fast,exceptions,12
+chest_fast,fast_synth_cells,62829
+chest_fast,hold_slack_ns,0.089635
+chest_fast,max_delays_ns,6
+chest_fast,period_ns,6.25
+chest_fast,power_mw,99.5279
+chest_fast,setup_slack_ns,0.37597
+chest_fast,synth_cells,62829
+chest_fast,timed_endpoints,50530
+chest_fast,wire_length_um,5.05391e+06
