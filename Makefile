@@ -24,7 +24,7 @@ SETUP := flow/setup.tcl
 CLOCK_GATING_EXCEPTIONS := constraints/clock_gating_exceptions.txt
 
 .PHONY: all synth floorplan scan_swap pdn spares place picture equivalence early check-floorplan check-floorplan-final check-floorplan-bad check-floorplan-final-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
-.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra
+.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra drc-extra-fast
 .DELETE_ON_ERROR:
 
 all: place
@@ -277,6 +277,9 @@ DRC_EXTRA_CORES ?= 8
 drc-extra: $(FLOW)/final.gds $(B0_FLOW)/final.gds
 	signoff run signoff/chest_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_a0
 	signoff run signoff/chest_b0_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_b0
+drc-extra-fast:
+	test -s build/fast/flow/final.gds
+	signoff run signoff/chest_fast_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_fast
 
 # release 1.2's final DEFs of A0 and B0, which the 140 MHz part rebuilds byte for byte, and a copy of A0's with one
 # placement moved by one database unit that must fail the comparison
