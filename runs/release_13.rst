@@ -516,6 +516,10 @@ The earlier run ``fast_1`` on the same layout had the same figures and
 failed only ``rebuilt`` and ``record``, since the views were not yet
 committed and ``runs/signoff.csv`` had no row for the grade.
 
+The kit's extra DRC rules (``make drc-extra-fast``, run
+``drc_extra_fast``, 43 minutes on six cores) and the stricter antenna deck
+(``make antenna-strict-fast``) found no marker in the fast grade's GDS.
+
 On the same layout the project's own checks pass: the equivalence proof of
 the placed netlist with the RTL, the scan shift through all twelve chains
 (11,424 flip-flops), the four-state check (5,661 samples, none unknown),
@@ -529,10 +533,59 @@ Failed or not checked
   SRAMs' inputs and the joint detector's inputs were not built, because the
   placed timing that was to judge them met the bound without them. Their
   flip-flop counts and cycle costs were therefore not measured.
+* Trial cuts were written in scratch copies of the sources and not kept.
+  For the lanes and the gain unit (operands held as digits, a scale that
+  computes ``w_j`` ahead of the entries, products registered ahead of the
+  gain accumulator: 351 flip-flops, 3 cycles a slot and 3 of update
+  latency) the layout reached +0.118 ns before the routed repair, against
+  -0.285 ns for release 1.2's RTL in the same flow. For the innovation
+  unit, the sample buffer's enables, write data and read return, the
+  sample FIFO's read side and late selection at the joint detector's
+  inputs (158 flip-flops, no cycle) the whole layout signed off its slack
+  at +0.362 ns, against +0.376 ns without them. Release 1.2's RTL already
+  signs off with margin after the routed repair, so the cuts would have
+  cost flip-flops and power for no gain at sign-off. Both trials passed
+  the testbench in both grades; neither was run through a whole sign-off.
+* The top-level testbench sends a slot's first midamble beat at least 40
+  ``clk_core`` cycles after it has driven the slot's last chip, so the
+  specification's bound of 16 cycles after the capturing ``clk_fe`` edge
+  is not reached by it in either grade. This was not checked here by other
+  means.
 * The first routed layout failed shift-mode removal of ``fe_rst_n`` by
   8 ps; the delay cells of the fast grade's ECO stage mended it.
 * B0 was not built on the fast grade, and its metal-only change was not
   tried there.
-* The kit's extra DRC rules, the stricter antenna deck and the density
-  rules were not run on the fast grade's GDS.
+* The kit's density rules were not run, since the layout has no metal
+  fill.
 * The equivalence proofs hold ``test_mode`` at 0, as for the 140 MHz part.
+
+Release run
+-----------
+
+Release 1.3 is commit 09e0c3d. From a fresh clone of it in a folder beside
+the project's other folders, with an empty build folder, ``make signoff``
+ran for 78 minutes and exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``--release`` run
+     - Final DEF
+   * - A0 (``chest``)
+     - SIGNOFF PASS, 31 passed
+     - byte for byte ``full_17``'s
+   * - B0 (``chest_b0``)
+     - SIGNOFF PASS, 32 passed
+     - byte for byte ``full_b0_6``'s
+   * - Fast grade (``chest_fast``)
+     - SIGNOFF PASS, 31 passed (lock, rebuilt and record included)
+     - byte for byte ``fast_2``'s
+
+The DEF comparison of the 140 MHz part passed, and its copy with one cell
+moved failed it. The scan shift, four-state check and floorplan checks
+passed for A0 and for the fast grade, the footprint check for all three
+parts' views, and B0's equivalence, scan shift, frozen and site checks with
+their broken copies as in release 1.2. The test command (``make ci``)
+passed from a fresh clone with an empty HOME in 869 seconds, on seven cores
+that other runs shared.

@@ -41,3 +41,4 @@ fast_on_full17,"62,233 cells, release 1.2's A0 layout (full_17) timed with the 1
 fast_grade,"62,829 cells, release 1.2's RTL synthesized at 6.25 ns, 11,240 registers and 184 spare flip-flops, 2,090 spare cells",placed,0.153,0.000,-0.664,-,-,-,"placed slack inside the plan's bound for RTL cuts (about -0.31 ns), so no cut was built"
 fast_base0,"62,829 cells, the fast grade's first routed layout",sign-off,0.496,0.000,-0.008,-,0,-,"slack, electrical and clocks only: removal of fe_rst_n at the front-end synchronizer in shift mode at the fast corner missed by 8 ps"
 fast_2,"62,829 cells, the fast grade with delay cells before fe_rst_n's reset pins",sign-off,0.376,0.000,0.090,-,0,"2,663,295","SIGNOFF PASS with 30 passed at 6.25 ns; power 99.53 mW; 735 delay cells; real write data of the lanes keeps 3.48 ns of room (fast_1 was the same layout without committed views and record)"
+release_13,"A0, B0 and the 160 MHz grade (62,829 cells)",sign-off,0.376,0.000,0.090,-,0,"2,663,295","make signoff from an empty build folder at 09e0c3d: A0 SIGNOFF PASS with 31 passed, B0 with 32, chest_fast with 31; final DEFs equal full_17, full_b0_6 and fast_2"
