@@ -292,7 +292,7 @@ electrical and clocks) with setup at +0.496 ns at the slow corner and one
 failing item: removal of ``fe_rst_n`` at the front-end synchronizer in shift
 mode at the fast corner, -0.008 ns. Shift mode times the reset inputs against
 the mean clock of their domain, and this layout put the synchronizer's leaf
-0.1 ns after ``clk_fe``'s mean (release 1.2 had met the same check with
+0.1 ns after ``clk_fe``'s mean (release 1.2's worst removal in shift mode had
 +0.110 ns). The ECO stage now gives ``fe_rst_n``'s reset pins delay cells
 in the fast grade, as it does for ``core_rst_n`` in both; the branch is the
 fast grade's alone, and the 140 MHz part's final DEF was checked unchanged
