@@ -27,12 +27,7 @@ set_reset_inputs {core_rst_n fe_rst_n hresetn}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# the grade's defines, none for the 140 MHz part
-set defines {}
-foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
-  lappend defines -define $define
-}
-read_rtl -top chest {*}$defines {*}$sources
+read_rtl -top chest {*}$sources
 
 set ::synthesis_resets_as_inputs 1
 read_sdc -read_dir /opt/signoff $sdc

@@ -9,7 +9,7 @@ FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(fore
 
 # synthesis: gatesyn with its Tcl script, macros' Liberty last
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
-synthesize = SYNTH_THREADS=$(THREADS) RTL_DEFINES="$(RTL_DEFINES)" CLOCK_GATING_EXCEPTIONS=$(abspath $(CLOCK_GATING_EXCEPTIONS)) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+synthesize = SYNTH_THREADS=$(THREADS) CLOCK_GATING_EXCEPTIONS=$(abspath $(CLOCK_GATING_EXCEPTIONS)) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   CELL_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)" \
   taskset -c $(CPUS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(SLOW_LIBS) > $(1)/synth.log 2>&1 \
@@ -29,7 +29,7 @@ run_stage = STAGE=$(1) FLOW_DIR=$(abspath $(2)) SDC_FUNC=$(abspath $(3)) \
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real flow folder on eq_in/
 EQ_TOOL_FILES := tools/tools.mk tools/eqcheck_job.sh
 equivalence = cd $(realpath $(1)) && mkdir -p eq_in && \
-  taskset -c $(CPUS) gatesyn ref --top chest $(foreach d,$(RTL_DEFINES),-D $(d)) $(foreach l,$(SLOW_LIBS),--lib $(l)) --remove-port scan_out \
+  taskset -c $(CPUS) gatesyn ref --top chest $(foreach l,$(SLOW_LIBS),--lib $(l)) --remove-port scan_out \
     --findings eq_in/reference.findings -o eq_in/reference.v $(foreach f,$(2),$(abspath $(f))) > reference.log 2>&1 && \
   sh $(abspath tools/eqcheck_job.sh) $(3) $(4) $(THREADS) $(SLOW_LIBS) > eqcheck.yaml && \
   taskset -c $(CPUS) eqcheck --config eqcheck.yaml > eqcheck.log 2>&1 \
@@ -44,7 +44,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 # control outputs after reset: $(1) the output folder, $(2) a folder of sources with its files.f
 xcheck_sim = mkdir -p $(1) && \
-  poppy sim --top xcheck_tb -nospecify $(foreach d,$(RTL_DEFINES),-D $(d)) $(SIM_MODELS) \
+  poppy sim --top xcheck_tb -nospecify $(SIM_MODELS) \
     $$(sed 's|^.*/|$(2)/|' $(2)/files.f) tb/xcheck_tb.sv > $(1)/xcheck.log 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/xcheck.log && grep '^XCHECK [0-9]' $(1)/xcheck.log \
   || { grep -E '^XCHECK|ERROR|error' $(1)/xcheck.log | head -20; false; }
