@@ -1,11 +1,10 @@
 include tools/tools.mk
 
-# the 160 MHz grade, chest_fast, is built by make GRADE=fast in folders of its own, from the same sources with the define
-# CHEST_FAST and with the functional SDC's mode variables in the environment of every step
+# the 160 MHz grade, chest_fast, is built by make GRADE=fast in folders of its own, from the same sources, with the
+# functional SDC's mode variables in the environment of every step
 ifeq ($(GRADE),fast)
 FLOW ?= build/fast/flow
 GRADE_BUILD := build/fast
-RTL_DEFINES := CHEST_FAST
 SIGNOFF_CONFIG := signoff/chest_fast.toml
 export CORE_PERIOD_NS := 6.25
 export CORE_BOUND_NS := 6.0

@@ -10,7 +10,6 @@ create_clock -name clk_fe -period 32.552 [get_ports clk_fe]
 
 # functional mode: scan muxes and clock gate test enables are off
 set_case_analysis 0 [get_ports test_mode]
-# functional mode: scan muxes and clock gate test enables are off
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] chest_common.sdc]
