@@ -1,7 +1,7 @@
 include tools/tools.mk
 
-# the 160 MHz grade, chest_fast, is built by make GRADE=fast in folders of its own, from the same sources, with the
-# functional SDC's mode variables in the environment of every step
+# the 160 MHz grade, chest_fast, and its B0, chest_fast_b0, are built by make GRADE=fast in folders of their own, from the
+# same sources, with the functional SDC's mode variables in the environment of every step
 ifeq ($(GRADE),fast)
 FLOW ?= build/fast/flow
 GRADE_BUILD := build/fast
@@ -9,12 +9,17 @@ SIGNOFF_CONFIG := signoff/chest_fast.toml
 export CORE_PERIOD_NS := 6.25
 export CORE_BOUND_NS := 6.0
 export FLOW_GRADE := fast
+B0 := build/fast_b0
+B0_SIGNOFF_CONFIG := signoff/chest_fast_b0.toml
+B0_ROUTE_FIXES := eco/chest_fast_b0_route_fixes.txt
+B0_SITE_REACH_UM := 250
 else ifneq ($(GRADE),)
 $(error GRADE is fast or left unset)
 endif
 FLOW ?= build/flow
 GRADE_BUILD ?= build
 SIGNOFF_CONFIG ?= signoff/chest.toml
+B0_SIGNOFF_CONFIG ?= signoff/chest_b0.toml
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell cat $(RTL_LIST))
 SDC_FUNC := constraints/chest_func.sdc
@@ -215,8 +220,10 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) footprint footprint-bad || status=1; \
 	signoff run signoff/chest_b0.toml --release --out build/signoff/chest_b0 || status=1; \
 	$(MAKE) b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad b0-sites b0-sites-bad || status=1; \
-	$(MAKE) release-12-defs release-12-defs-bad || status=1; \
+	$(MAKE) b0-xcheck b0-xcheck-bad || status=1; \
 	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) signoff-fast-b0 || status=1; \
+	$(MAKE) released-defs released-defs-bad || status=1; \
 	exit $$status
 
 # the 160 MHz grade: its layout, views, sign-off and own checks
@@ -226,6 +233,16 @@ signoff-fast:
 	$(MAKE) GRADE=fast views-fast footprint-fast || status=1; \
 	signoff run signoff/chest_fast.toml --release --out build/signoff/chest_fast || status=1; \
 	$(MAKE) GRADE=fast scan-shift xcheck clocks check-floorplan check-floorplan-final || status=1; \
+	exit $$status
+
+# its B0 by metal only on the fast A0, with the B0 checks; the site table is a record, since the fast A0's sites
+# were sized for the 140 MHz census
+signoff-fast-b0:
+	@status=0; \
+	$(MAKE) GRADE=fast b0-gds b0-cases views-fast-b0 footprint-fast-b0 || status=1; \
+	signoff run signoff/chest_fast_b0.toml --release --out build/signoff/chest_fast_b0 || status=1; \
+	$(MAKE) GRADE=fast b0-equivalence b0-equivalence-bad b0-scan-shift b0-frozen b0-frozen-bad b0-base-layers-bad || status=1; \
+	$(MAKE) GRADE=fast b0-xcheck b0-xcheck-bad b0-sites-record b0-floor-slack-start b0-floor-slack || status=1; \
 	exit $$status
 
 signoff-timing: $(FLOW)/final.def
@@ -259,6 +276,8 @@ ci:
 	$(MAKE) GRADE=fast place || status=1; \
 	$(MAKE) GRADE=fast equivalence || status=1; \
 	$(MAKE) GRADE=fast early || status=1; \
+	$(MAKE) GRADE=fast b0-src || status=1; \
+	signoff run signoff/chest_fast_b0.toml --only lock,design --out build/signoff/ci_fast_b0 || status=1; \
 	exit $$status
 
 clean:
@@ -280,23 +299,29 @@ drc-extra-fast:
 	test -s build/fast/flow/final.gds
 	signoff run signoff/chest_fast_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_fast
 
-# release 1.2's final DEFs of A0 and B0, which the 140 MHz part rebuilds byte for byte, and a copy of A0's with one
-# placement moved by one database unit that must fail the comparison
-RELEASE_12_DEFS := flow/release_12_defs.sha256
-RELEASE_12_BAD := build/release_12_bad
-.PHONY: release-12-defs release-12-defs-bad signoff-fast
-release-12-defs: $(FLOW)/final.def $(B0_FLOW)/final.def
-	sha256sum --strict -c $(RELEASE_12_DEFS)
+# the released final DEFs that later releases rebuild byte for byte: full_17 (A0), full_b0_6 (B0) and fast_2 (the
+# 160 MHz grade's A0); for each, a copy of the three with that DEF's first placement moved by one database unit must
+# fail the comparison on that DEF alone
+RELEASED_DEFS := flow/released_defs.sha256
+RELEASED_DEFS_BAD := build/released_defs_bad
+RELEASED_DEF_FILES := build/flow/final.def build/b0/flow/final.def build/fast/flow/final.def
+.PHONY: released-defs released-defs-bad signoff-fast signoff-fast-b0
+released-defs: $(RELEASED_DEF_FILES)
+	sha256sum --strict -c $(RELEASED_DEFS)
 
-release-12-defs-bad: $(FLOW)/final.def $(B0_FLOW)/final.def
-	rm -rf $(RELEASE_12_BAD)
-	mkdir -p $(RELEASE_12_BAD)/build/flow $(RELEASE_12_BAD)/build/b0/flow
-	awk '!done && /^COMPONENTS/ { components = 1 } components && !done && match($$0, /PLACED \( [0-9]+ /) { \
-	  x = substr($$0, RSTART + 9, RLENGTH - 10); sub(/PLACED \( [0-9]+ /, "PLACED ( " x + 1 " "); done = 1 } { print }' \
-	  $(FLOW)/final.def > $(RELEASE_12_BAD)/build/flow/final.def
-	cp $(B0_FLOW)/final.def $(RELEASE_12_BAD)/build/b0/flow/final.def
-	! cmp -s $(FLOW)/final.def $(RELEASE_12_BAD)/build/flow/final.def
-	if (cd $(RELEASE_12_BAD) && sha256sum --strict -c $(abspath $(RELEASE_12_DEFS))) > $(RELEASE_12_BAD)/check.log 2>&1; then \
-	  echo "the DEF comparison passed a copy with a moved cell"; false; fi
-	grep -x 'build/flow/final.def: FAILED' $(RELEASE_12_BAD)/check.log
-	grep -x 'build/b0/flow/final.def: OK' $(RELEASE_12_BAD)/check.log
+released-defs-bad: $(RELEASED_DEF_FILES)
+	rm -rf $(RELEASED_DEFS_BAD)
+	@for moved in $(RELEASED_DEF_FILES); do \
+	  copy=$(RELEASED_DEFS_BAD)/$$(echo $$moved | tr / _); \
+	  for file in $(RELEASED_DEF_FILES); do mkdir -p $$copy/$$(dirname $$file) && cp $$file $$copy/$$file || exit 1; done; \
+	  awk '!done && /^COMPONENTS/ { components = 1 } components && !done && match($$0, /PLACED \( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 10); sub(/PLACED \( [0-9]+ /, "PLACED ( " x + 1 " "); done = 1 } { print }' \
+	    $$moved > $$copy/$$moved || exit 1; \
+	  ! cmp -s $$moved $$copy/$$moved || exit 1; \
+	  if (cd $$copy && sha256sum --strict -c $(abspath $(RELEASED_DEFS))) > $$copy/check.log 2>&1; then \
+	    echo "the DEF comparison passed a copy of $$moved with a moved cell"; exit 1; fi; \
+	  for file in $(RELEASED_DEF_FILES); do \
+	    if [ $$file = $$moved ]; then verdict=FAILED; else verdict=OK; fi; \
+	    grep -x "$$file: $$verdict" $$copy/check.log || { echo "$$file is not $$verdict in the copy of $$moved"; exit 1; }; \
+	  done; \
+	done

@@ -1,6 +1,6 @@
 # B0 sources: a copy of the frozen A0 sources with the B0 patches applied
 
-B0 := build/b0
+B0 ?= build/b0
 B0_SRC := $(B0)/src
 B0_COPIED := rtl model tb tests constraints design.json
 B0_PATCHES := eco/b0_rtl.patch $(wildcard eco/b0_bench.patch)
@@ -48,3 +48,16 @@ b0-model-bad: $(B0_SRC)/rtl/files.f
 	  echo "the model tests passed a model without the floor"; false; fi
 	grep -q '^FAIL test_covariance_floor$$' $(B0_BAD)/model/test_model.log
 	grep -E '^(FAIL|[0-9]+ passed)' $(B0_BAD)/model/test_model.log
+
+# control outputs known after reset on the patched rtl, and a copy without the reset of hresp that must fail it
+.PHONY: b0-xcheck b0-xcheck-bad
+b0-xcheck: $(B0_SRC)/rtl/files.f
+	$(call xcheck_sim,$(B0)/xcheck,$(B0_SRC)/rtl)
+
+b0-xcheck-bad: $(B0_SRC)/rtl/files.f
+	rm -rf $(B0)/xcheck/bad_rtl && mkdir -p $(B0)/xcheck/bad_rtl
+	cp $(B0_SRC)/rtl/*.sv $(B0_SRC)/rtl/files.f $(B0)/xcheck/bad_rtl/
+	sed -i '94,96{/hresp     <= 1.b0;/d}' $(B0)/xcheck/bad_rtl/chest_ahb.sv
+	! cmp -s $(B0_SRC)/rtl/chest_ahb.sv $(B0)/xcheck/bad_rtl/chest_ahb.sv
+	if $(call xcheck_sim,$(B0)/xcheck/bad,$(B0)/xcheck/bad_rtl); then echo "xcheck passed the copy without the reset of hresp"; false; fi
+	grep -q 'hresp x' $(B0)/xcheck/bad/xcheck.log

@@ -1,6 +1,7 @@
 # B0 cases and bench, in the patched copy of the sources
 
 B0_BENCH := $(B0)/bench
+B0_PERIOD_NS := $(or $(CORE_PERIOD_NS),7.142)
 B0_FLOOR_RUNS := backpressure overrun cells regs saturate corners
 B0_PLAIN_RUNS := workload latency reset_core reset_fe reset_ahb reset_all
 
@@ -38,14 +39,14 @@ b0-cases-bad: $(B0_BENCH)/cases.done
 
 # the twelve runs on the patched rtl
 b0-bench: $(B0_BENCH)/cases.done
-	cd $(B0_SRC) && RTL_DIR=rtl BENCH_BUILD=$(abspath $(B0_BENCH))/verilator taskset -c $(CPUS) tb/run_bench.sh > $(abspath $(B0_BENCH))/bench.log 2>&1 \
+	cd $(B0_SRC) && RTL_DIR=rtl PERIOD_NS=$(B0_PERIOD_NS) BENCH_BUILD=$(abspath $(B0_BENCH))/verilator taskset -c $(CPUS) tb/run_bench.sh > $(abspath $(B0_BENCH))/bench.log 2>&1 \
 	  || { cat $(B0_BENCH)/bench.log; false; }
 	cat $(B0_BENCH)/bench.log
 
 # A0's rtl has no floor: the runs with floor jobs must fail on it and the others pass. A committed A0 case,
 # which has no floor job, must fail a run that needs one.
 b0-bench-bad: $(B0_BENCH)/cases.done
-	if (cd $(B0_SRC) && RTL_DIR=$(abspath rtl) BENCH_BUILD=$(abspath $(B0_BENCH))/verilator_a0 taskset -c $(CPUS) tb/run_bench.sh > $(abspath $(B0_BENCH))/bench_a0.log 2>&1); then \
+	if (cd $(B0_SRC) && RTL_DIR=$(abspath rtl) PERIOD_NS=$(B0_PERIOD_NS) BENCH_BUILD=$(abspath $(B0_BENCH))/verilator_a0 taskset -c $(CPUS) tb/run_bench.sh > $(abspath $(B0_BENCH))/bench_a0.log 2>&1); then \
 	  echo "the B0 bench passed A0's rtl"; false; fi
 	for run in $(B0_FLOOR_RUNS); do grep -Eq "^test=$$run[ ,].*BENCH FAIL$$" $(B0_BENCH)/bench_a0.log || { echo "$$run did not fail on A0's rtl"; exit 1; }; done
 	for run in $(B0_PLAIN_RUNS); do grep -Eq "^test=$$run[ ,].*BENCH PASS$$" $(B0_BENCH)/bench_a0.log || { echo "$$run did not pass on A0's rtl"; exit 1; }; done

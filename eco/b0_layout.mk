@@ -7,6 +7,11 @@ B0_EQ := $(B0)/eq
 
 include tools/b0.mk
 
+# fixes of the held route (spare diodes, nets of A0 routed again), and the reach beyond which a gate leaves its group's site; neither in
+# the 140 MHz part's B0
+B0_ROUTE_FIXES ?=
+B0_SITE_REACH_UM ?=
+
 # the layout that the ECO starts from, with its synthesis netlist and chain report beside it
 ECO_START ?= $(FLOW)/final.odb
 ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
@@ -20,7 +25,7 @@ $(B0_SYNTH) $(B0_FLOW) $(B0_EQ) $(B0_EQ)/rtl:
 B0_RTL_FILES = $(addprefix $(dir $(B0_RTL_LIST)),$(notdir $(shell cat $(B0_RTL_LIST))))
 KEY_b0_synth = $(B0_RTL_LIST) $(B0_RTL_FILES) $(SDC_FILES) $(CLOCK_GATING_EXCEPTIONS) $(SYNTH_TOOL_FILES)
 KEY_b0_cones = $(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.v $(B0_SYNTH)/synth.v scripts/eco_cones.py
-KEY_b0_eco = $(ECO_START) $(B0_FLOW)/cones_spare.txt flow/eco_b0.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
+KEY_b0_eco = $(ECO_START) $(B0_FLOW)/cones_spare.txt flow/eco_b0.tcl $(B0_ROUTE_FIXES) $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
 KEY_b0_route = $(B0_FLOW)/layers.txt $(B0_FLOW)/patched.def $(B0_FLOW)/changed_nets.txt flow/route_held.tcl $(SETUP) $(B0_PNR_TOOL_FILES)
 KEY_b0_check = $(B0_FLOW)/final.def $(ECO_START_DIR)/scan_chains.txt flow/eco_b0_check.tcl flow/tree_report.tcl \
   flow/supply_check.tcl $(SETUP) $(SDC_FILES) $(B0_PNR_TOOL_FILES)
@@ -32,7 +37,8 @@ $(B0_SYNTH)/synth.key: FORCE $(B0_RTL_LIST) | $(B0_SYNTH)
 $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_cones))
 $(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
-	@$(call stage_key,$(KEY_b0_eco))
+	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM)"; } > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def $(B0_FLOW)/layers.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_route))
 $(B0_FLOW)/check.key: FORCE $(B0_FLOW)/final.def | $(B0_FLOW)
@@ -64,7 +70,9 @@ $(B0_FLOW)/layers.txt: FORCE | $(B0_FLOW)
 
 # the patch on A0's spares, its changed nets routed with every other wire held, spliced into the patched layout
 $(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
-	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
+	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) ECO_ROUTE_FIXES=$(if $(B0_ROUTE_FIXES),$(abspath $(B0_ROUTE_FIXES))) \
+	  ECO_SITE_REACH_UM=$(B0_SITE_REACH_UM) \
+	  $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
 	grep -E '^eco b0:' $(B0_FLOW)/eco_b0.log
 
 $(B0_FLOW)/changed_nets.txt: $(B0_FLOW)/patched.def
@@ -141,7 +149,7 @@ b0-base-layers-bad: $(B0_FLOW)/final.def
 	grep -E '^ +fail base_layers' $(B0_BAD_SPARE)/signoff.log
 
 # sign-off of the b0 layout in parts; the start of the frozen comparison follows ECO_START
-B0_SIGNOFF = signoff run signoff/chest_b0.toml -D a0_flow=$(ECO_START_DIR)
+B0_SIGNOFF = signoff run $(B0_SIGNOFF_CONFIG) -D a0_flow=$(ECO_START_DIR)
 b0-signoff-logic: $(B0_FLOW)/final.gds
 	$(B0_SIGNOFF) --only frozen,equiv,goals --out $(B0)/signoff_frozen
 
@@ -187,6 +195,15 @@ b0-spare-cones: $(B0_FLOW)/cones_spare.txt $(B0_FLOW)/spare_census.txt
 b0-sites: $(B0_FLOW)/spare_census.txt
 	python3 scripts/site_check.py $(B0_FLOW)/spare_census.txt $(ECO_START_DIR)/spares.txt
 
+# the same table as a record, for a layout whose sites were not sized for its census: it fails only where the check
+# cannot read its inputs
+.PHONY: b0-sites-record
+b0-sites-record: $(B0_FLOW)/spare_census.txt
+	python3 scripts/site_check.py $(B0_FLOW)/spare_census.txt $(ECO_START_DIR)/spares.txt > $(B0_FLOW)/sites.txt 2>&1; \
+	  status=$$?; cat $(B0_FLOW)/sites.txt; \
+	  if [ $$status = 0 ]; then tail -1 $(B0_FLOW)/sites.txt | grep -x 'SITES PASS'; \
+	  else tail -1 $(B0_FLOW)/sites.txt | grep -x 'SITES FAIL' && ! grep -q '^site check: ' $(B0_FLOW)/sites.txt; fi
+
 b0-sites-bad: $(B0_FLOW)/spare_census.txt
 	mkdir -p $(B0_FLOW)/sites_bad
 	awk '!done && /^$(SPARE_AOI) / { $$2 += 100; $$7 += 100; done = 1 } { print }' $< > $(B0_FLOW)/sites_bad/spare_census.txt
@@ -221,3 +238,21 @@ b0-spare-equivalence-bad: $(B0_FLOW)/cones_spare.txt $(SPARE_TOOL_FILES) | $(B0_
 	if ( $(call spare_equivalence,$(B0_SPARE)/bad_records,$(B0_SPARE)/b0_cones_gates.v,$(B0_SPARE)/bad_records/records_bad.v) ) \
 	  > $(B0_SPARE)/bad_records/make.log 2>&1; then echo "the spare proof passed a patch with a changed gate"; false; fi
 	$(call spare_equivalence_differs,$(B0_SPARE)/bad_records)
+
+# setup slack at the slow corner of every input that B0 changes, with sign-off's parasitics: on the A0 layout before the
+# mapping (b0-floor-slack-start) and on the B0 layout (b0-floor-slack); the runs are those of make signoff by default
+.PHONY: b0-floor-slack-start b0-floor-slack
+B0_START_RUN ?= build/signoff/$(if $(filter fast,$(GRADE)),chest_fast,chest)
+B0_RUN ?= build/signoff/$(if $(filter fast,$(GRADE)),chest_fast_b0,chest_b0)
+floor_slack = FLOOR_DEF=$(abspath $(1)) FLOOR_SPEF=$(abspath $(2))/parasitics/slow_1p08V_125C.spef FLOOR_SDC=$(abspath $(SDC_FUNC)) \
+  FLOOR_CONES_LOG=$(abspath $(B0_FLOW)/cones.log) FLOOR_REPORT=$(abspath $(3)) \
+  taskset -c $(CPUS) openroad -no_init -threads 2 -exit scripts/floor_slack.tcl > $(basename $(3)).log 2>&1 \
+  || { tail -5 $(basename $(3)).log; false; }
+b0-floor-slack-start: $(B0_FLOW)/cones.txt
+	$(call floor_slack,$(ECO_START_DIR)/final.def,$(B0_START_RUN),$(B0_FLOW)/floor_slack_start.txt)
+	tail -4 $(B0_FLOW)/floor_slack_start.txt
+	grep '^floor slack:' $(B0_FLOW)/floor_slack_start.log
+b0-floor-slack: $(B0_FLOW)/cones.txt $(B0_FLOW)/final.def
+	$(call floor_slack,$(B0_FLOW)/final.def,$(B0_RUN),$(B0_FLOW)/floor_slack.txt)
+	tail -4 $(B0_FLOW)/floor_slack.txt
+	grep '^floor slack:' $(B0_FLOW)/floor_slack.log

@@ -290,14 +290,27 @@ proc register_site {name} {
   return ""
 }
 
+# with a reach set, a gate whose neighbours lie farther than that from its group's site is not held to the site: the
+# crossbar's selects then do not run to a lane's site and back
+set site_reach [expr {[info exists ::env(ECO_SITE_REACH_UM)] && $::env(ECO_SITE_REACH_UM) ne "" ? $::env(ECO_SITE_REACH_UM) * $dbu : ""}]
+set site_anchor {}
+dict for {site points} $site_points {
+  dict set site_anchor $site [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+}
+
 proc take {name} {
-  global cells free want spare_of group_of feeds_old
+  global cells free want spare_of group_of feeds_old site_reach site_anchor
   set master [dict get $cells $name]
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "eco b0: no free spare $master for $name"
   }
   set candidates [dict get $free $master]
   set site [expr {[dict exists $group_of $name] && ![dict exists $feeds_old $name] ? [dict get $group_of $name] : [register_site $name]}]
+  if {$site ne "" && $site_reach ne "" && $master ne "sg13g2_sdfrbp_1" &&
+      [distance [dict get $site_anchor $site] [dict get $want $name]] > $site_reach} {
+    set site ""
+  }
   if {$site ne ""} {
     set own [lmap inst $candidates { expr {[string match "spare_${site}_*" [$inst getName]] ? $inst : [continue]} }]
     if {[llength $own]} {
@@ -320,6 +333,13 @@ proc take {name} {
 }
 set order [concat [lmap {name master} $cells { expr {$master eq "sg13g2_sdfrbp_1" ? $name : [continue]} }] \
   [lmap {name master} $cells { expr {$master ne "sg13g2_sdfrbp_1" ? $name : [continue]} }]]
+# with a reach set, the gates of no group, which stand at the crossbar's write-back registers, take their spares before
+# the gates let go from their sites can take the crossbar's
+if {$site_reach ne ""} {
+  set order [concat [lmap name $order { expr {[dict get $cells $name] eq "sg13g2_sdfrbp_1" ? $name : [continue]} }] \
+    [lmap name $order { expr {[dict get $cells $name] ne "sg13g2_sdfrbp_1" && ![dict exists $group_of $name] ? $name : [continue]} }] \
+    [lmap name $order { expr {[dict get $cells $name] ne "sg13g2_sdfrbp_1" && [dict exists $group_of $name] ? $name : [continue]} }]]
+}
 foreach name $order {
   take $name
 }
@@ -580,6 +600,70 @@ foreach name [concat [dict keys $nets] [dict keys $renamed] $isolated] {
 }
 puts "eco b0: [llength $repeaters] spare buffers beside drivers and in series on long new nets"
 
+# fixes for what the held route of the patch left: a net over the antenna limit takes the nearest free spare diode at
+# its farthest load, since a metal-only route cures antennas only by bridges and a layer above the crossbar may be full,
+# and the nets of A0 around a pin that the router could not reach without a short are routed again with the changed ones
+set diodes {}
+set rerouted {}
+set fixes {}
+if {[info exists ::env(ECO_ROUTE_FIXES)] && $::env(ECO_ROUTE_FIXES) ne ""} {
+  set list [open $::env(ECO_ROUTE_FIXES)]
+  foreach line [split [string trim [read $list]] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {![regexp {^(diode|reroute) (\S+)$} $line -> kind name]} {
+      error "eco b0: cannot read the route fix '$line'"
+    }
+    lappend fixes $kind $name
+  }
+  close $list
+}
+set free_diodes [lmap inst [$block getInsts] {
+  expr {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp" ? $inst : [continue]}
+}]
+foreach {kind name} $fixes {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco b0: no net $name for a route fix"
+  }
+  if {$kind eq "reroute"} {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name]} {
+      error "eco b0: $name is no unchanged signal net to route again"
+    }
+    touch $net
+    lappend rerouted $name
+    continue
+  }
+  if {[set driver [driver_of $net]] eq ""} {
+    error "eco b0: no driver on $name for a diode"
+  }
+  set origin [center [$driver getInst]]
+  set farthest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set span [distance [center [$iterm getInst]] $origin]
+    if {$farthest eq "" || $span > [lindex $farthest 0]} {
+      set farthest [list $span [$iterm getInst]]
+    }
+  }
+  set load [lindex $farthest 1]
+  set best ""
+  foreach inst $free_diodes {
+    set gap [distance [center $inst] [center $load]]
+    if {$gap < 200 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "eco b0: no free spare diode within 200 um of [$load getName] on $name"
+  }
+  set diode [lindex $best 1]
+  set free_diodes [lsearch -all -inline -not -exact $free_diodes $diode]
+  attach [$diode findITerm A] $net
+  lappend diodes $diode
+  puts [format "eco b0: %s on %s, %.1f um from %s" [$diode getName] $name [expr {double([lindex $best 0]) / $dbu}] [$load getName]]
+}
+puts "eco b0: [llength $diodes] spare diodes on listed nets, [llength $rerouted] nets of A0 routed again"
+
 # every output of a used spare drives a load, and no input is left on a tie net
 set used [concat [dict values $spare_of] $repeaters]
 foreach inst $used {
@@ -603,6 +687,9 @@ dict for {name inst} $spare_of {
 }
 foreach inst $repeaters {
   puts $report "[$inst getName] [[$inst getMaster] getName] repeater -"
+}
+foreach inst $diodes {
+  puts $report "[$inst getName] [[$inst getMaster] getName] diode -"
 }
 close $report
 dict for {master values} $spans {

@@ -1,8 +1,9 @@
-# hand-off views of A0, B0 and the 160 MHz grade from their routed layouts
+# hand-off views of A0 and B0 of both grades from their routed layouts
 VIEWS := build/views
 A0_LAYOUT ?= $(FLOW)
 B0_LAYOUT ?= build/b0/flow
 FAST_LAYOUT ?= build/fast/flow
+FAST_B0_LAYOUT ?= build/fast_b0/flow
 VIEWS_CPUS ?= $(CPUS)
 VIEWS_THREADS ?= $(THREADS)
 VIEW_CORNERS := slow typ fast
@@ -10,14 +11,15 @@ VIEW_MODES := func shift
 VIEW_COMMITTED := chest.lef $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib) chest_pins.csv
 VIEW_FILES := $(VIEW_COMMITTED) chest.gds chest.v $(foreach corner,$(VIEW_CORNERS),chest_$(corner).spef) $(foreach mode,$(VIEW_MODES),chest_$(mode).sdc)
 VIEW_CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_VIEWS)
-revision_name = $(subst fast,chest_fast,$(subst a0,A0,$(subst b0,B0,$(1))))
+revision_name = $(if $(filter fast_b0,$(1)),chest_fast_b0,$(subst fast,chest_fast,$(subst a0,A0,$(subst b0,B0,$(1)))))
 
-.PHONY: views views-a0 views-b0 views-fast views-update-a0 views-update-b0 views-update-fast views-bad
+.PHONY: views views-a0 views-b0 views-fast views-fast-b0 views-update-a0 views-update-b0 views-update-fast views-update-fast-b0 views-bad
 
 views: views-a0 views-b0
 views-a0: $(foreach file,$(VIEW_FILES),$(VIEWS)/a0/$(file))
 views-b0: $(foreach file,$(VIEW_FILES),$(VIEWS)/b0/$(file))
 views-fast: $(foreach file,$(VIEW_FILES),$(VIEWS)/fast/$(file))
+views-fast-b0: $(foreach file,$(VIEW_FILES),$(VIEWS)/fast_b0/$(file))
 
 # each revision's layout is copied first, so that all its views come from one state of it
 # the absolute paths keep make from rebuilding the layout through the flow's own rules
@@ -31,17 +33,20 @@ $(VIEWS)/raw/b0/final.%: $(abspath $(B0_LAYOUT))/final.% FORCE
 $(VIEWS)/raw/fast/final.%: $(abspath $(FAST_LAYOUT))/final.% FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
+$(VIEWS)/raw/fast_b0/final.%: $(abspath $(FAST_B0_LAYOUT))/final.% FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
 
 # the block's own constraints less the driving cell, which the top replaces by its own netlist; the 160 MHz grade's
 # copies take its period and bound as their defaults, so that they read the same with or without its mode variables
-grade_defaults = $(if $(filter fast,$(1)),-e 's/ : 7\.142\}\]/ : 6.25}]/' -e 's/ : 7\.0\}\]/ : 6.0}]/')
+grade_defaults = $(if $(filter fast fast_b0,$(1)),-e 's/ : 7\.142\}\]/ : 6.25}]/' -e 's/ : 7\.0\}\]/ : 6.0}]/')
 $(VIEWS)/raw/%/sdc/chest_func.sdc $(VIEWS)/raw/%/sdc/chest_shift.sdc: $(SDC_FILES) constraints/chest_shift.sdc
 	mkdir -p $(@D)
 	for file in chest_func chest_shift chest_common; do \
 	  sed -E -e '/^\s*set_driving_cell/d' $(call grade_defaults,$*) constraints/$$file.sdc > $(@D)/$$file.sdc || exit 1; \
 	done
 	! grep -n set_driving_cell $(@D)/*.sdc
-	$(if $(filter fast,$*),grep -q ': 6.25}]' $(@D)/chest_func.sdc && grep -q ': 6.0}]' $(@D)/chest_func.sdc)
+	$(if $(filter fast fast_b0,$*),grep -q ': 6.25}]' $(@D)/chest_func.sdc && grep -q ': 6.0}]' $(@D)/chest_func.sdc)
 
 # one session a corner; make -j2 runs two side by side
 view_corner = mkdir -p $(VIEWS)/raw/$* && \
@@ -50,7 +55,7 @@ view_corner = mkdir -p $(VIEWS)/raw/$* && \
   grep '^views:' $(VIEWS)/raw/$*/views_$(1).log
 VIEW_SESSION_FILES := final.def final.gds chest.v chest_abstract.lef sdc/chest_func.sdc sdc/chest_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib chest_$(corner).spef)
-.SECONDARY: $(foreach revision,a0 b0 fast,$(foreach file,$(VIEW_SESSION_FILES),$(VIEWS)/raw/$(revision)/$(file)))
+.SECONDARY: $(foreach revision,a0 b0 fast fast_b0,$(foreach file,$(VIEW_SESSION_FILES),$(VIEWS)/raw/$(revision)/$(file)))
 VIEW_INPUTS := $(VIEWS)/raw/%/final.def $(VIEWS)/raw/%/sdc/chest_func.sdc flow/views.tcl $(VIEWS_TOOL_FILES)
 
 $(VIEWS)/raw/%/chest_slow.lib $(VIEWS)/raw/%/chest_slow.spef: $(VIEW_INPUTS)
@@ -102,6 +107,9 @@ views-update-b0: views-b0
 views-update-fast: views-fast
 	mkdir -p views/fast
 	cp $(foreach file,$(VIEW_COMMITTED),$(VIEWS)/fast/$(file)) views/fast/
+views-update-fast-b0: views-fast-b0
+	mkdir -p views/fast_b0
+	cp $(foreach file,$(VIEW_COMMITTED),$(VIEWS)/fast_b0/$(file)) views/fast_b0/
 
 # an abstract that gives a pin another gate area, and a pin moved off the die's edge, must each fail
 views-bad: $(VIEWS)/raw/a0/chest_abstract.lef $(VIEWS)/raw/a0/final.def
@@ -122,8 +130,8 @@ views-bad: $(VIEWS)/raw/a0/chest_abstract.lef $(VIEWS)/raw/a0/final.def
 	grep 'touches no die edge' $(VIEWS)/bad/pins.log
 
 # release 1.0's outline, pins, supply pins and pin order, held by each revision's new views; both revisions are checked,
-# and the 160 MHz grade against A0's footprint by footprint-fast
-.PHONY: footprint footprint-fast footprint-bad
+# and the 160 MHz grade's A0 and B0 against A0's and B0's by footprint-fast and footprint-fast-b0
+.PHONY: footprint footprint-fast footprint-fast-b0 footprint-bad
 FOOTPRINT := tests/cases/footprint
 footprint: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(VIEWS)/b0/chest.lef $(VIEWS)/b0/chest_pins.csv
 	@status=0; \
@@ -132,6 +140,8 @@ footprint: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv $(VIEWS)/b0/chest.le
 	exit $$status
 footprint-fast: $(VIEWS)/fast/chest.lef $(VIEWS)/fast/chest_pins.csv
 	python3 scripts/footprint.py check $(VIEWS)/fast/chest.lef $(VIEWS)/fast/chest_pins.csv $(FOOTPRINT)/release_10_a0.txt
+footprint-fast-b0: $(VIEWS)/fast_b0/chest.lef $(VIEWS)/fast_b0/chest_pins.csv
+	python3 scripts/footprint.py check $(VIEWS)/fast_b0/chest.lef $(VIEWS)/fast_b0/chest_pins.csv $(FOOTPRINT)/release_10_b0.txt
 
 # a copy with one pin moved and a pin order file with two rows swapped must each fail
 footprint-bad: $(VIEWS)/a0/chest.lef $(VIEWS)/a0/chest_pins.csv
