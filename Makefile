@@ -265,12 +265,13 @@ ci:
 clean:
 	rm -rf $(FLOW)
 
-# the B0 stepping, the hand-off views and the closure reports
+# the B0 stepping, the hand-off views, the closure reports and the midamble gap test
 include eco/b0.mk
 include eco/b0_bench.mk
 include eco/b0_layout.mk
 include flow/views.mk
 include scripts/reports.mk
+include tb/midamble.mk
 
 # the kit's extra DRC rules on the final GDS of A0 and of B0, which a release run of this size leaves out (about 65 minutes each on 8 cores)
 DRC_EXTRA_CORES ?= 8
