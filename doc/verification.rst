@@ -337,7 +337,9 @@ and ``BUILD_FLAGS`` and ``RUN_FLAGS`` pass options to the tool and the runs.
 ``make xcheck`` runs the four-state check after reset and ``make
 scan-shift`` the scan shift of the placed netlist, both in the team's
 event-driven simulator; ``make xcheck-bad`` and ``make scan-shift-bad`` run
-them on a broken copy, which must fail.
+them on a broken copy, which must fail. ``make midamble-gap`` runs the
+midamble gap sweep of both grades in the same simulator, and ``make
+midamble-gap-bad`` its broken copy.
 
 Results
 =======
@@ -610,6 +612,123 @@ The routed netlist gives the same lengths. The shift leaves out capture
 cycles, resets during the shift, timing on the chain links and the lockup
 latches, which static timing covers in the ``shift`` mode, and the test
 patterns themselves.
+
+Midamble gap
+============
+
+The block specification (section Slot pairing) asks the joint detector to
+send a slot's first midamble beat at least 16 ``clk_core`` cycles after the
+``clk_fe`` edge that captures the slot's last chip. A beat that comes before
+the slot's record is in the queue finds the queue empty, and the slot is
+handled as dropped. ``tb/midamble_gap_tb.sv`` measures the least gap that
+the design needs, in both grades, through the ports of ``chest`` with the
+kit's cell and SRAM models.
+
+Trials
+------
+
+Every trial resets the core and the front end, writes the registers of job 0
+of the ``workload`` case and ``CTRL.INIT``, and waits until ``CTRL.INIT``
+reads 0. It then sends job 0's 864 chips and, straight after them, job 1's.
+The bench places ``clk_fe`` so that the edge that captures chip 863 of slot 0
+(t_last) lies k/16 of a ``clk_core`` period after a ``clk_core`` edge, for
+k = 0 to 15, and k = 0 is exact coincidence. The first midamble beat is
+taken at the first ``clk_core`` edge at or after t_last + gap periods. The
+other 47 beats and job 0's 44 decision words follow as the ports accept them,
+with ``tap_ready`` high. Each trial checks that t_last fell where it was
+placed, and that ``mid_ready`` was high at the edge of the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Checks
+   * - the bound (``+bound``, 16 by default)
+     - all 2,112 tap beats of the slot against the case's expected taps, then
+       ``SLOT_COUNT`` 1, ``DROP_COUNT`` 0 and ``STATUS`` 0 once
+       ``SLOT_ACTIVE`` has cleared
+   * - below the bound, one gap at a time, down to three gaps below the first
+       gap at which a phase fails
+     - the first two updates (96 beats), since the pairing is decided at the
+       first beat
+   * - above the bound, if a phase fails at it, up to the first gap at which
+       every phase passes
+     - the first two updates
+
+A trial whose taps are the expected ones has the slot paired with its own
+samples. One whose taps are the midamble taps has the slot dropped. The
+bench then lets the dropped slot end, reads the counters, and sends slot 1
+with job 0's midamble and decisions 40 cycles after slot 1's last chip.
+Slot 1 carries job 1's samples, so it gives job 0's expected taps exactly
+when it takes slot 0's record. Each trial prints a ``GAP`` line with its
+gap, phase and outcome, and each gap a line with its count of passing
+phases. The run prints the least gap at which every phase passes and
+``MIDAMBLE PASS`` when every phase passes at the bound. A phase that fails at
+the bound, a trial that cannot be placed or classified, a case that cannot
+be read, or a missing pass line fails ``make midamble-gap``. Below the bound
+the outcomes are reported and do not fail the run.
+
+Least gap
+---------
+
+The last chip enters the sample FIFO at the next ``clk_fe`` edge,
+t_last + T_fe. Its Gray pointer passes three synchronizer stages, the core
+captures the word a cycle later and the record enters the queue a cycle
+after that. A first beat therefore finds the record when it is taken five
+``clk_core`` cycles or more after the first ``clk_core`` edge that follows
+t_last + T_fe. T_fe is 4.56 periods in the 140 MHz part and 5.21 in the fast
+grade, which gives a least gap of 10 and 11 cycles at coincidence, and one
+cycle less at the phases where t_last + T_fe falls early enough in a period
+(k = 1 to 7 and k = 1 to 12). In RTL only the order of the edges matters,
+so these two ranges and coincidence are all the cases there are, and the
+sweep meets each of them in both grades.
+
+RTL simulation shows no metastability. A synchronizer in silicon can resolve
+a cycle late, and the Gray pointer is the one crossing on this path, so the
+least gaps become 11 and 12 cycles and the margin at the bound of 16 is 5
+cycles in the 140 MHz part and 4 in the fast grade.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - At 16
+     - Least gap, every phase
+     - Phases passing one gap lower
+   * - 140 MHz part (``base``)
+     - 7.142 ns
+     - pass, 16 of 16
+     - 10 cycles (71.4 ns)
+     - 7 of 16 at 9 (k = 1 to 7)
+   * - fast grade (``fast``)
+     - 6.25 ns
+     - pass, 16 of 16
+     - 11 cycles (68.75 ns)
+     - 12 of 16 at 10 (k = 1 to 12)
+
+Every failing trial, 57 in the 140 MHz part (gaps 9 to 6) and 52 in the fast
+grade (gaps 10 to 7), had the same outcome. The slot was answered with its
+midamble taps on all 44 updates and counted in ``DROP_COUNT``, ``STATUS``
+stayed 0, and the next slot took the late record and so ran on the previous
+slot's samples (``result=dropped``, ``next=previous_samples``). Nothing but
+``DROP_COUNT`` shows this to software.
+
+``make midamble-gap-bad`` runs the 140 MHz part on a copy of the RTL in which
+the sequencer sees a new record 8 cycles late. Every phase is dropped at 16,
+the least gap becomes 18, and the target requires a ``result=dropped`` line
+at gap 16 and the fail line. Each grade takes about 50 s in the team's
+event-driven simulator on one core, so ``make midamble-gap`` takes 106 s, or
+about 50 s under ``make -j2``, and the broken copy 25 s. Verilator gives the
+same lines for the fast grade.
+
+The test leaves out metastability, clock jitter and skew between the clock
+trees (the phase sweep covers any fixed skew), gaps between the slots of
+the sample stream, other cases and configurations, and the rule that the
+beat must come before the next slot's last chip.
 
 Covariance floor of B0
 ======================
