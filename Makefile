@@ -276,6 +276,8 @@ ci:
 	$(MAKE) GRADE=fast place || status=1; \
 	$(MAKE) GRADE=fast equivalence || status=1; \
 	$(MAKE) GRADE=fast early || status=1; \
+	$(MAKE) -j2 midamble-gap || status=1; \
+	$(MAKE) midamble-gap-bad || status=1; \
 	$(MAKE) GRADE=fast b0-src || status=1; \
 	signoff run signoff/chest_fast_b0.toml --only lock,design --out build/signoff/ci_fast_b0 || status=1; \
 	exit $$status
