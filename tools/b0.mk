@@ -35,6 +35,9 @@ b0_equivalence_bad = mkdir -p $(1) && \
 
 # layout: the ECO's stages run on the stage wrapper as A0's do
 B0_PNR_TOOL_FILES := $(PNR_TOOL_FILES) tools/b0.mk
+# the patch stage may time the start layout to place its gates, and the nets that it then changes are estimated
+# until the check stage extracts them again (STA-3192)
+PNR_ALLOW_eco_b0 := STA-3192
 
 # metal-only route of a patch: $(1) the folder, $(2) the patched DEF, $(3) the list of nets to route
 route_held = PATCHED_DEF=$(abspath $(2)) CHANGED_NETS=$(abspath $(3)) $(call run_stage,route_held,$(1),$(SDC_FUNC))
