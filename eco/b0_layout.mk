@@ -11,6 +11,9 @@ include tools/b0.mk
 # the 140 MHz part's B0
 B0_ROUTE_FIXES ?=
 B0_SITE_REACH_UM ?=
+B0_NO_LIFT ?=
+B0_DRIVER_BUFFER_UM ?=
+B0_TIGHT_NS ?=
 
 # the layout that the ECO starts from, with its synthesis netlist and chain report beside it
 ECO_START ?= $(FLOW)/final.odb
@@ -37,7 +40,7 @@ $(B0_SYNTH)/synth.key: FORCE $(B0_RTL_LIST) | $(B0_SYNTH)
 $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_cones))
 $(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
-	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM)"; } > $@.$$$$ && \
+	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM), no lift $(B0_NO_LIFT), driver buffer $(B0_DRIVER_BUFFER_UM), tight $(B0_TIGHT_NS)"; } > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def $(B0_FLOW)/layers.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_route))
@@ -71,7 +74,7 @@ $(B0_FLOW)/layers.txt: FORCE | $(B0_FLOW)
 # the patch on A0's spares, its changed nets routed with every other wire held, spliced into the patched layout
 $(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
 	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) ECO_ROUTE_FIXES=$(if $(B0_ROUTE_FIXES),$(abspath $(B0_ROUTE_FIXES))) \
-	  ECO_SITE_REACH_UM=$(B0_SITE_REACH_UM) \
+	  ECO_SITE_REACH_UM=$(B0_SITE_REACH_UM) ECO_NO_LIFT=$(B0_NO_LIFT) ECO_DRIVER_BUFFER_UM=$(B0_DRIVER_BUFFER_UM) ECO_TIGHT_NS=$(B0_TIGHT_NS) \
 	  $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
 	grep -E '^eco b0:' $(B0_FLOW)/eco_b0.log
 

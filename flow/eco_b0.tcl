@@ -98,7 +98,8 @@ foreach {name pin value} $pins {
   dict set read_by_patch $value 1
 }
 set lifted 0
-while 1 {
+set lift [expr {![info exists ::env(ECO_NO_LIFT)] || $::env(ECO_NO_LIFT) eq ""}]
+while {$lift} {
   set by_net {}
   foreach {name pin value} $moves {
     set net [[[find_inst $name] findITerm $pin] getNet]
@@ -236,9 +237,10 @@ proc beside_macros {x y old_y} {
 # each cell at the mean of its neighbours, old cells weighing four times as much as new ones: a cone then gathers
 # beside the old logic that it joins, and the long wire between two cones is driven from one place
 proc settle {rounds} {
-  global cells want linked spare_of
+  global cells want linked spare_of pinned
   for {set round 0} {$round < $rounds} {incr round} {
     dict for {name master} $cells {
+      if {[dict exists $pinned $name]} continue
       set xs {}
       set ys {}
       set count 0
@@ -269,6 +271,57 @@ proc settle {rounds} {
       }
     }
   }
+}
+# fixes of the layout, from a list: a gate placed beside the driver of an old net that it reads, a spare diode on a
+# net, or a net of A0 routed again
+set fixes {}
+set beside {}
+if {[info exists ::env(ECO_ROUTE_FIXES)] && $::env(ECO_ROUTE_FIXES) ne ""} {
+  set list [open $::env(ECO_ROUTE_FIXES)]
+  foreach line [split [string trim [read $list]] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[regexp {^beside (\S+) (\S+)$} $line -> cell name]} {
+      lappend beside $cell $name
+    } elseif {[regexp {^(diode|reroute) (\S+)$} $line -> kind name]} {
+      lappend fixes $kind $name
+    } else {
+      error "eco b0: cannot read the fix '$line'"
+    }
+  }
+  close $list
+}
+
+# with a slack bound set, a gate that reads an old net with less setup slack than the bound stands beside that net's
+# driver and takes its spare before the others: the old path then gains one gate and no wire, and the long wire goes
+# on the gate's other inputs, the lanes' write data, which have room
+set pinned {}
+if {[info exists ::env(ECO_TIGHT_NS)] && $::env(ECO_TIGHT_NS) ne ""} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
+  foreach {cell pin value} $pins {
+    if {[dict get $cells $cell] eq "sg13g2_sdfrbp_1" || [dict exists $nets $value]} continue
+    if {[[[[ord::get_db] findMaster [dict get $cells $cell]] findMTerm $pin] getIoType] ne "INPUT"} continue
+    set net [$block findNet $value]
+    if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} continue
+    set slack [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    if {$slack < $::env(ECO_TIGHT_NS) && (![dict exists $pinned $cell] || $slack < [lindex [dict get $pinned $cell] 0])} {
+      dict set pinned $cell [list $slack [center [$driver getInst]]]
+    }
+  }
+  puts "eco b0: [dict size $pinned] gates read an old net under $::env(ECO_TIGHT_NS) ns of slack and stand beside its driver"
+}
+foreach {cell name} $beside {
+  set net [$block findNet $name]
+  if {![dict exists $cells $cell] || $net eq "NULL" || [set driver [driver_of $net]] eq "" ||
+      [lsearch -exact [lmap {other pin value} $pins { expr {$other eq $cell ? $value : [continue]} }] $name] < 0} {
+    error "eco b0: $cell reads no driven old net $name"
+  }
+  dict set pinned $cell [list - [center [$driver getInst]]]
+}
+if {[llength $beside]} {
+  puts "eco b0: [expr {[llength $beside] / 2}] gates placed beside the drivers of old nets that they read"
+}
+dict for {cell entry} $pinned {
+  dict set want $cell [lindex $entry 1]
 }
 settle 200
 
@@ -307,6 +360,10 @@ proc take {name} {
   }
   set candidates [dict get $free $master]
   set site [expr {[dict exists $group_of $name] && ![dict exists $feeds_old $name] ? [dict get $group_of $name] : [register_site $name]}]
+  global pinned
+  if {[dict exists $pinned $name]} {
+    set site ""
+  }
   if {$site ne "" && $site_reach ne "" && $master ne "sg13g2_sdfrbp_1" &&
       [distance [dict get $site_anchor $site] [dict get $want $name]] > $site_reach} {
     set site ""
@@ -333,6 +390,11 @@ proc take {name} {
 }
 set order [concat [lmap {name master} $cells { expr {$master eq "sg13g2_sdfrbp_1" ? $name : [continue]} }] \
   [lmap {name master} $cells { expr {$master ne "sg13g2_sdfrbp_1" ? $name : [continue]} }]]
+# pinned gates first
+if {[dict size $pinned]} {
+  set order [concat [lmap name $order { expr {[dict exists $pinned $name] ? $name : [continue]} }] \
+    [lmap name $order { expr {[dict exists $pinned $name] ? [continue] : $name} }]]
+}
 # with a reach set, the gates of no group, which stand at the crossbar's write-back registers, take their spares before
 # the gates let go from their sites can take the crossbar's
 if {$site_reach ne ""} {
@@ -553,6 +615,8 @@ puts "eco b0: [llength $isolated] old nets keep their load, their new readers be
 
 # a long new net takes free spare buffers in series, each about 350 um on from the last towards the far loads
 set reach [expr {350 * $dbu}]
+# a buffer beside a weak driver may stand this far from it
+set driver_reach [expr {([info exists ::env(ECO_DRIVER_BUFFER_UM)] && $::env(ECO_DRIVER_BUFFER_UM) ne "" ? $::env(ECO_DRIVER_BUFFER_UM) : 120) * $dbu}]
 foreach name [concat [dict keys $nets] [dict keys $renamed] $isolated] {
   set net [$block findNet $name]
   while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
@@ -580,7 +644,7 @@ foreach name [concat [dict keys $nets] [dict keys $renamed] $isolated] {
     if {$best eq "" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       foreach inst [dict get $free sg13g2_buf_2] {
         set gap [distance [center $inst] $origin]
-        if {$gap < 120 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+        if {$gap < $driver_reach && ($best eq "" || $gap < [lindex $best 0])} {
           set best [list $gap $inst]
         }
       }
@@ -605,18 +669,6 @@ puts "eco b0: [llength $repeaters] spare buffers beside drivers and in series on
 # and the nets of A0 around a pin that the router could not reach without a short are routed again with the changed ones
 set diodes {}
 set rerouted {}
-set fixes {}
-if {[info exists ::env(ECO_ROUTE_FIXES)] && $::env(ECO_ROUTE_FIXES) ne ""} {
-  set list [open $::env(ECO_ROUTE_FIXES)]
-  foreach line [split [string trim [read $list]] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    if {![regexp {^(diode|reroute) (\S+)$} $line -> kind name]} {
-      error "eco b0: cannot read the route fix '$line'"
-    }
-    lappend fixes $kind $name
-  }
-  close $list
-}
 set free_diodes [lmap inst [$block getInsts] {
   expr {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp" ? $inst : [continue]}
 }]
@@ -649,12 +701,12 @@ foreach {kind name} $fixes {
   set best ""
   foreach inst $free_diodes {
     set gap [distance [center $inst] [center $load]]
-    if {$gap < 200 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
+    if {$gap < 400 * $dbu && ($best eq "" || $gap < [lindex $best 0])} {
       set best [list $gap $inst]
     }
   }
   if {$best eq ""} {
-    error "eco b0: no free spare diode within 200 um of [$load getName] on $name"
+    error "eco b0: no free spare diode within 400 um of [$load getName] on $name"
   }
   set diode [lindex $best 1]
   set free_diodes [lsearch -all -inline -not -exact $free_diodes $diode]

@@ -72,5 +72,24 @@ puts $report ""
 dict for {group slack} $by_group {
   puts $report [format "worst %-44s %8.3f" $group $slack]
 }
+
+# the floor's own paths: from the real half of each lane's write data and, in B0, from its diagonal flag
+set starts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {([regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_data\\?\[(\d+)\\?\]} $name -> bit] && $bit < 16) ||
+      [regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_diag} $name]} {
+    lappend starts [sta::find_pin "$name/CLK"]
+  }
+}
+if {[llength $starts] < 32} {
+  puts stderr "floor slack: [llength $starts] of the lanes' 32 write data registers found"
+  exit 1
+}
+set path [find_timing_paths -from $starts -path_delay max -group_path_count 1]
+set floor [get_property $path slack]
+puts $report [format "floor paths from %d registers: worst %.3f ns, from %s to %s" [llength $starts] $floor \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 close $report
-puts [format "floor slack: %d changed inputs, worst setup slack %.3f ns at the slow corner" [llength $endpoints] $worst]
+puts [format "floor slack: %d changed inputs, worst setup slack %.3f ns at the slow corner; floor paths %.3f ns" \
+  [llength $endpoints] $worst $floor]
