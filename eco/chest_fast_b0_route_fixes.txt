@@ -11,14 +11,14 @@ diode eco_b0_repeat_60
 diode eco_b0_repeat_68
 # a short on Metal3 at (673.3, 1113.7) um between the two new nets into the A0 buffers max_length19516 and
 # max_length19518, which stand side by side: the nets of A0 with Metal2 or Metal3 within a few um are routed again,
-# but for the lanes' multiplier operands, whose paths have no slack to spare
+# but for the lanes' multiplier operands, whose paths have no slack to spare, and net4715, whose driver then had
+# 325 fF against the 300 fF limit
 reroute _017687_
 reroute _024950_
 reroute _031102_
 reroute u_core.u_covmem.u_ram5.a_rdata\[8\]
 reroute u_core.u_samplebuf.read_pending\[0\]
 reroute net4275
-reroute net4715
 reroute net7271
 reroute net7611
 reroute net12148

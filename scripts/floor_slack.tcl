@@ -77,9 +77,18 @@ dict for {group slack} $by_group {
 set starts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {([regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_data\\?\[(\d+)\\?\]} $name -> bit] && $bit < 16) ||
-      [regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_diag} $name]} {
+  if {[regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_data\\?\[(\d+)\\?\]} $name -> bit] && $bit < 16} {
     lappend starts [sta::find_pin "$name/CLK"]
+  }
+}
+# B0's diagonal flags stand on spare flip-flops whose output nets carry the registers' names
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^u_core\.g_lane\\?\[[01]\\?\]\.u_lane\.cp_wr_diag$} [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend starts [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+      }
+    }
   }
 }
 if {[llength $starts] < 32} {
