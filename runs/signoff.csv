@@ -46,3 +46,19 @@ chest_fast,setup_slack_ns,0.37597
 chest_fast,synth_cells,62829
 chest_fast,timed_endpoints,50530
 chest_fast,wire_length_um,5.05391e+06
+chest_fast_b0,bench_slot_cycles,37026
+chest_fast_b0,bench_update_latency_cycles,991
+chest_fast_b0,cell_area_um2,1.41892e+06
+chest_fast_b0,core_area_um2,4.44159e+06
+chest_fast_b0,die_area_um2,4.53535e+06
+chest_fast_b0,excepted_endpoints,532
+chest_fast_b0,exceptions,14
+chest_fast_b0,hold_slack_ns,0.089635
+chest_fast_b0,max_delays_ns,6
+chest_fast_b0,multicycles,3
+chest_fast_b0,period_ns,6.25
+chest_fast_b0,power_mw,99.9752
+chest_fast_b0,setup_slack_ns,-1.23236
+chest_fast_b0,synth_cells,62818
+chest_fast_b0,timed_endpoints,50550
+chest_fast_b0,wire_length_um,5.15219e+06
