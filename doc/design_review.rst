@@ -468,3 +468,70 @@ footprint, was built.
        6.0 ns.
      - The fast grade's early run in CI; the release run's comparison of
        the 140 MHz part's final DEFs with release 1.2's.
+
+Release 1.4
+===========
+
+The plan for the fast grade's B0 was reviewed once against the requirements
+and the whole plan before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covering test or run
+   * - R23
+     - The plan set the fast grade's write data slack (3.48 ns) beside
+       figures of the 140 MHz part without saying whether release 1.3 had
+       added a register there. If it had, a patch written against the
+       140 MHz RTL could place the floor's cone in front of that register,
+       or miss the grade's own branch and leave its lanes without a floor.
+       Release 1.3 built no cut and no RTL reads a grade define, and the
+       extra slack comes from synthesis and repair at 6.25 ns.
+     - low
+     - The fast grade's RTL is A0's, so the patch applies unchanged, and the
+       slack of every input that B0 changes is read on ``fast_2`` before
+       the mapping. The grade's unread define was removed.
+     - The fast B0's two equivalence jobs with their broken copies; its
+       testbench's floor runs at 6.25 ns, whose jobs set k from 0
+       (``saturate``) through 6 (``overrun``) to 15 (``corners``);
+       ``make GRADE=fast b0-floor-slack-start``
+       (floor paths +3.424 ns, changed inputs +0.727 ns at the worst).
+   * - R24
+     - The fast grade's sites were sized at twice the 140 MHz census, and a
+       census taken at 6.25 ns can shift the mix of types. A spare from a
+       grid group about 200 um away costs a size-1 gate 0.3 to 0.5 ns, most
+       of the 0.57 ns that the floor's paths were expected to keep.
+       Counting a site under twice the census as a miss of ``fast_2`` would
+       mark a released part as not signed off for a margin that is no
+       limit.
+     - medium
+     - ``make b0-sites`` with the fast census before the mapping, its table
+       kept as a record (``make GRADE=fast b0-sites-record``); functions
+       remapped onto the types that a lane's site holds where it runs
+       short; farther spares only on paths with that slack.
+     - The fast B0's whole sign-off run (floor paths at the slow corner);
+       the site table in the run record. The census on ``fast_2`` took 262
+       gates against 190 on ``full_17``. Every floor site holds its group's
+       need of every type, eight site and type pairs less than twice, and
+       18 NAND gates in front of the write-back registers belong to no
+       floor site.
+   * - R25
+     - The specification's midamble bound of 16 ``clk_core`` cycles is
+       114.3 ns at 140 MHz but 100.0 ns at 160 MHz, while the last chip
+       crosses the sample FIFO in ``clk_fe`` time, and no test sent the
+       beat sooner than 40 cycles. Shipping a failing directed test as a
+       listed miss would keep every part it runs on from sign-off, although
+       the requirements set no such bound.
+     - medium
+     - A directed test before any layout work, on both grades' RTL, in 16
+       phases of ``clk_fe`` against ``clk_core`` and below the bound; a
+       grade that failed at 16 would have kept its failing run and had its
+       bound corrected in the specification.
+     - ``make midamble-gap`` in CI, with ``make midamble-gap-bad``. Both
+       grades pass at 16 in every phase; the least gaps are 10 and 11
+       cycles, so no correction was needed.

@@ -490,7 +490,7 @@ A0, so the top can place either part in the same footprint, and the
 footprint check against release 1.0's views passes for its views (``make
 footprint-fast``). Its RTL is that of the 140 MHz part. It is synthesized
 and laid out for its own period, so its netlist, spare cells and timing
-views differ from A0's. B0 has no fast grade in release 1.3.
+views differ from A0's. Its B0, ``chest_fast_b0``, is described below.
 
 The port budgets keep their values in ns: the joint detector's inputs and
 outputs 2.9 ns, ``done_irq`` 3.6 ns, the AHB-Lite and sample ports as for
@@ -580,5 +580,26 @@ Power at the testbench's workload is 99.53 mW at the typical corner
 spare cells, 1,010 of them in A0's eight floor sites and the rest in a grid
 of 72 groups. The real half of the lanes' write data keeps 3.48 ns of setup
 slack at the slow corner, more than the 3.0 ns of room that A0's layout
-keeps there for B0's covariance floor. A metal-only change of the fast
-grade has not been built.
+keeps there for B0's covariance floor.
+
+B0 of the 160 MHz grade
+-----------------------
+
+``chest_fast_b0`` adds the covariance floor to the fast grade by the same
+change of the metal and via masks as B0 at 140 MHz, on the fast A0's
+spares. Its registers, including ``FLOOR_K`` and ``FLOOR_EN`` in
+``KALMAN_CFG``, are those of B0 above. Its cells, places, clock tree,
+ports, pins, outline, power grid and TopMetal1 and TopMetal2 wires are
+those of the fast A0, so its abstract LEF and pin order (``views/fast_b0``,
+written by ``make GRADE=fast views-update-fast-b0``) equal the fast A0's
+but for their first comment line, and its insertion delays are the fast
+A0's above. Its timing views differ from the fast A0's in small amounts
+where rerouted nets changed the load on port paths. Power at the
+testbench's workload is 99.98 mW at the typical corner.
+
+The fast B0 is not signed off: setup at the slow corner misses by
+-1.232 ns on 8 paths into the write-back registers of covariance SRAMs 0
+and 1 inside the block, whose worst path needs 7.48 ns at that corner. It
+does not meet the 160 MHz grade's period, and the pending list of the
+sign-off configuration holds the miss. The block's ports are not on these
+paths.

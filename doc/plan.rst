@@ -270,6 +270,16 @@ stored once it arrives at least three ``clk_fe`` cycles after ``fe_rst_n``
 rises, or two ``clk_core`` and three ``clk_fe`` cycles after ``core_rst_n``
 rises.
 
+The bound holds in both grades with margin. The last chip is written to the
+sample FIFO at the next ``clk_fe`` edge, its write pointer passes three
+synchronizer stages, and the slot's record enters the queue two cycles
+later, so the record is ready 10 cycles after that edge in the 140 MHz part
+and 11 in the 160 MHz grade, at the worst phase of ``clk_fe`` against
+``clk_core``. A synchronizer that resolves late adds one cycle. A first beat
+sent before the record is ready finds the queue empty: the slot is handled
+as dropped and counted in ``DROP_COUNT``, and the next midamble sequence is
+paired with the late record, that is, with the previous slot's samples.
+
 With no active vector a slot sends no tap beats. Its end, which sets
 ``SLOT_DONE`` and returns ``mid_ready``, is then the end of its last update.
 
@@ -401,10 +411,9 @@ Speed grades
 The block is delivered in two speed grades with one footprint. The 140 MHz
 part (``chest``) and the 160 MHz grade (``chest_fast``) have the same RTL,
 registers, ports, memories and modes, and the same outline, pin places and
-power grid. The fast grade is synthesized and laid out for its own period.
-It is selected by the define ``CHEST_FAST``, which the RTL of release 1.3
-does not read, since the fast grade met its period without a change of the
-RTL. Every cycle count of this specification, the latencies and the ready
+power grid. The fast grade is synthesized and laid out for its own period,
+and it is selected by its constraints and configuration alone, since it met
+its period without a change of the RTL. Every cycle count of this specification, the latencies and the ready
 timing at the ports included, therefore holds for both grades. Times scale
 with the period. The longest update latency allowed, 1,200 cycles, is
 8.57 us in the 140 MHz part and 7.5 us in the fast grade.

@@ -954,8 +954,8 @@ The 160 MHz grade
 
 The fast grade has the 140 MHz part's RTL, so its testbench, cases, mutants
 and coverage are those above. Sign-off runs them again from
-``design_fast.json``, which compiles the RTL with the define ``CHEST_FAST``
-and drives ``clk_core`` at 6.25 ns (``+period_ns=6.25``). In the whole run
+``design_fast.json``, which drives ``clk_core`` at 6.25 ns
+(``+period_ns=6.25``). In the whole run
 ``fast_2`` all twelve runs pass, with 37,026 slot cycles and an update
 latency of 991 cycles; 28 of 30 mutants and 15 of 20 control mutants are
 caught, as for A0; line and branch coverage are 100%; and the gate-level

@@ -12,10 +12,11 @@ the layout of placement 3, ``route_01.png``, ``route_03.png`` and
 ``route_04.png`` the routed layouts of routes 1, 3 and 4,
 ``release_11.png`` and ``release_12.png`` those of releases 1.1 and 1.2,
 ``release_13.png`` that of release 1.3's 160 MHz grade,
+``release_14.png`` that of release 1.4's B0 of the 160 MHz grade,
 ``release_12_spares.png`` release 1.2's spare cells, and the
 ``_congestion.png`` files the congestion maps of their global routing.
-``signoff.csv`` holds, for A0 (``chest``), B0 (``chest_b0``) and the 160 MHz
-grade (``chest_fast``), the figures of the last whole sign-off run that
+``signoff.csv`` holds, for A0 (``chest``), B0 (``chest_b0``), the 160 MHz
+grade (``chest_fast``) and its B0 (``chest_fast_b0``), the figures of the last whole sign-off run that
 recorded them.
 
 The netlist of placement 4 has 66,116 standard cells of 1,053,986 um2 at
@@ -86,3 +87,9 @@ the 16 SRAMs.
        6.25 ns places inside the bound for RTL cuts, so no cut is built;
        delay cells before ``fe_rst_n``'s reset pins; SIGNOFF PASS at
        99.53 mW
+   * - ``release_14.rst``
+     - release 1.4: the midamble gap test passes at 16 cycles on both
+       grades; B0 of the 160 MHz grade by metal only on ``fast_2``, whose
+       floor cone sits on the crossbar's write-back paths with under 1 ns
+       of slack; six placements of the ECO, the best -1.232 ns at sign-off,
+       SIGNOFF OPEN with the miss on the pending list
