@@ -28,7 +28,7 @@ SETUP := flow/setup.tcl
 CLOCK_GATING_EXCEPTIONS := constraints/clock_gating_exceptions.txt
 
 .PHONY: all synth floorplan scan_swap pdn spares place picture equivalence early check-floorplan check-floorplan-final check-floorplan-bad check-floorplan-final-bad xcheck xcheck-bad scan-shift scan-shift-bad ci clean FORCE
-.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra drc-extra-fast
+.PHONY: cts global_route route eco gds clocks pictures feed-points signoff signoff-timing drc-extra drc-extra-fast drc-extra-fast-b0
 .DELETE_ON_ERROR:
 
 all: place
@@ -301,6 +301,9 @@ drc-extra: $(FLOW)/final.gds $(B0_FLOW)/final.gds
 drc-extra-fast:
 	test -s build/fast/flow/final.gds
 	signoff run signoff/chest_fast_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_fast
+drc-extra-fast-b0:
+	test -s build/fast_b0/flow/final.gds
+	signoff run signoff/chest_fast_b0_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_fast_b0
 
 # the released final DEFs that later releases rebuild byte for byte: full_17 (A0), full_b0_6 (B0) and fast_2 (the
 # 160 MHz grade's A0); for each, a copy of the three with that DEF's first placement moved by one database unit must

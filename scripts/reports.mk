@@ -73,7 +73,7 @@ gate-report: | $(REPORTS)
 # single-threaded, about 17 minutes a revision; the deck is written to build/, never kept here
 ANTENNA := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-.PHONY: antenna-strict antenna-strict-a0 antenna-strict-b0 antenna-strict-fast antenna-strict-bad
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-b0 antenna-strict-fast antenna-strict-fast-b0 antenna-strict-bad
 
 $(ANTENNA):
 	mkdir -p $@
@@ -102,6 +102,10 @@ antenna-strict-fast: $(ANTENNA)/strict.drc
 	test -s $(FAST_LAYOUT)/final.gds
 	$(call antenna_run,$(FAST_LAYOUT)/final.gds,chest,fast)
 	python3 scripts/antenna_markers.py $(ANTENNA)/fast.lyrdb
+antenna-strict-fast-b0: $(ANTENNA)/strict.drc
+	test -s $(FAST_B0_LAYOUT)/final.gds
+	$(call antenna_run,$(FAST_B0_LAYOUT)/final.gds,chest,fast_b0)
+	python3 scripts/antenna_markers.py $(ANTENNA)/fast_b0.lyrdb
 
 # an inverter whose input is a long Metal1 strip with no diode, which the check must report
 antenna-strict-bad: $(ANTENNA)/strict.drc
