@@ -379,6 +379,58 @@ names 73 points that differ), scan shift through the twelve chains (950 to
 that fails sign-off's ``base_layers``, and the footprint of
 ``views/fast_b0`` against release 1.0's B0 views.
 
-Not run or not judged: the kit's extra DRC rules and the stricter antenna
-deck on the fast B0's GDS, the density rules, and ``test_mode`` at 1 in the
+The fast A0's two worst paths are not part of the change. The core reset's
+recovery at the grid spare flip-flop ``spare_grid4_sdfrbp_1_1`` reads
++0.385 ns in ``fast_b0_2`` (+0.376 ns in ``fast_2``): the reset tree and the
+grid spares are untouched, and B0's flip-flops come from the floor sites.
+The sample buffer's ``write_macro`` into the sample SRAMs' ``A_MEN`` is
+neither a changed net nor a changed input. One net of the sample buffer,
+``read_pending[0]``, was routed again around the short, on another path,
+and a timing of the ``A_MEN`` paths with each run's slow-corner
+parasitics, outside sign-off's settings, gives +0.468 ns for B0 against
++0.440 ns for ``fast_2``.
+
+Outside the release run, the kit's extra DRC rules (``make
+drc-extra-fast-b0``, 2,604 s on six cores) pass on the fast B0's GDS, and
+the stricter antenna deck (``make antenna-strict-fast-b0``) reports 0
+markers in 31 rules.
+
+Not run or not judged: the density rules, and ``test_mode`` at 1 in the
 equivalence proofs. The midamble test sees no synchronizer metastability.
+
+Release run
+===========
+
+Release 1.4 is commit f65df4a. A fresh clone of it beside the project's
+other folders, with an empty build folder, ran ``make signoff`` for 6,515 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``--release`` run
+     - Final DEF
+   * - ``chest``
+     - SIGNOFF PASS, 31 passed
+     - ``full_17``'s (50338dd1...)
+   * - ``chest_b0``
+     - SIGNOFF PASS, 32 passed
+     - ``full_b0_6``'s (538203a9...)
+   * - ``chest_fast``
+     - SIGNOFF PASS, 31 passed
+     - ``fast_2``'s (a6da005c...)
+   * - ``chest_fast_b0``
+     - SIGNOFF FAIL, 31 passed, ``slack`` failed (-1.232 ns)
+     - ``fast_b0_2``'s (8aaee824...)
+
+A release run allows nothing open, so the fast B0's pending item fails it
+there, and ``make signoff`` exited non-zero for that alone. Every project
+check passed: scan shift, four-state checks (with the broken copies), clock
+reports, floorplan checks, footprints of all four view sets, the B0
+equivalence jobs of both grades (the broken copies named the differing
+points and failed), the frozen and base-layer copies, the site check and
+its raised census at 140 MHz, the site record and both floor slack
+reports of the fast B0, and the comparison of the three released DEFs,
+each of whose broken copies failed on its own DEF alone. CI passed from a
+fresh clone with an empty HOME at f65df4a in 913 s.
+
