@@ -13,6 +13,7 @@ B0 := build/fast_b0
 B0_SIGNOFF_CONFIG := signoff/chest_fast_b0.toml
 B0_ROUTE_FIXES := eco/chest_fast_b0_route_fixes.txt
 B0_DRIVER_BUFFER_UM := 250
+B0_CONES_INVERTERS := 1
 else ifneq ($(GRADE),)
 $(error GRADE is fast or left unset)
 endif

@@ -14,6 +14,8 @@ B0_SITE_REACH_UM ?=
 B0_NO_LIFT ?=
 B0_DRIVER_BUFFER_UM ?=
 B0_TIGHT_NS ?=
+# the census walks through A0's inverter pairs to the logic loads behind them (the fast grade's; see scripts/eco_cones.py)
+B0_CONES_INVERTERS ?=
 
 # the layout that the ECO starts from, with its synthesis netlist and chain report beside it
 ECO_START ?= $(FLOW)/final.odb
@@ -38,7 +40,8 @@ stage_key = sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; e
 $(B0_SYNTH)/synth.key: FORCE $(B0_RTL_LIST) | $(B0_SYNTH)
 	@$(call stage_key,$(KEY_b0_synth))
 $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
-	@$(call stage_key,$(KEY_b0_cones))
+	@{ sha256sum $(KEY_b0_cones) && if [ -n "$(B0_CONES_INVERTERS)" ]; then echo "through inverters"; fi; } > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
 	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM), no lift $(B0_NO_LIFT), driver buffer $(B0_DRIVER_BUFFER_UM), tight $(B0_TIGHT_NS)"; } > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
@@ -60,7 +63,7 @@ $(B0_SYNTH)/synth.v: $(B0_SYNTH)/synth.key
 
 # the logic that differs between the two netlists, as cells and connections for the layout
 $(B0_FLOW)/cones.txt: $(B0_FLOW)/cones.key
-	taskset -c $(CPUS) python3 scripts/eco_cones.py $(ECO_START_DIR)/synth.v $(B0_SYNTH)/synth.v $(ECO_START_DIR)/final.v \
+	ECO_CONES_INVERTERS=$(B0_CONES_INVERTERS) taskset -c $(CPUS) python3 scripts/eco_cones.py $(ECO_START_DIR)/synth.v $(B0_SYNTH)/synth.v $(ECO_START_DIR)/final.v \
 	  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) > $(B0_FLOW)/cones.log 2>&1 || { tail -20 $(B0_FLOW)/cones.log; false; }
 	grep '^cones:' $(B0_FLOW)/cones.log

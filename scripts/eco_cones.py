@@ -672,16 +672,38 @@ def main():
     # the layout's logic behind that output is kept and its input pins move to the new net
     old_support = support_of(old, {})
 
-    def tree_loads(net):
-        """Input pins on a layout net and on the buffers behind it, with scan and clock pins left out."""
-        found = []
-        stack = [net]
+    # with ECO_CONES_INVERTERS set, the walk also passes a pair of inverters that A0's repair laid as a buffer, where
+    # every reader behind the inverter takes the register's own polarity; a scan data pin behind the pair then stays
+    # on A0's net while the logic loads move (release 1.4, the fast grade)
+    through_inverters = bool(os.environ.get("ECO_CONES_INVERTERS"))
+
+    def even_behind(net, inverted):
+        """Whether every reader behind a net, through buffers and inverters, takes the register's polarity."""
+        stack = [(net, inverted)]
         while stack:
-            top = stack.pop()
+            top, odd = stack.pop()
             for cell, pin in layout.loads[top]:
                 master, pins = layout.cells[cell]
                 if is_buffer(master):
-                    stack.append(pins["X"])
+                    stack.append((pins["X"], odd))
+                elif is_inverter(master):
+                    stack.append((pins["Y"], not odd))
+                elif (not is_state(master) or (cell, pin) in layout_sinks) and odd:
+                    return False
+        return True
+
+    def tree_loads(net):
+        """Input pins on a layout net and on the buffers behind it, with scan and clock pins left out."""
+        found = []
+        stack = [(net, False)]
+        while stack:
+            top, odd = stack.pop()
+            for cell, pin in layout.loads[top]:
+                master, pins = layout.cells[cell]
+                if is_buffer(master):
+                    stack.append((pins["X"], odd))
+                elif through_inverters and is_inverter(master) and even_behind(pins["Y"], not odd):
+                    stack.append((pins["Y"], not odd))
                 elif not is_state(master) or (cell, pin) in layout_sinks:
                     found.append((cell, pin))
         return found
