@@ -53,12 +53,12 @@ chest_fast_b0,core_area_um2,4.44159e+06
 chest_fast_b0,die_area_um2,4.53535e+06
 chest_fast_b0,excepted_endpoints,532
 chest_fast_b0,exceptions,14
-chest_fast_b0,hold_slack_ns,0.089635
+chest_fast_b0,hold_slack_ns,0.087461
 chest_fast_b0,max_delays_ns,6
 chest_fast_b0,multicycles,3
 chest_fast_b0,period_ns,6.25
-chest_fast_b0,power_mw,99.9752
-chest_fast_b0,setup_slack_ns,-1.23236
+chest_fast_b0,power_mw,99.7692
+chest_fast_b0,setup_slack_ns,0.216441
 chest_fast_b0,synth_cells,62818
 chest_fast_b0,timed_endpoints,50550
-chest_fast_b0,wire_length_um,5.15219e+06
+chest_fast_b0,wire_length_um,5.09292e+06
