@@ -515,11 +515,13 @@ and the whole plan before work on it began.
        remapped onto the types that a lane's site holds where it runs
        short; farther spares only on paths with that slack.
      - The fast B0's whole sign-off run (floor paths at the slow corner);
-       the site table in the run record. The census on ``fast_2`` took 262
-       gates against 190 on ``full_17``. Every floor site holds its group's
-       need of every type, eight site and type pairs less than twice, and
-       18 NAND gates in front of the write-back registers belong to no
-       floor site.
+       the site table in the run record. The first census on ``fast_2``
+       took 262 gates, 18 of them in front of the write-back registers with
+       no floor site, since ``fast_2``'s inverter pairs hid three bits'
+       loads; walked through those pairs it takes 181 gates (190 on
+       ``full_17``). Every floor site holds its group's need of every type,
+       three site and type pairs less than twice. Sign-off run
+       ``fast_b0_4`` passes, with the floor paths at +0.433 ns.
    * - R25
      - The specification's midamble bound of 16 ``clk_core`` cycles is
        114.3 ns at 140 MHz but 100.0 ns at 160 MHz, while the last chip

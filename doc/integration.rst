@@ -593,13 +593,14 @@ ports, pins, outline, power grid and TopMetal1 and TopMetal2 wires are
 those of the fast A0, so its abstract LEF and pin order (``views/fast_b0``,
 written by ``make GRADE=fast views-update-fast-b0``) equal the fast A0's
 but for their first comment line, and its insertion delays are the fast
-A0's above. Its timing views differ from the fast A0's in small amounts
-where rerouted nets changed the load on port paths. Power at the
-testbench's workload is 99.98 mW at the typical corner.
+A0's above. Its timing views differ from the fast A0's where rerouted
+nets changed the load on port paths, by up to 0.10 ns in a port arc
+(``hrdata[15]`` at the typical corner). The slow
+view's ``minimum_period`` of ``clk_core`` is 6.245 ns (5.970 ns in the fast
+A0's): the view's own timing of the block's internal paths, which reads
+about 0.2 ns more than sign-off does, against the grade's 6.25 ns. Power at
+the testbench's workload is 99.77 mW at the typical corner.
 
-The fast B0 is not signed off: setup at the slow corner misses by
--1.232 ns on 8 paths into the write-back registers of covariance SRAMs 0
-and 1 inside the block, whose worst path needs 7.48 ns at that corner. It
-does not meet the 160 MHz grade's period, and the pending list of the
-sign-off configuration holds the miss. The block's ports are not on these
-paths.
+The fast B0 meets the 160 MHz grade's period: its sign-off run
+``fast_b0_4`` reads +0.216 ns of setup at the slow corner and +0.087 ns of
+hold at the fast corner. Its port timing is that of its views above.

@@ -59,12 +59,31 @@ Census and sites on fast_2
 The ECO scripts of release 1.2 run with the grade as a make variable
 (``make GRADE=fast``, folder ``build/fast_b0``). The patch in ``eco/``
 applied unchanged to the fast grade's sources, since they are A0's, and the
-patched RTL was synthesized at 6.25 ns. The cone census, taken again on
-``fast_2``, found 101 changed inputs, 12 new registers and 179 new gates
-(139 on ``full_17``), mapped onto the spare types as 262 gates (190 on
-``full_17``).
+patched RTL was synthesized at 6.25 ns.
 
-.. list-table:: Census on ``fast_2`` (262 gates), mapped for delay with ``a21oi_1``
+The first census on ``fast_2`` found 101 changed inputs, 12 new registers
+and 179 new gates (139 on ``full_17``), mapped as 262 gates. It copied the
+whole write cones of bits 4, 12 and 14 of the covariance crossbar, for all
+six SRAMs, onto spares at the lanes' site, selects included, where every
+other bit kept A0's crossbar logic and moved only its readers of the
+lane's write word onto the floored word. The cause lay in ``fast_2``'s
+repair: it drives those bits of the lanes' write registers through a pair
+of inverters, and a scan data pin hangs on the pair, so the census, which
+walked through buffers alone, found the first inverter as the only load
+and kept it for the scan chain; the other lane's loads of that bit then
+gave the crossbar the wrong function and were dropped too. ``full_17`` has
+buffers there.
+
+With ``B0_CONES_INVERTERS = 1`` (the fast grade's make setting), the
+census walks through such an inverter pair to the logic loads behind it,
+where every one of them takes the register's own polarity; the scan data
+pin stays on A0's net. The census then finds 101 changed inputs, 12 new
+registers and 139 new gates (30 of them in front of old inputs) with 192
+old loads moved, as on ``full_17``, mapped as 181 gates, none of them
+without a group. Unset, the census is that of release 1.2: the 140 MHz
+part's census file is byte for byte the same with the new script.
+
+.. list-table:: Census on ``fast_2`` (181 gates), mapped for delay with ``a21oi_1``
    :header-rows: 1
 
    * - Cell
@@ -72,35 +91,29 @@ patched RTL was synthesized at 6.25 ns. The cone census, taken again on
      - Lane 1
      - Register file
      - Sequencer
-     - No group
    * - ``inv_1``
-     - 13
-     - 11
+     - 4
+     - 8
      - 0
-     - 14
-     - 0
+     - 7
    * - ``nand2_1``
-     - 17
-     - 28
+     - 6
+     - 14
      - 25
-     - 5
-     - 18
+     - 16
    * - ``nor2_1``
-     - 11
-     - 15
-     - 0
-     - 17
-     - 0
-   * - ``a21oi_1``
-     - 23
-     - 19
-     - 5
+     - 7
      - 10
      - 0
+     - 19
+   * - ``a21oi_1``
+     - 13
+     - 12
+     - 5
+     - 4
    * - ``mux2_1``
-     - 16
      - 15
-     - 0
+     - 16
      - 0
      - 0
    * - ``sdfrbp_1``
@@ -108,15 +121,13 @@ patched RTL was synthesized at 6.25 ns. The cone census, taken again on
      - 1
      - 5
      - 5
-     - 0
 
 ``make GRADE=fast b0-sites-record`` holds each floor site against twice this
-census. Every site holds its group's need of every type, but eight site and
-type pairs hold less than twice, and the 18 NAND gates of no group, which
-stand in front of the crossbar's write-back registers, have no floor site
-(the ECO takes them from the crossbar sites and the grid). The sites of
-``fast_2`` were sized for the 140 MHz census, and twice the census is no
-limit of the released A0, so this is recorded and not a miss.
+census. Every site holds its group's need of every type, and three site and
+type pairs hold less than twice (the first census had eight, and 18 gates
+of no group). The sites of ``fast_2`` were sized for the 140 MHz census,
+and twice the census is no limit of the released A0, so this is recorded
+and not a miss.
 
 .. list-table:: Floor sites under twice the census on ``fast_2``
    :header-rows: 1
@@ -125,18 +136,14 @@ limit of the released A0, so this is recorded and not a miss.
      - Cell
      - Need
      - Holds
-   * - lane 0
-     - ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``mux2_1``
-     - 13, 17, 11, 23, 16
-     - 20, 20, 20, 40, 30
    * - lane 1
-     - ``inv_1``, ``nand2_1``
-     - 11, 28
-     - 20, 28
+     - ``mux2_1``
+     - 16
+     - 30
    * - slot copy
-     - ``nor2_1``
-     - 17
-     - 24
+     - ``nand2_1``, ``nor2_1``
+     - 16, 19
+     - 30, 24
 
 No lane site lacks a type that its cones need, so no function was remapped.
 
@@ -149,8 +156,10 @@ floor's own paths, from the real half of the lanes' write data, have
 +3.424 ns. The write-back registers of the crossbar have far less on their
 other paths: +0.727 ns (SRAM 0) and +0.773 ns (SRAM 1) from the init
 command's entry counter, +1.015 and +1.127 ns (SRAMs 4 and 5) from the
-lanes' read-macro selects, and +1.55 ns for SRAMs 2 and 3. B0 puts spare
-gates in front of those registers, so these paths carry the change too.
+lanes' read-macro selects, and +1.55 ns for SRAMs 2 and 3. The first
+census rebuilt the selects of three bits of every SRAM on spares, so those
+paths carried the change; with the census through inverter pairs they keep
+A0's gates, and only the floored word reaches the crossbar later.
 
 The ECO
 =======
@@ -160,15 +169,18 @@ final layout (``flow/eco_b0.tcl``, ``flow/route_held.tcl`` with
 ``scripts/def_splice.py``, ``flow/eco_b0_check.tcl``). The settings that
 the fast grade adds are make variables of ``eco/b0_layout.mk``, unset for
 the 140 MHz part, whose B0 rebuilt ``full_b0_6``'s final DEF byte for byte
-with the new script:
+with the new scripts:
 
+* ``B0_CONES_INVERTERS = 1``: the census through A0's inverter pairs
+  (above).
 * ``B0_DRIVER_BUFFER_UM = 250``: a weak gate that drives a long new net
   takes a spare buffer up to 250 um away (120 um at 140 MHz).
-* ``B0_ROUTE_FIXES = eco/chest_fast_b0_route_fixes.txt``: one gate placed
-  beside the driver of the crossbar select that it reads, four spare diodes
-  on new nets that the held route left over the antenna limit, and ten A0
-  nets routed again around a pin that the router could not reach without a
-  short.
+* ``B0_ROUTE_FIXES = eco/chest_fast_b0_route_fixes.txt``: one spare diode
+  on a new net that the held route left over the antenna limit, and ten A0
+  nets routed again, where the held route of the patch alone left a
+  spacing fault on Metal4 and two shorts on Metal3 (the same place,
+  between the new nets into the A0 buffers ``max_length19516`` and
+  ``max_length19518``, as in the first census's layouts).
 
 .. list-table:: Spares used on ``fast_2``
    :header-rows: 1
@@ -179,54 +191,55 @@ with the new script:
      - Farthest (um)
    * - ``sdfrbp_1``
      - 12
-     - 26.7
-     - 51.1
+     - 30.9
+     - 44.5
    * - ``inv_1``
-     - 38
-     - 46.3
-     - 503.2
+     - 19
+     - 33.3
+     - 92.9
    * - ``nand2_1``
-     - 93
-     - 22.7
-     - 307.3
-   * - ``nor2_1``
-     - 43
+     - 61
      - 12.7
-     - 170.5
+     - 416.4
+   * - ``nor2_1``
+     - 36
+     - 27.8
+     - 98.2
    * - ``a21oi_1``
-     - 57
-     - 13.7
-     - 409.2
+     - 34
+     - 61.1
+     - 367.4
    * - ``mux2_1``
      - 31
-     - 77.2
-     - 200.4
-   * - ``buf_2``, beside drivers of old nets that gained loads (46) and on
+     - 70.1
+     - 194.5
+   * - ``buf_2``, beside drivers of old nets that gained loads (31) and on
        long new nets
-     - 75
+     - 41
      -
      -
-   * - ``antennanp``, on listed nets (10.7 to 318.5 um from the load)
-     - 4
+   * - ``antennanp``, on a listed net (55.7 um from its farthest load)
+     - 1
      -
      -
 
-In all 353 of the 2,090 spares are used (243 in B0 at 140 MHz). 173 old
-loads were lifted onto A0's buffer chains and 69 moved. The held route
-routed 595 nets (537 with wire, 58 kept their driver alone, such as tie
+In all 235 of the 2,090 spares are used (243 in B0 at 140 MHz). 193 old
+loads were lifted onto A0's buffer chains and 66 moved. The held route
+routed 421 nets (399 with wire, 22 kept their driver alone, such as tie
 nets whose spares were used) with every other net held, with no router or
-antenna violation: 122,744 um of wire (Metal2 13,618, Metal3 30,626,
-Metal4 24,542, Metal5 53,958) and 6,903 vias. The masks that change are
-Metal1 to Metal5 and their vias; TopMetal1 and TopMetal2 are ``fast_2``'s.
-No cell is added, moved, removed or resized.
+antenna violation: 60,937 um of wire (Metal2 7,522, Metal3 17,766, Metal4
+11,548, Metal5 24,100) and 4,234 vias. The masks that change are Metal1 to
+Metal5 and their vias; TopMetal1 and TopMetal2 are ``fast_2``'s. No cell is
+added, moved, removed or resized.
 
 Timing of B0
 ============
 
-Every variant below was built from the same census and mapping and timed
-at the ECO's check stage, with the flow's nominal extraction at the slow
-corner. Trials ran with 7 or 8 router threads; the released layout was
-built with 8, as ``make`` builds it, and rebuilt byte for byte.
+Every layout below was timed at the ECO's check stage, with the flow's
+nominal extraction at the slow corner. The first nine rows are built from
+the first census; the last from the census through inverter pairs. Trials
+ran with 7 or 8 router threads; the released layout was built with 8, as
+``make`` builds it, and rebuilt byte for byte.
 
 .. list-table:: Setup at the check stage (worst and total), by variant
    :header-rows: 1
@@ -292,108 +305,118 @@ built with 8, as ``make`` builds it, and rebuilt byte for byte.
      - -2.59 to -4.58
      - clean
    * - Gate 166 beside its select, without rerouting ``net4715``
-       (released)
+       (released as ``fast_b0_2``, first census)
      - 8
      - -0.676
      - -2.30
      - clean
+   * - Census through inverter pairs, no fixes of the held route
+     - 8
+     - +0.343
+     - 0.00
+     - 2 shorts, 2 spacing faults, 1 antenna violation
+   * - The same with one diode and eleven A0 nets routed again
+     - 8
+     - +0.347
+     - 0.00
+     - clean
+   * - The same without rerouting ``_024950_`` (released)
+     - 8
+     - +0.343
+     - 0.00
+     - clean
 
-The first variant's worst paths show the cause. The lane gates that combine
-the crossbar's write select with the floored data are held to the lanes'
-site at the north end of the covariance column (y of about 1,334 um), while
-the selects come from the crossbar beside SRAMs 2 and 3 (y of about 884 um)
-and the write-back registers of SRAMs 0 and 1 stand at y of about 381 um.
-A weak spare gate at the site drove the 450 um back (2.5 ns). Letting gates
-leave their sites took the crossbar's spares from the 18 gates in front of
-the write-back registers, which then went to grid groups 300 um west, so
-every site rule was worse. A buffer beside the weak drivers and the select
-gate beside its driver gave the best layout. Rerouting the lanes' multiplier
-operands around the short cost their paths 0.65 ns, so they are held, and
-rerouting ``net4715`` put its driver at 325 fF against the limit of 300,
-so it is held too.
+With the first census, the worst paths ran from the init command's entry
+counter and busy flag through the crossbar's select to a lane gate at the
+lanes' site (y of about 1,334 um), and back 950 um through a spare buffer
+and a NAND gate into the write-back registers of SRAMs 0 and 1 (y of about
+381 um). Those were the copied cones of bits 4, 12 and 14: their select
+logic, which A0 holds beside the crossbar, had been rebuilt on spares at
+the lanes' site. Six placement ideas on that census left -0.642 to
+-1.546 ns at the check stage, and sign-off read 0.56 ns more on the long
+nets (run ``fast_b0_2``, -1.232 ns), since its slow corner takes 1.12 times
+the nominal extracted capacitance. The census through inverter pairs
+removes those cones: the selects stay A0's, and the crossbar's readers of
+the three bits take the floored word from a multiplexer at the lane's site,
+as the other bits do.
 
-The remaining paths run from the init command's entry counter and busy flag
-through the crossbar's select, a lane gate at the lanes' site, a spare
-buffer and a NAND gate at the crossbar into the chains of A0 buffers that
-lead to the write-back registers of SRAMs 0 and 1. They had +0.73 to
-+0.9 ns on ``fast_2`` and gain two gates, a buffer and 450 um. On
-``full_17`` at 140 MHz the write-back registers of SRAMs 0 and 1 had
-+1.27 and +1.26 ns before the ECO (``make b0-floor-slack-start`` with that
-run's parasitics), about 0.5 ns more, and release 1.2's B0 met them. Closing them needs spare buffers and gates beside
-SRAMs 0 and 1, which ``fast_2`` lacks, or a new A0.
+The layout that also routed ``_024950_`` again, a lane 1 subtraction bit
+beside the short, passed the check stage, but sign-off (run ``fast_b0_3``)
+read 322 fF on that net and -0.004 ns on its path into ``c6_d_re[4]``; that
+net is no longer routed again, and the route stays clean without it.
 
 Sign-off
 --------
 
-The whole sign-off run ``fast_b0_2`` of the released layout ends in SIGNOFF
-OPEN: every check passes but ``slack``, whose setup item in ``func`` at the
-slow corner fails by -1.232 ns on 8 of 23,920 endpoints (-4.871 ns in all)
-and stands on the pending list. Sign-off reads 0.56 ns more than the check
-stage on these long nets. Its slow corner takes 1.12 times the nominal
-extracted capacitance, which the check stage does not. The earlier run ``fast_b0_1``, of the layout that
-also rerouted ``net4715``, read -1.170 ns and failed ``electrical`` at
-325.2 fF.
+The whole sign-off run ``fast_b0_4`` of the released layout ends in
+SIGNOFF PASS with 31 checks passed: setup +0.216 ns at the slow corner in
+``func``, hold +0.087 ns (``shift`` at the fast corner), the patched
+testbench's twelve runs at 6.25 ns (37,026 slot cycles, update latency 991
+cycles), the gate-level runs, mutants (28 of 30, control 15 of 20),
+coverage (100% of lines and branches), the RTL and layout equivalence,
+crossings, frozen items (base layers, clock tree, ports, pins, pin order,
+outline, TopMetal1 and TopMetal2 against ``fast_2``), the goals
+(``cells_added`` and ``cells_moved`` 0), DRC, LVS, antenna, IR drop
+(0.13%, 1.59 mV), the electrical limits and power. Sign-off counts 433 nets
+rerouted. ``make GRADE=fast b0-floor-slack`` (with
+``B0_RUN=build/signoff/fast_b0_4``) reads the floor's own paths at
++0.433 ns, the worst of the 101 changed inputs (+3.424 ns and +0.727 ns
+on ``fast_2``), against the +0.57 ns that the plan expected.
 
-``fast_b0_2`` passes 30 checks: the patched testbench's twelve runs at
-6.25 ns (37,026 slot cycles, update latency 991 cycles), the gate-level
-runs, mutants (28 of 30, control 15 of 20), coverage (100% of lines and
-branches), the RTL and layout equivalence, crossings, frozen items (base
-layers, clock tree, ports, pins, pin order, outline, TopMetal1 and
-TopMetal2 against ``fast_2``), the goals (``cells_added`` and
-``cells_moved`` 0), DRC, LVS, antenna, IR drop (0.13%, 1.60 mV), the
-electrical limits, and hold (+0.090 ns, shift mode at the fast corner).
-Sign-off counts 607 nets rerouted. ``make GRADE=fast b0-floor-slack``
-reads the floor's own paths, from the real half of the lanes' write data
-and the diagonal flags, at +0.219 ns (+3.424 ns on ``fast_2`` before the
-change), against the +0.57 ns that the plan expected; its own timing of the
-worst changed input (-1.348 ns) is not sign-off's.
+The worst path at the slow corner is A0's: the register file's capture
+address ``cap_addr[4]`` through its decode into the read shift register
+``ar_shift[6]``, +0.216 ns, where the decode nets gained the readers of
+B0's configuration fields (over +0.8 ns in ``fast_2``, where it was not
+among the four worst paths of ``clk_core``).
 
 .. list-table:: Before and after, slow corner setup and fast corner hold
    :header-rows: 1
 
    * - Figure
      - ``fast_2``
-     - ``fast_b0_2``
+     - ``fast_b0_4``
    * - Setup, ``func``, slow
      - +0.376 ns
-     - -1.232 ns
-   * - Write-back registers of SRAMs 0 and 1 (changed inputs)
+     - +0.216 ns
+   * - Changed inputs, worst
      - +0.727 ns
-     - -1.232 ns
+     - +0.433 ns
    * - Floor paths
      - +3.424 ns
-     - +0.219 ns
+     - +0.433 ns
    * - Hold, both modes, fast
      - +0.090 ns
-     - +0.090 ns
+     - +0.087 ns
    * - Power at the workload, typical corner
      - 99.53 mW
-     - 99.98 mW
+     - 99.77 mW
 
-Power rises by 0.45 mW: the 353 spares that switch and the longer
-wiring. The project's checks on the fast B0 pass with their broken copies:
-the two equivalence jobs (the copy with a NOR gate turned into a NAND
-names 73 points that differ), scan shift through the twelve chains (950 to
-954 flip-flops), the four-state check of the patched RTL, the frozen check
-(a copy with covariance SRAM 2 moved fails), the copy with one spare moved
-that fails sign-off's ``base_layers``, and the footprint of
-``views/fast_b0`` against release 1.0's B0 views.
+Power rises by 0.24 mW: the 235 spares that switch and the longer wiring.
+The project's checks on the fast B0 pass with their broken copies: the
+two equivalence jobs (the copy with a NOR gate turned into a NAND names 73
+points that differ), scan shift through the twelve chains, the four-state
+check of the patched RTL (5,661 samples, none unknown; the copy without
+the reset of ``hresp`` has 56), the frozen check (a copy with covariance
+SRAM 2 moved fails), the copy with one spare moved that fails sign-off's
+``base_layers``, and the footprint of ``views/fast_b0`` against release
+1.0's B0 views.
 
 The fast A0's two worst paths are not part of the change. The core reset's
 recovery at the grid spare flip-flop ``spare_grid4_sdfrbp_1_1`` reads
-+0.385 ns in ``fast_b0_2`` (+0.376 ns in ``fast_2``): the reset tree and the
++0.379 ns in ``fast_b0_4`` (+0.376 ns in ``fast_2``): the reset tree and the
 grid spares are untouched, and B0's flip-flops come from the floor sites.
 The sample buffer's ``write_macro`` into the sample SRAMs' ``A_MEN`` is
-neither a changed net nor a changed input. One net of the sample buffer,
-``read_pending[0]``, was routed again around the short, on another path,
-and a timing of the ``A_MEN`` paths with each run's slow-corner
-parasitics, outside sign-off's settings, gives +0.468 ns for B0 against
-+0.440 ns for ``fast_2``.
+neither a changed net nor a changed input; its paths are not among the
+four worst of ``clk_core`` in ``fast_b0_4``, so they keep more than
++0.442 ns (+0.495 ns in ``fast_2``). Two nets of the sample buffer,
+``read_pending[0]`` and ``pair_data[3][44]``, were routed again around the
+shorts, on other paths.
 
 Outside the release run, the kit's extra DRC rules (``make
-drc-extra-fast-b0``, 2,604 s on six cores) pass on the fast B0's GDS, and
-the stricter antenna deck (``make antenna-strict-fast-b0``) reports 0
-markers in 31 rules.
+drc-extra-fast-b0``, 2,604 s on six cores) passed on the GDS of the first
+layout, ``fast_b0_2``, and the stricter antenna deck (``make
+antenna-strict-fast-b0``) reported 0 markers in 31 rules there. Their runs
+on the released layout are recorded with the release run below.
 
 Not run or not judged: the density rules, and ``test_mode`` at 1 in the
 equivalence proofs. The midamble test sees no synchronizer metastability.
