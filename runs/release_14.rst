@@ -424,8 +424,9 @@ equivalence proofs. The midamble test sees no synchronizer metastability.
 Release run
 ===========
 
-Release 1.4 is commit f65df4a. A fresh clone of it beside the project's
-other folders, with an empty build folder, ran ``make signoff`` for 6,515 s.
+Release 1.4 is commit 9a57ebb. A fresh clone of it beside the project's
+other folders, with an empty build folder, ran ``make signoff`` for 6,033 s
+and exited 0.
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +444,27 @@ other folders, with an empty build folder, ran ``make signoff`` for 6,515 s.
      - SIGNOFF PASS, 31 passed
      - ``fast_2``'s (a6da005c...)
    * - ``chest_fast_b0``
-     - SIGNOFF FAIL, 31 passed, ``slack`` failed (-1.232 ns)
-     - ``fast_b0_2``'s (8aaee824...)
+     - SIGNOFF PASS, 32 passed
+     - ``fast_b0_4``'s (3a182052...)
 
-A release run allows nothing open, so the fast B0's pending item fails it
-there, and ``make signoff`` exited non-zero for that alone. Every project
-check passed: scan shift, four-state checks (with the broken copies), clock
-reports, floorplan checks, footprints of all four view sets, the B0
-equivalence jobs of both grades (the broken copies named the differing
-points and failed), the frozen and base-layer copies, the site check and
-its raised census at 140 MHz, the site record and both floor slack
-reports of the fast B0, and the comparison of the three released DEFs,
-each of whose broken copies failed on its own DEF alone. CI passed from a
-fresh clone with an empty HOME at f65df4a in 913 s.
+Every project check passed: scan shift, four-state checks (with the broken
+copies), clock reports, floorplan checks, footprints of all four view
+sets, the B0 equivalence jobs of both grades (the broken copies named the
+differing points and failed), the frozen and base-layer copies, the site
+check and its raised census at 140 MHz, the site record and both floor
+slack reports of the fast B0 (+0.727 ns before, +0.433 ns after), and the
+comparison of the three released DEFs, each of whose broken copies failed
+on its own DEF alone. CI passed from a fresh clone with an empty HOME at
+9a57ebb in 868 s.
 
+Outside the release run, on the released fast B0's GDS (``fast_b0_4``'s,
+the same bytes of DEF), the kit's extra DRC rules (``make
+drc-extra-fast-b0``) passed in 2,463 s on six cores, and the stricter
+antenna deck (``make antenna-strict-fast-b0``) reported 0 markers in 31
+rules.
+
+The first commit of release 1.4, f65df4a, was rebuilt the same way in
+6,515 s: ``chest``, ``chest_b0`` and ``chest_fast`` passed with the same
+DEFs, and ``chest_fast_b0``'s ``--release`` run failed on its open setup
+item (-1.232 ns, layout ``fast_b0_2``), which the census through inverter
+pairs closed.
