@@ -73,7 +73,8 @@ Ports
      - ``clk_core``
      - east
      - decisions of one symbol: [31:0] cell 0, [63:32] cell 1, [95:64] cell
-       2; bits 2k and 2k+1 of a cell are the I and Q decision of code k
+       2; bits 2k and 2k+1 of a cell are the I and Q decision of code k, in
+       the convention of the block specification's Remodulation section
    * - ``dec_first``
      - in
      - 1
@@ -181,8 +182,10 @@ slot only in a free buffer. The FIFO cannot fill while the core runs, since
 the core takes a word every cycle; chips that would find it full are lost and
 not counted. A slot that finds no free buffer (the tracker
 still reads both) or that ends early is dropped and counted in
-``DROP_COUNT`` when the tracker reaches it. While the core is in reset the
-chips are dropped and counted in ``SAMPLE_DROP``.
+``DROP_COUNT`` when ``IRQ_STATUS.SLOT_DONE`` is set. While the core is in
+reset the chips are dropped and counted in ``SAMPLE_DROP``. Chips in the
+first three ``clk_fe`` cycles after ``fe_rst_n`` rises are neither stored nor
+counted.
 
 Midamble and decision ports
 ---------------------------
@@ -196,11 +199,13 @@ waits for a ``mid_first`` beat. A ``mid_first`` beat during a load starts the
 load again.
 
 ``dec_ready`` is high while the decision ring has room for one symbol and
-its holding register is free, which it is again about four cycles after each
-accepted word. Words that will be discarded wait for room too. The ring holds
-64 symbols, more than a slot. Words are accepted independently of
-the midamble port, and an update starts when its word is in the ring and the
-tracker is ready for it.
+its holding register is free, which it is again four cycles after each
+accepted word, or up to three cycles later when the tracker fetches a symbol
+in that time. Words that will be discarded wait for room too. The ring holds
+64 symbols, more than a slot. The tracker takes a symbol out of the ring when
+it fetches it, up to one update before that update starts. Words are accepted
+independently of the midamble port, and an update starts when its word is in
+the ring and the tracker is ready for it.
 
 Both speed grades have this ready timing in ``clk_core`` cycles. At the fast
 grade's 6.25 ns period, the joint detector's inputs keep their 2.9 ns budget.
@@ -228,6 +233,10 @@ Contention
    * - init command during a slot
      - ``CTRL.INIT`` reads 1 until the command has run, after the slot's last
        update and before the next slot's midamble load
+   * - init command that meets a slot's first midamble beat while the
+       tracker waits (in one cycle, or both waiting when the automatic init
+       ends)
+     - the slot runs first, and the init after it
    * - ``tap_ready`` low across an update or slot boundary
      - the next tap update of each vector waits for its previous beats; the
        next slot's midamble waits for the last beat
@@ -238,8 +247,13 @@ Contention
        with the midamble taps; ``DROP_COUNT`` counts it
    * - read of a counter while it increments
      - the value before or after the increment
+   * - write of 1 to clear ``QUEUE_OVERFLOW``, ``SEQ_ERROR`` or ``SLOT_DONE``
+       in the core cycle of an event that sets the bit
+     - the bit stays set
    * - AHB access while the core is in reset
      - ERROR response, no register changes
+   * - AHB write cut by ``hresetn``
+     - takes effect in full or not at all
 
 AHB-Lite slave
 ==============
@@ -284,7 +298,9 @@ Registers
      - ``STATUS``
      - RO, W1C
      - 0x0
-     - [0] ``SLOT_ACTIVE`` (RO), [1] ``INIT_BUSY`` (RO),
+     - [0] ``SLOT_ACTIVE`` (RO): from a slot's first midamble beat until
+       ``mid_ready`` returns at its end.
+       [1] ``INIT_BUSY`` (RO): an init runs, the automatic one or a command.
        [2] ``QUEUE_OVERFLOW`` (W1C), [3] ``SEQ_ERROR`` (W1C)
    * - 0x00C
      - ``IRQ_STATUS``
@@ -330,12 +346,14 @@ Registers
      - ``SLOT_COUNT``
      - RO
      - 0x0
-     - [15:0] slots finished, dropped ones included, wrapping
+     - [15:0] slots finished, dropped ones included, counted when
+       ``IRQ_STATUS.SLOT_DONE`` is set, wrapping
    * - 0x03C
      - ``DROP_COUNT``
      - RO
      - 0x0
-     - [15:0] dropped slots, wrapping
+     - [15:0] dropped slots, counted when ``IRQ_STATUS.SLOT_DONE`` is set,
+       wrapping
    * - 0x040
      - ``SAMPLE_DROP``
      - RO

@@ -114,9 +114,14 @@ For cell c and code k, bit ``32c + 2k`` is the I decision and bit
 -1, so the symbol is ``d_k = dI_k + j dQ_k``.
 
 Code k of spreading factor 16 has the chips ``w_k[q] = (-1)^popcount(k & q)``
-for q = 0 to 15. The cell's scrambling chip is ``v[q] = (-1)^b`` with b bit q
-of the cell's ``SCRAMBLE`` field, followed by the usual rotation by ``j^q``.
-Only codes whose bit is set in the cell's ``CODE_EN`` field contribute:
+for q = 0 to 15, which is Hadamard row k. The number k is not the code number
+of *Spreading and modulation (TDD)* (3GPP TS 25.223), which numbers the codes
+along the OVSF tree. The cell's scrambling chip is ``v[q] = (-1)^b`` with b
+bit q of the cell's ``SCRAMBLE`` field, followed by the rotation by ``j^q``
+from q = 0, which is a quarter turn behind the standard's ``j^(q+1)``. The
+standard's code multiplier and first quarter turn are not applied, so the
+joint detector sends each decision multiplied by them. Only codes whose bit
+is set in the cell's ``CODE_EN`` field contribute:
 
 .. code-block:: text
 
@@ -227,11 +232,11 @@ Slot-level behaviour
   vector, two taps a beat, ``tap_last`` on the last beat of the update.
 - The covariance matrices persist from slot to slot. The init command sets
   every matrix to ``p0 I`` (diagonal real part ``p0``, all other parts 0),
-  with the value of ``P0`` at the time it runs. It runs between slots. After
-  a core reset it runs once by itself with the reset value of ``P0``. In B0
-  the init command writes exactly ``p0 I`` as well. Its diagonal is not
-  floored, even where ``p0`` lies below the floor, because only a covariance
-  pass applies the floor.
+  with the value that ``P0`` holds when the init starts. It runs between
+  slots. After a core reset it runs once by itself with the reset value of
+  ``P0``. In B0 the init command writes exactly ``p0 I`` as well. Its diagonal
+  is not floored, even where ``p0`` lies below the floor, because only a
+  covariance pass applies the floor.
 - A dropped slot (see below) consumes its 48 midamble beats and 44 decision
   words, answers each of its 44 updates with the midamble taps of the active
   vectors of its latched ``CELL_EN``, unchanged, and writes no covariance.
@@ -251,24 +256,26 @@ A ``mid_first`` beat during a midamble load restarts the load of the same
 slot, with the same slot record and configuration.
 
 A midamble sequence starts with a ``mid_first`` beat. It belongs to the oldest
-slot record in the queue. If the queue is empty, the slot is taken as one
-whose samples were lost (a reset or a late sequence) and is handled as a
-dropped slot. The decision sequence of a slot starts with ``dec_first`` and
-has exactly 44 words. After any reset, and after the 44th word, decision words
-without ``dec_first`` are accepted and discarded, and midamble beats without
-``mid_first`` outside a midamble load are accepted and discarded. A
-``dec_first`` word in the middle of a sequence is stored as an ordinary word
-and sets ``STATUS.SEQ_ERROR``. When a slot ends while the queue holds four
-records, it is lost without a record and ``STATUS.QUEUE_OVERFLOW`` is set; the
-slots are then no longer aligned with the joint detector, and software must
-reset the core.
+slot record in the queue. A record leaves the queue at its slot's first
+midamble beat, so four records can wait beside the running slot. If the queue
+is empty, the slot is taken as one whose samples were lost (a reset or a late
+sequence) and is handled as a dropped slot. The decision sequence of a slot
+starts with ``dec_first`` and has exactly 44 words. After a core reset, and
+after the 44th word, decision words without ``dec_first`` are accepted and
+discarded, and midamble beats without ``mid_first`` outside a midamble load
+are accepted and discarded. A ``dec_first`` word in the middle of a sequence
+is stored as an ordinary word and sets ``STATUS.SEQ_ERROR``. When a slot ends
+while the queue holds four records, it is lost without a record and
+``STATUS.QUEUE_OVERFLOW`` is set; the slots are then no longer aligned with
+the joint detector, and software must reset the core.
 
 The joint detector is expected to send a slot's first midamble beat at least
 16 ``clk_core`` cycles after the ``clk_fe`` edge that captures the slot's last
 chip, and before the next slot's last chip. After a reset, a slot mark is
 stored once it arrives at least three ``clk_fe`` cycles after ``fe_rst_n``
 rises, or two ``clk_core`` and three ``clk_fe`` cycles after ``core_rst_n``
-rises.
+rises. The front end must not send ``fe_slot`` earlier; such a mark may be
+lost, and its slot then leaves no record.
 
 The bound holds in both grades with margin. The last chip is written to the
 sample FIFO at the next ``clk_fe`` edge, its write pointer passes three
@@ -443,9 +450,10 @@ see it.
        the init command runs by itself.
      - ``dec_ready``, ``mid_ready``, ``tap_valid``, ``done_irq`` low; samples
        dropped and counted; an AHB access ends with ERROR
-     - ``dec_ready`` and ``mid_ready`` rise once the core is idle; words
-       without a slot mark are discarded; samples are stored from the next
-       ``fe_slot``
+     - ``dec_ready`` rises at the third ``clk_core`` edge after
+       ``core_rst_n`` rises, ``mid_ready`` once the init that follows it has
+       run; words without a slot mark are discarded; samples are stored from
+       the next ``fe_slot``
    * - ``hresetn``
      - the AHB front end and the core half of the handshake (through its
        synchronizer); registers keep their values
