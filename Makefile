@@ -279,6 +279,7 @@ ci:
 	$(MAKE) GRADE=fast early || status=1; \
 	$(MAKE) -j2 midamble-gap || status=1; \
 	$(MAKE) midamble-gap-bad || status=1; \
+	$(MAKE) one-cell || status=1; \
 	$(MAKE) GRADE=fast b0-src || status=1; \
 	signoff run signoff/chest_fast_b0.toml --only lock,design --out build/signoff/ci_fast_b0 || status=1; \
 	exit $$status
@@ -286,13 +287,14 @@ ci:
 clean:
 	rm -rf $(FLOW)
 
-# the B0 stepping, the hand-off views, the closure reports and the midamble gap test
+# the B0 stepping, the hand-off views, the closure reports, the midamble gap test and the one_cell case
 include eco/b0.mk
 include eco/b0_bench.mk
 include eco/b0_layout.mk
 include flow/views.mk
 include scripts/reports.mk
 include tb/midamble.mk
+include tb/one_cell.mk
 
 # the kit's extra DRC rules on the final GDS of A0 and of B0, which a release run of this size leaves out (about 65 minutes each on 8 cores)
 DRC_EXTRA_CORES ?= 8

@@ -339,7 +339,8 @@ scan-shift`` the scan shift of the placed netlist, both in the team's
 event-driven simulator; ``make xcheck-bad`` and ``make scan-shift-bad`` run
 them on a broken copy, which must fail. ``make midamble-gap`` runs the
 midamble gap sweep of both grades in the same simulator, and ``make
-midamble-gap-bad`` its broken copy.
+midamble-gap-bad`` its broken copy. ``make one-cell`` runs the bench on the
+``one_cell`` case in that simulator.
 
 Results
 =======

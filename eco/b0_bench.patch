@@ -491,7 +491,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     * - 5 to 7
       - ``CELL0_CODE`` to ``CELL2_CODE``
     * - 8 to 10
-@@ -122,38 +123,138 @@
+@@ -122,38 +123,45 @@
       - 1 5
       - job 1 runs on reset values
     * - ``backpressure``
@@ -552,7 +552,13 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +       word, which sends it and drives the gain sum past 16 bits; then
 +       the first corner again with all 16 codes and the floor at k = 15
 +       and at k = 12
-+
+    * - ``one_cell``
+      - 2
+      - 1 0
+@@ -162,6 +170,99 @@
+        of their own (below); conj(g_j) rm shifted by 10 + es leaves 16
+        bits in most updates of both slots
+ 
 +The first jobs of every case are those of the A0 stepping, word for word
 +but for the job count in ``cfg`` word 12, with ``FLOOR_EN`` low. B0 jobs
 +follow them. ``python3 model/gen_cases.py --prefix-of DIR`` compares the
@@ -645,6 +651,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +       below the floor after the fade; the taps of the return job differ
 +       with and without the floor; and their error against the channel is
 +       lower with it
- 
++
  Signal
  ======
+ 

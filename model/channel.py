@@ -47,9 +47,10 @@ class Slot:
 
 class Air:
     def __init__(self, seed, noise_var=1024.0, powers_db=(0.0, -3.0, -6.0),
-                 sample_rms=400.0, decay=4.0, shifts=(11, 11, 11)):
+                 sample_rms=400.0, decay=4.0, shifts=(11, 11, 11), midamble_var=None):
         self.rng = random.Random(seed)
         self.noise_var = noise_var
+        self.midamble_var = midamble_var
         self.shifts = list(shifts)
 
         # power profile, 32 chip units of power per cell with 16 codes
@@ -145,11 +146,12 @@ class Air:
 
         # midamble estimates
         midamble = []
+        midamble_var = self.noise_var / 128 if self.midamble_var is None else self.midamble_var
         for v in range(model.VECTORS):
             hr = []
             hi = []
             for h in history[MIDAMBLE_PERIOD][v]:
-                z = (h + complex_gauss(self.rng, self.noise_var / 128)) * 256
+                z = (h + complex_gauss(self.rng, midamble_var)) * 256
                 hr.append(round_clip(z.real, -32768, 32767))
                 hi.append(round_clip(z.imag, -32768, 32767))
             midamble.append((hr, hi))

@@ -231,6 +231,26 @@ def case_saturate(seed):
     return normal_jobs(air, cfg, 2)
 
 
+def one_cell_air(seed):
+    # a static channel whose tap 0 is 1500 tap LSB rms in every cell (sample_rms 85.5 over three equal cells),
+    # noise of 5 ADC units rms and a midamble error of 300 tap LSB rms in each part
+    return channel.Air(seed, noise_var=50.0, powers_db=(0.0, 0.0, 0.0), sample_rms=85.5, shifts=(0, 0, 0),
+                       midamble_var=2 * (300 / 256) ** 2)
+
+
+def one_cell_config(air, cell_en, noise_var, code_en=0xFFFF):
+    code = [air.scramble[c] << 16 | code_en if cell_en >> c & 1 else model.RESET_CODE for c in range(model.CELLS)]
+    return model.Config(cell_en=cell_en, noise_var=noise_var, code=code)
+
+
+def case_one_cell(seed):
+    # reset values but for one cell of 16 codes at NOISE_VAR 25, then the next cell alone at NOISE_VAR 100
+    air = one_cell_air(seed)
+    first = one_cell_config(air, 0b001, 25)
+    second = one_cell_config(air, 0b010, 100)
+    return [Job(INIT, first, air.slot(first)), Job(0, second, air.slot(second))]
+
+
 def case_corners(seed):
     # variance below 32 with nonzero gains: one code, no noise term, unit prior
     air = channel.Air(seed, powers_db=(0.0, -3.0, -60.0))
@@ -299,6 +319,7 @@ CASES = (
     ("regs", lambda: case_regs(110)),
     ("saturate", lambda: case_saturate(111)),
     ("corners", lambda: case_corners(112)),
+    ("one_cell", lambda: case_one_cell(113)),
 )
 
 

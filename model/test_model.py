@@ -201,6 +201,97 @@ def test_antennas_share_covariance():
         assert all(tracker.cov[2 * c] == tracker.cov[2 * c + 1] for c in range(3))
 
 
+# one active cell
+
+def one_cell_run(seed, cell_en, noise_var, code_en):
+    air = gen_cases.one_cell_air(seed)
+    cfg = gen_cases.one_cell_config(air, cell_en, noise_var, code_en)
+    tracker = model.Tracker(cfg.p0)
+    slot = air.slot(cfg)
+    updates = tracker.run_slot(cfg, slot.samples, slot.midamble, slot.decisions)
+    active = cfg.active_vectors()
+    start = channel.error_db(*channel.tap_error([(v, slot.midamble[v]) for v in active], slot.truth[0]))
+    end = channel.error_db(*channel.tap_error(updates[-1], slot.truth[-1]))
+    asymmetry = max(max(abs(pr[16 * i + j] - pr[16 * j + i]), abs(pi[16 * i + j] + pi[16 * j + i]))
+                    for pr, pi in (tracker.cov[v] for v in active) for i in range(16) for j in range(16))
+    return start, end, asymmetry
+
+
+def one_cell_checked(runs):
+    results = []
+    for seed, cell_en, noise_var, code_en in runs:
+        start, end, asymmetry = one_cell_run(seed, cell_en, noise_var, code_en)
+        print("    seed %d, CELL_EN %d, NOISE_VAR %d, codes %04x: tap error %.1f dB from the midamble, %.1f dB after "
+              "44 updates, covariance %d LSB from Hermitian" % (seed, cell_en, noise_var, code_en, start, end, asymmetry))
+        results.append((start, end, asymmetry))
+    assert all(asymmetry <= 8 for start, end, asymmetry in results)
+    return results
+
+
+def test_one_cell_converges():
+    runs = [(1, 0b001, 25, 0xFFFF), (2, 0b001, 25, 0xFFFF), (3, 0b001, 25, 0xFFFF),
+            (4, 0b010, 25, 0xFFFF), (5, 0b100, 100, 0xFFFF), (6, 0b001, 50, 0xFFFF)]
+    assert all(end < start - 3 for start, end, asymmetry in one_cell_checked(runs))
+
+
+def test_one_cell_two_codes():
+    # two codes carry little power, so the taps need only end closer than the midamble estimate
+    runs = [(1, 0b001, 25, 0x0003), (2, 0b001, 25, 0x0101)]
+    assert all(end < start for start, end, asymmetry in one_cell_checked(runs))
+
+
+def test_weights_fit_16_bits():
+    # the tracker's gains and reciprocal are replaced, so that random gains meet every es and mantissa
+    rng = random.Random(33)
+    cfg = model.Config(cell_en=0b001)
+    taps = [(list(ZERO), list(ZERO)) for v in range(model.VECTORS)]
+    passes = []
+    gains = []
+    recip = []
+
+    def gain_pass(pr, pi, xr, xi):
+        return gains.pop()
+
+    def reciprocal(noise_var, ts):
+        return recip[0]
+
+    def covariance_pass(pr, pi, gr, gi, wr, wi, *settings):
+        passes.append((gr, gi, wr, wi))
+        return pr, pi
+
+    saved = model.gain_pass, model.reciprocal, model.covariance_pass
+    model.gain_pass, model.reciprocal, model.covariance_pass = gain_pass, reciprocal, covariance_pass
+    try:
+        checked = 0
+        for es in range(-15, 12):
+            for trial in range(12):
+                rm = rng.choice([32768, 65535, rng.randrange(32768, 65536)])
+                recip[:] = [(1, rm, es)]
+                for v in range(2):
+                    top = 1 << rng.randrange(1, 16)
+                    gr = [rng.choice([-32768, 32767, rng.randrange(-top, top)]) for j in range(16)]
+                    gi = [rng.choice([-32768, 32767, rng.randrange(-top, top)]) for j in range(16)]
+                    gains.append((gr, gi, 0))
+                passes.clear()
+                tracker = model.Tracker()
+                tracker.update(cfg, taps, (0, 0, 0, 0), rng.getrandbits(96))
+                assert len(passes) == 2
+                for gr, gi, wr, wi in passes:
+                    n = 10 + es
+                    while True:
+                        wanted_r = [shift(g * rm, n) for g in gr]
+                        wanted_i = [shift(-g * rm, n) for g in gi]
+                        if all(-32768 <= z <= 32767 for z in wanted_r + wanted_i):
+                            break
+                        n += 1
+                    assert all(-32768 <= z <= 32767 for z in wr + wi), "es %d rm %d: w leaves 16 bits" % (es, rm)
+                    assert (wr, wi) == (wanted_r, wanted_i), "es %d rm %d: w is not conj(g) rm >> %d" % (es, rm, n)
+                    checked += 1
+    finally:
+        model.gain_pass, model.reciprocal, model.covariance_pass = saved
+    print("    %d weight vectors over es -15 to 11" % checked)
+
+
 # generated cases
 
 def replay(folder):
