@@ -287,7 +287,8 @@ ci:
 clean:
 	rm -rf $(FLOW)
 
-# the B0 stepping, the hand-off views, the closure reports, the midamble gap test and the one_cell case
+# the B0 stepping, the hand-off views, the closure reports, the midamble gap test, the one_cell case and the directed
+# reset and init tests
 include eco/b0.mk
 include eco/b0_bench.mk
 include eco/b0_layout.mk
@@ -295,6 +296,7 @@ include flow/views.mk
 include scripts/reports.mk
 include tb/midamble.mk
 include tb/one_cell.mk
+include tb/directed.mk
 
 # the kit's extra DRC rules on the final GDS of A0 and of B0, which a release run of this size leaves out (about 65 minutes each on 8 cores)
 DRC_EXTRA_CORES ?= 8

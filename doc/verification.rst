@@ -340,7 +340,9 @@ event-driven simulator; ``make xcheck-bad`` and ``make scan-shift-bad`` run
 them on a broken copy, which must fail. ``make midamble-gap`` runs the
 midamble gap sweep of both grades in the same simulator, and ``make
 midamble-gap-bad`` its broken copy. ``make one-cell`` runs the bench on the
-``one_cell`` case in that simulator.
+``one_cell`` case in that simulator. ``make fe-reset``, ``make init-again``
+and ``make sample-drop`` run the directed tests of the front-end reset, the
+init command and ``SAMPLE_DROP`` in both grades, also in that simulator.
 
 Results
 =======
@@ -730,6 +732,131 @@ The test leaves out metastability, clock jitter and skew between the clock
 trees (the phase sweep covers any fixed skew), gaps between the slots of
 the sample stream, other cases and configurations, and the rule that the
 beat must come before the next slot's last chip.
+
+Front-end reset, init command and SAMPLE_DROP
+=============================================
+
+Three directed tests hold the block to rules that the bench does not reach:
+the slot pairing of the block specification across a front-end reset, the
+``CTRL.INIT`` command of the interface written while an init runs, and a
+read of ``SAMPLE_DROP`` while the front-end reset clears it. Each drives the
+ports of ``chest`` with the kit's cell and SRAM models, in both grades (a
+``-base`` or ``-fast`` suffix runs one), and every trial starts with a reset
+of the core and the front end. A bench prints a line for each trial and a
+pass or fail line. A failing trial, a trial that cannot be run (a time-out,
+an ERROR response or a stimulus placed late), a case that cannot be read or
+a missing pass line fails the target.
+
+The front-end reset falls at points that avoid whole ``clk_fe`` periods,
+where it would meet the edge, and ``clk_fe`` starts at an odd number of
+femtoseconds, so that no clock or reset edge of the front end meets a
+``clk_core`` or ``hclk`` edge.
+
+Slot marks and last chips
+-------------------------
+
+``tb/fe_reset_tb.sv`` uses the ``workload`` case, with job 0's registers and
+init written at the start of every trial. Job 0 answers slot P or X, job 2
+slot A and job 1 slot B, so that each slot has midamble taps of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Stimulus
+     - Checks
+   * - ``MARK``, reset 0.10, 0.40, 0.70, 1.05, 1.30 and 2.05 ``clk_fe``
+       periods after the edge that takes A's mark
+     - P's chips are sent with ``tap_ready`` low, and its midamble 16
+       cycles after its last chip. A's mark comes 64 ``clk_fe`` cycles after
+       P's last chip, and A's chips go on until ``fe_rst_n`` falls for
+       200 ns. B's 864 chips start at the fourth ``clk_fe`` edge after the
+       release. A's midamble is presented after B's chip 400, and B's
+       follows it, no sooner than 16 cycles after B's last chip.
+       ``tap_ready`` rises 16 cycles after that.
+     - P is tracked, A dropped and B tracked, each on all 44 updates (job
+       1's expected taps follow job 0 with nothing between). ``DROP_COUNT``
+       reads 1 once A has sent its last beat, and at the end ``SLOT_COUNT``
+       reads 3, ``DROP_COUNT`` 1 and ``STATUS`` 0.
+   * - ``LAST_CHIP``, reset 0.15, 0.50, 0.85, 1.15, 1.40 and 3.05 periods
+       after the edge that takes X's chip 863
+     - X's 864 chips are sent with ``tap_ready`` high, and ``fe_rst_n``
+       falls for 200 ns. X's midamble is taken at the first ``clk_core``
+       edge 16 cycles or more after the release.
+     - X is tracked on all 44 updates, and at the end ``SLOT_COUNT`` reads
+       1, ``DROP_COUNT`` 0 and ``STATUS`` 0.
+
+A slot is tracked when every tap beat equals the case's expected taps, and
+dropped when every beat is its own midamble taps. The last point of each
+kind of trial lies well after the chip has crossed into ``clk_core``.
+
+Init command
+------------
+
+``tb/init_again_tb.sv`` uses the ``init_again`` case (*Test cases*, section
+Directed init case). It first runs one command init alone and takes its
+length as the cycles for which ``mid_ready`` is low (259 in both grades). A
+trial writes every register of the case but ``P0``, starts the slot's chips,
+writes ``P0`` = 0x1234 and ``CTRL`` = 0x1, and takes the ``clk_core`` edge at
+which ``mid_ready`` falls as the start of that init. 20, 65, 110, 155 or 200
+cycles later it writes ``P0`` = 0x9ABC and ``CTRL`` = 0x1. Both writes must
+end before the first init does, or the trial cannot be run. The bench then
+reads ``CTRL`` until ``INIT`` reads 0 and sends the slot's midamble and
+decisions.
+
+A trial passes when the first read after the second write returns
+``INIT`` = 1, ``INIT`` reads 1 for at least one init length after the second
+write of ``CTRL`` is issued, and all 2,112 tap beats equal job 0's. Its line
+names the start point of the first update, job 0's (``p0_0x9abc``), job 1's
+(``p0_0x1234``) or neither.
+
+SAMPLE_DROP across the front-end reset
+--------------------------------------
+
+``tb/sample_drop_tb.sv`` sends 12 chips while ``core_rst_n`` is low,
+releases the core reset and checks that ``SAMPLE_DROP`` reads 12. It then
+reads ``SAMPLE_DROP`` 16 times back to back, one read every 10 ``hclk``
+cycles, with ``fe_rst_n`` falling during the fifth read. The bits of the
+count clear at slightly different times in silicon, which RTL simulation
+cannot show, so the bench forces the front end's count register
+(``u_sample_in.drop_gray``) to 8'b0000_1000 at the fall, bit 3 of 12's Gray
+code cleared and bit 1 not yet, for one ``clk_core`` period and then to 0
+until four ``clk_fe`` cycles after the release. The fall moves by half a
+core period from trial to trial over one read and two steps more (38
+phases in the 140 MHz part and 42 in the fast grade), so that the register
+access of some read meets the core cycle in which the torn count reaches
+the decode. Every read must return 12 or 0, 12 first and 0 last, and never
+12 after a 0.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, each grade
+     - Trials
+     - Time
+     - RTL of this revision
+   * - ``fe-reset``
+     - 12
+     - about 20 s
+     - Fails in ten trials. Up to 1.30 periods after the mark, A is
+       tracked from B's samples and B is answered as dropped. Up to 1.40
+       periods after the last chip, X is answered as dropped.
+   * - ``init-again``
+     - 5
+     - 7 s
+     - Fails in every trial. ``INIT`` reads 0 at the end of the first init,
+       and the slot starts from 0x1234.
+   * - ``sample-drop``
+     - 38 or 42
+     - 1 s
+     - Fails. A read returns 15 in three phases (two in the fast grade).
+
+The tests leave out metastability other than the one torn count, other
+reset points, cases and configurations, resets of the core during these
+trials, and a backlog of more than one slot.
 
 Covariance floor of B0
 ======================
