@@ -183,9 +183,10 @@ the core takes a word every cycle; chips that would find it full are lost and
 not counted. A slot that finds no free buffer (the tracker
 still reads both) or that ends early is dropped and counted in
 ``DROP_COUNT`` when ``IRQ_STATUS.SLOT_DONE`` is set. While the core is in
-reset the chips are dropped and counted in ``SAMPLE_DROP``. Chips in the
-first three ``clk_fe`` cycles after ``fe_rst_n`` rises are neither stored nor
-counted.
+reset the chips are dropped and counted in ``SAMPLE_DROP``. A chip taken
+before ``fe_rst_n`` falls is stored, and the slot being received then ends as
+dropped. Chips in the first three ``clk_fe`` cycles after ``fe_rst_n`` rises
+are neither stored nor counted.
 
 Midamble and decision ports
 ---------------------------
@@ -233,6 +234,9 @@ Contention
    * - init command during a slot
      - ``CTRL.INIT`` reads 1 until the command has run, after the slot's last
        update and before the next slot's midamble load
+   * - init command while the init of an earlier command runs
+     - ``CTRL.INIT`` reads 1 until one more init has run after it, with the
+       value that ``P0`` holds when that init starts
    * - init command that meets a slot's first midamble beat while the
        tracker waits (in one cycle, or both waiting when the automatic init
        ends)
@@ -247,6 +251,8 @@ Contention
        with the midamble taps; ``DROP_COUNT`` counts it
    * - read of a counter while it increments
      - the value before or after the increment
+   * - read of ``SAMPLE_DROP`` while ``fe_rst_n`` clears it
+     - the value before the clear or 0
    * - write of 1 to clear ``QUEUE_OVERFLOW``, ``SEQ_ERROR`` or ``SLOT_DONE``
        in the core cycle of an event that sets the bit
      - the bit stays set

@@ -171,9 +171,20 @@ this order of data dependence. All sums are exact.
       scale(z) = sat16(shift(Re z * rm, 10 + es)) + j sat16(shift(Im z * rm, 10 + es))
       shift(p, n) = p >>> n  for n >= 0,   p << -n  for n < 0     (exact before saturation)
 
-   ``u_a = scale(e_a)`` and, for vector v, ``w_j = scale(conj(g_j))``.
-   Since ``rm`` is at least 2^15, a shift left (``es < -10``) saturates every
-   nonzero product, so an implementation needs no left shifter.
+   ``u_a = scale(e_a)``. For vector v, ``w_j = scale(conj(g_j))`` is formed
+   with an exponent of its own, ``ew`` in place of ``es``, the smallest value
+   from ``es`` up at which no part of any ``w_j`` of the vector saturates::
+
+      peak = max over the parts p of conj(g_0) .. conj(g_15) of  (p * rm  for p >= 0,  -p * rm - 1  for p < 0)
+      ew   = max(es, (bit length of peak) - 25)
+
+   So ``w`` keeps its proportion to ``conj(g)``, and the matrix that step 6
+   subtracts stays Hermitian. Where ``ew`` exceeds ``es``, that matrix is
+   ``2^(es - ew)`` of the Kalman step, which takes less from the covariance
+   and keeps it positive semidefinite. Since ``rm`` is at least 2^15, a shift
+   left (``es < -10``) saturates every nonzero product of ``u``, and ``ew`` is
+   at least -9 wherever ``g`` is nonzero, so an implementation needs no left
+   shifter.
 
 5. Tap update of each active vector v = (c, a), with the cell's AR shift
    ``sc`` (``KALMAN_CFG``)::
@@ -233,7 +244,8 @@ Slot-level behaviour
 - The covariance matrices persist from slot to slot. The init command sets
   every matrix to ``p0 I`` (diagonal real part ``p0``, all other parts 0),
   with the value that ``P0`` holds when the init starts. It runs between
-  slots. After a core reset it runs once by itself with the reset value of
+  slots. A command written while the init that serves an earlier command runs
+  is kept, and one more init runs after that one. After a core reset it runs once by itself with the reset value of
   ``P0``. In B0 the init command writes exactly ``p0 I`` as well. Its diagonal
   is not floored, even where ``p0`` lies below the floor, because only a
   covariance pass applies the floor.
@@ -250,7 +262,11 @@ of a slot (``fe_slot``, ``mid_first``, ``dec_first``). Every sample slot ends
 after its 864th chip, at the next ``fe_slot`` or at a front-end reset,
 whichever comes first, and then enters a queue of four slot records. A slot
 that ended with 864 chips stored in a free buffer is *complete*. A slot that
-found no free buffer, or ended early, is *dropped*.
+found no free buffer, or ended early, is *dropped*. A chip taken before
+``fe_rst_n`` falls is stored like any other, because the front-end reset ends
+the slot 12 ``clk_core`` cycles after the core sees it, once the last chip
+taken before it has crossed. A slot whose 864th chip was taken is therefore
+complete, and one whose mark was taken leaves a dropped record.
 
 A ``mid_first`` beat during a midamble load restarts the load of the same
 slot, with the same slot record and configuration.
@@ -409,8 +425,12 @@ a Gray-coded counter. The Gray pointers, the counter and the request and
 acknowledge toggles pass three synchronizer stages in the receiving domain;
 each side's view of the other side's reset passes two. A reset therefore
 reaches the far side before a pointer or toggle that it has cleared, and
-requests, acknowledges and pops are also masked while the far side's reset
-is seen.
+requests and acknowledges are also masked while the far side's reset is
+seen. The front-end reset clears neither FIFO pointer, so that the chips
+written before it are still read: the write pointer is cleared only while the
+core reset is seen in ``clk_fe``. The dropped-sample count is held in
+``clk_core`` while the front-end reset is seen there, because that reset
+clears the count's bits at slightly different times.
 
 Speed grades
 ------------
@@ -460,8 +480,9 @@ see it.
      - ``hreadyout`` high, ``hresp`` OKAY
      - a transfer is served
    * - ``fe_rst_n``
-     - capture registers, FIFO write half, dropped-sample counter; the slot
-       being received ends as dropped
+     - the capture enable and the dropped-sample counter; a chip taken
+       before it falls is still stored, and the slot being received then ends
+       as dropped
      - samples are ignored
      - samples are stored from the next ``fe_slot``
 

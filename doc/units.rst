@@ -64,7 +64,9 @@ Wrappers
      - ``sg13g2_slgcp_1`` (``GATE`` from ``enable``, ``SCE`` from ``test_en``)
    * - ``chest_sync``
      - ``#(WIDTH, STAGES) clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0]``
-     - synchronizer, reset value 0, each bit its own chain
+     - synchronizer, reset value 0, each bit its own chain; the FIFO's write
+       side ties ``rst_n`` high, so that the front-end reset leaves its view of
+       the core reset and of the read pointer alone
    * - ``chest_reset_sync``
      - ``clk, rst_n_in, test_mode, rst_n_out``
      - two-stage reset synchronizer, asynchronous assertion, bypassed when
@@ -92,7 +94,8 @@ Top-level connections
    * - ``u_fifo``
      - ``u_core``
      - ``rd_valid``, ``rd_data[48:0]``, ``rd_pop`` back; ``rd_peer_reset``
-       (the front-end reset seen in ``clk_core``)
+       (the front-end reset seen in ``clk_core``), which also goes to
+       ``u_regs``, where it holds ``SAMPLE_DROP``
    * - ``u_sample_in``
      - ``u_regs``
      - ``drop_gray[7:0]``, the dropped-sample count in Gray code, taken
@@ -132,7 +135,8 @@ Register file and core
      - ``CTRL.INIT``
    * - ``init_done``
      - in, pulse
-     - clears ``CTRL.INIT``
+     - clears ``CTRL.INIT``, unless a command was written while the init that
+       serves the earlier one ran
    * - ``slot_active``, ``init_busy``
      - in
      - status levels

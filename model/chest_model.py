@@ -148,6 +148,13 @@ def scale(zr, zi, rm, es):
     return sat16(shift(zr * rm, 10 + es)), sat16(shift(zi * rm, 10 + es))
 
 
+def weight_exponent(gr, gi, rm, es):
+    # raised from es until no part of w = scale(conj(g)) leaves 16 bits
+    parts = gr + [-v for v in gi]
+    peak = max(max(parts) * rm, -min(parts) * rm - 1)
+    return max(es, peak.bit_length() - 25)
+
+
 HALF_LSB = 1 << 14
 
 
@@ -247,6 +254,7 @@ class Tracker:
                 _, rm, es = recip[v]
                 ur, ui = scale(e[a][0], e[a][1], rm, es)
                 taps[v] = tap_update(taps[v][0], taps[v][1], gr, gi, ur, ui, sc)
+                es = weight_exponent(gr, gi, rm, es)
                 w = [scale(gr[j], -gi[j], rm, es) for j in range(TAPS)]
                 self.cov[v] = covariance_pass(self.cov[v][0], self.cov[v][1], gr, gi,
                                               [z[0] for z in w], [z[1] for z in w],

@@ -163,6 +163,7 @@ module chest #(
     .ack_toggle     (ack_toggle),
     .ack_rdata      (ack_rdata),
     .drop_gray      (drop_gray),
+    .fe_reset_seen  (fe_reset_seen),
     .cfg_cell_en    (cfg_cell_en),
     .cfg_noise_var  (cfg_noise_var),
     .cfg_p0         (cfg_p0),

@@ -91,6 +91,9 @@ module chest_lane #(
   logic signed [25:0]             t_addend;
   logic signed [25:0]             t_carry;
   logic signed [25:0]             t_base;
+  logic [15:0]                    peak_size;
+  logic [16:0]                    peak_key;
+  logic [SLOTS-1:0][16:0]         g_peak;
 
   // covariance engine control
   logic [7:0]                     cp_received;
@@ -100,6 +103,13 @@ module chest_lane #(
   // covariance engine datapath
   logic [1:0]                     cp_slot_q;
   logic [15:0]                    cp_rm_q;
+  logic [16:0]                    cp_peak;
+  logic [15:0]                    peak_part;
+  logic [3:1]                     peak_stage;
+  logic [15:0]                    scale_re_value;
+  logic [33:0]                    scale_re_product;
+  logic [20:0]                    peak_product;
+  logic [4:0]                     peak_bits;
   logic [4:0]                     cp_right_q;
   logic [3:0]                     cp_shift_q;
   logic [15:0]                    cp_q_q;
@@ -312,6 +322,17 @@ module chest_lane #(
       t_sum[gp_slot_q] <= t_base + t_addend + t_carry;
   end
 
+  // largest part p of conj(g) in a slot, taken as the t sum takes each g_i's real and then
+  // its imaginary part. The key is |p| and a low bit that is 1 for p >= 0, so it orders the
+  // parts as |p| * rm - (p < 0), the bound that a part of w must meet to fit 16 bits.
+  assign peak_size = t_g[15] ? 16'(-t_g) : t_g;
+  assign peak_key = {peak_size, t_odd ? t_g[15] : !t_g[15]};
+
+  always_ff @(posedge gain_clk) begin
+    if (t_busy && t_digit == 2'd0 && (t_row == 4'd0 && !t_odd || peak_key > g_peak[gp_slot_q]))
+      g_peak[gp_slot_q] <= peak_key;
+  end
+
   // covariance engine requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,6 +364,7 @@ module chest_lane #(
     if (!rst_n) begin
       cp_received <= 8'd0;
       c_valid <= 7'd0;
+      peak_stage <= 3'd0;
       cp_wr_ce <= 1'b0;
       cp_wr_addr <= 8'hff;
       cp_done <= 1'b0;
@@ -350,6 +372,7 @@ module chest_lane #(
       if (cp_rd_valid)
         cp_received <= cp_received + 8'd1;
       c_valid <= {c_valid[6:1], cp_rd_valid};
+      peak_stage <= {peak_stage[2:1], cp_start};
       cp_wr_ce <= c_valid[7];
       if (c_valid[7])
         cp_wr_addr <= cp_wr_addr + 8'd1;
@@ -361,7 +384,6 @@ module chest_lane #(
     if (cp_start) begin
       cp_slot_q <= cp_slot;
       cp_rm_q <= cp_rm;
-      cp_right_q <= cp_es[4:0] + 5'd15;
       cp_shift_q <= cp_shift;
       cp_q_q <= cp_q;
     end
@@ -393,13 +415,39 @@ module chest_lane #(
       c_g_i[k] <= c_g_i[k - 1];
   end
 
-  // w_j = scale(conj(g_j))
+  // the shift of w: the smallest from that of u up at which the slot's largest part, and so
+  // every part, stays within 16 bits. The real scaler multiplies that part's magnitude by rm
+  // in the cycles before the first entry arrives; a magnitude of 2^15 is taken apart.
+  assign cp_peak = g_peak[cp_slot_q];
+  assign peak_part = cp_peak[16:1];
+  assign scale_re_value = cp_rd_valid ? g_j[15:0] : {1'b0, peak_part[14:0]};
+  assign peak_product = scale_re_product[30:10] - 21'(!cp_peak[0] && scale_re_product[9:0] == 10'd0);
+
+  // the bit length of |p| * rm - (p < 0) less 10, which is the least right shift of the scaler
+  always_comb begin
+    peak_bits = 5'd0;
+    for (int b = 0; b < 21; b++)
+      if (peak_product[b])
+        peak_bits = 5'(b + 1);
+    if (peak_part[15])
+      peak_bits = cp_rm_q == 16'h8000 && !cp_peak[0] ? 5'd20 : 5'd21;
+  end
+
+  always_ff @(posedge cov_clk) begin
+    if (cp_start)
+      cp_right_q <= cp_es[4:0] + 5'd15;
+    else if (peak_stage[3] && peak_bits > cp_right_q)
+      cp_right_q <= peak_bits;
+  end
+
+  // w_j = scale(conj(g_j)) at that shift
   chest_scale u_scale_re (
     .clk         (cov_clk),
-    .value       (g_j[15:0]),
+    .value       (scale_re_value),
     .negate      (1'b0),
     .rm          (cp_rm_q),
     .right_shift (cp_right_q),
+    .product     (scale_re_product),
     .result      (c3_w_re)
   );
 
@@ -409,6 +457,7 @@ module chest_lane #(
     .negate      (1'b1),
     .rm          (cp_rm_q),
     .right_shift (cp_right_q),
+    .product     (),
     .result      (c3_w_im)
   );
 

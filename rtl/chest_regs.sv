@@ -11,6 +11,7 @@ module chest_regs (
   output logic [31:0] ack_rdata,
 
   input  logic [7:0]  drop_gray,
+  input  logic        fe_reset_seen,
 
   output logic [2:0]  cfg_cell_en,
   output logic [15:0] cfg_noise_var,
@@ -62,9 +63,14 @@ module chest_regs (
   logic [31:0] rdata;
 
   logic [7:0]  drop_gray_core;
+  logic [7:0]  drop_decoded;
   logic [7:0]  sample_drop;
 
   logic        ctrl_init;
+  logic        init_request;
+  logic        init_busy_q;
+  logic        init_serving;
+  logic        init_again;
   logic        ctrl_irq_en;
   logic        status_overflow;
   logic        status_seq_error;
@@ -146,7 +152,39 @@ module chest_regs (
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_drop_bin
-    assign sample_drop[i] = ^drop_gray_core[7:i];
+    assign drop_decoded[i] = ^drop_gray_core[7:i];
+  end
+
+  // the front-end reset clears the count's bits at slightly different times, so a
+  // synchronizer can catch a mix of old and new bits: the count is held while that
+  // reset is seen, which takes two stages where the count takes three
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_drop <= 8'd0;
+    end else if (!fe_reset_seen) begin
+      sample_drop <= drop_decoded;
+    end
+  end
+
+  // an init request that arrives while the init serving the previous one runs asks for one more
+  assign init_request = write & (cap_addr == ADDR_CTRL) & cap_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy_q  <= 1'b1;
+      init_serving <= 1'b0;
+      init_again   <= 1'b0;
+    end else begin
+      init_busy_q <= init_busy;
+      if (init_busy & ~init_busy_q) begin
+        init_serving <= ctrl_init;
+      end
+      if (init_done) begin
+        init_again <= 1'b0;
+      end else if (init_request & ctrl_init & init_busy & init_serving) begin
+        init_again <= 1'b1;
+      end
+    end
   end
 
   // control and status
@@ -159,10 +197,10 @@ module chest_regs (
       irq_slot_done    <= 1'b0;
       done_irq         <= 1'b0;
     end else begin
-      if (write & (cap_addr == ADDR_CTRL) & cap_wdata[0]) begin
+      if (init_request) begin
         ctrl_init <= 1'b1;
       end else if (init_done) begin
-        ctrl_init <= 1'b0;
+        ctrl_init <= init_again;
       end
       if (write & (cap_addr == ADDR_CTRL)) begin
         ctrl_irq_en <= cap_wdata[1];

@@ -33,13 +33,14 @@ module chest_sample_fifo (
   logic        wr_alive_rd;
   logic        pop;
 
-  // write side
+  // write side; the front-end reset leaves it alone, so that words written before it
+  // are still read, and only the core reset, seen here, clears the write pointer
   chest_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_wr_peer_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (1'b1),
     .d     (rd_rst_n),
     .q     (rd_alive_wr)
   );
@@ -49,7 +50,7 @@ module chest_sample_fifo (
     .STAGES (3)
   ) u_rd_gray_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (1'b1),
     .d     (rd_gray),
     .q     (rd_gray_wr)
   );
@@ -65,10 +66,8 @@ module chest_sample_fifo (
 
   // clear the write pointer while the read side's reset is seen, as that reset
   // clears the read pointer, so that no stale word is read again
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_gray <= 4'd0;
-    end else if (!rd_alive_wr) begin
+  always_ff @(posedge wr_clk) begin
+    if (!rd_alive_wr) begin
       wr_gray <= 4'd0;
     end else if (push) begin
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
@@ -119,17 +118,13 @@ module chest_sample_fifo (
   end
 
   assign rd_peer_reset = ~wr_alive_rd;
-  assign rd_valid      = (rd_gray != wr_gray_rd) & wr_alive_rd;
+  assign rd_valid      = rd_gray != wr_gray_rd;
   assign rd_data       = word[rd_bin[2:0]];
   assign pop           = rd_pop & rd_valid;
   assign rd_bin_next   = rd_bin + 4'd1;
 
-  // clear the read pointer while the write side's reset is seen, so that the
-  // words in flight are dropped with the write pointer
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_gray <= 4'd0;
-    end else if (!wr_alive_rd) begin
       rd_gray <= 4'd0;
     end else if (pop) begin
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);

@@ -18,8 +18,7 @@ module chest_sample_in (
   logic [7:0]  drop_next;
   logic        drop;
 
-  // ignore the first chip after our own reset, since the view of the core
-  // reset takes two cycles to settle and would count it as dropped
+  // no chip is taken in the first cycle after our own reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -28,19 +27,13 @@ module chest_sample_in (
     end
   end
 
-  // capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_valid <= 1'b0;
-      cap_slot  <= 1'b0;
-    end else begin
-      cap_valid <= fe_valid & started;
-      cap_slot  <= fe_slot;
-    end
-  end
-
+  // capture; our reset stops the taking of chips, but a chip already taken is still
+  // written at the next edge, so it has no reset. As the reset falls at any time,
+  // cap_valid may resolve late, and it has a whole cycle to do so.
   always_ff @(posedge clk) begin
-    cap_data <= fe_data;
+    cap_valid <= fe_valid & started;
+    cap_slot  <= fe_slot;
+    cap_data  <= fe_data;
   end
 
   assign wr_en   = cap_valid & ~wr_peer_reset;

@@ -20,12 +20,17 @@ module chest_samplebuf (
   output logic [47:0] rd_data
 );
 
+  localparam int FE_DRAIN = 12;
+
   logic        gclk;
   logic        word_valid;
   logic [48:0] word;
   logic        slot_start;
   logic        slot_chip;
   logic        slot_cut;
+  logic        fe_seen_q;
+  logic [3:0]  fe_wait;
+  logic        fe_cut;
   logic        slot_full;
   logic        slot_end;
   logic        slot_end_dropped;
@@ -85,10 +90,29 @@ module chest_samplebuf (
     word <= smp_data;
   end
 
+  // a front-end reset cuts the slot once the words written before it are in: the last
+  // is written up to one clk_fe period after the reset falls and then passes the
+  // pointer's three stages, while the reset itself is seen after two
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_seen_q <= 1'b1;
+      fe_wait   <= 4'd0;
+    end else begin
+      fe_seen_q <= fe_reset_seen;
+      if (fe_reset_seen && !fe_seen_q) begin
+        fe_wait <= 4'(FE_DRAIN);
+      end else if (fe_wait != 4'd0) begin
+        fe_wait <= fe_wait - 4'd1;
+      end
+    end
+  end
+
+  assign fe_cut = fe_wait == 4'd1;
+
   // slot events
-  assign slot_start       = word_valid && word[48] && !fe_reset_seen;
-  assign slot_chip        = word_valid && !word[48] && active && !fe_reset_seen;
-  assign slot_cut         = active && (slot_start || fe_reset_seen);
+  assign slot_start       = word_valid && word[48];
+  assign slot_chip        = word_valid && !word[48] && active;
+  assign slot_cut         = active && (slot_start || fe_cut);
   assign slot_full        = slot_chip && chip == 10'd863;
   assign slot_end         = slot_cut || slot_full;
   assign slot_end_dropped = slot_cut || !has_buffer;

@@ -4,6 +4,7 @@ module chest_scale (
   input  logic        negate,
   input  logic [15:0] rm,
   input  logic [4:0]  right_shift,
+  output logic [33:0] product,
   output logic [15:0] result
 );
 
@@ -14,7 +15,6 @@ module chest_scale (
   logic signed [8:0]  carry_high;
   logic signed [25:0] part_low;
   logic signed [25:0] part_high;
-  logic signed [33:0] product;
   logic [15:0]        saturated;
 
   // -v * rm is taken as ~v * rm + rm, so the negation costs no carry chain of its own

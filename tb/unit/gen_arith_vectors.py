@@ -37,6 +37,13 @@ def scale(re, im, rm, es):
     return sat16(shift(re * rm, 10 + es)), sat16(shift(im * rm, 10 + es))
 
 
+# w takes the smallest exponent from es up at which none of its parts saturates
+def weight_exponent(gains, rm, es):
+    parts = [p for g_re, g_im in gains for p in (g_re, -g_im)]
+    peak = max(max(parts) * rm, -min(parts) * rm - 1)
+    return max(es, peak.bit_length() - 25)
+
+
 def gain_pass(matrix, chips):
     gains = []
     t = 0
@@ -62,6 +69,7 @@ def decay(t, n):
 
 
 def covariance_pass(matrix, gains, rm, es, sc, q):
+    es = weight_exponent(gains, rm, es)
     w = [scale(g_re, -g_im, rm, es) for g_re, g_im in gains]
     result = []
     for i in range(TAPS):
@@ -242,13 +250,13 @@ def write_gain(path, cases):
 
 
 def lane_coverage(cases):
-    seen = dict.fromkeys(("g saturated", "t negative", "w saturated", "diagonal at 0", "diagonal at 65535",
+    seen = dict.fromkeys(("g saturated", "t negative", "w raised", "diagonal at 0", "diagonal at 65535",
                           "off-diagonal saturated", "imaginary saturated", "es -15", "es 12", "shift 0", "shift 15"), 0)
     for c in cases:
         seen["g saturated"] += sum(abs(g) >= 32767 or g == -32768 for pair in c["gains"] for g in pair)
         seen["t negative"] += c["t"] < 0
         for g_re, g_im in c["gains"]:
-            seen["w saturated"] += sum(abs(w) >= 32767 or w == -32768 for w in scale(g_re, -g_im, c["rm"], c["es"]))
+            seen["w raised"] += sum(abs(w) >= 32767 or w == -32768 for w in scale(g_re, -g_im, c["rm"], c["es"]))
         for n, word in enumerate(c["result"]):
             re, im = word & 0xFFFF, word >> 16
             if n % 17 == 0:
@@ -309,7 +317,9 @@ def check_model(path, rng, count):
 
         sc = rng.randint(0, 15)
         q = rng.getrandbits(16)
-        w = [scale(g_re, -g_im, rm, es) for g_re, g_im in gains]
+        w = [scale(g_re, -g_im, rm, weight_exponent(gains, rm, es)) for g_re, g_im in gains]
+        if weight_exponent(gains, rm, es) != model.weight_exponent(model_gr, model_gi, rm, es):
+            differences.append(("weight_exponent", k))
         model_nr, model_ni = model.covariance_pass(pr, pi, model_gr, model_gi, [c[0] for c in w], [c[1] for c in w],
                                                    sc, q)
         if covariance_pass(matrix, gains, rm, es, sc, q) != [pack(a, b) for a, b in zip(model_nr, model_ni)]:
