@@ -280,6 +280,13 @@ ci:
 	$(MAKE) -j2 midamble-gap || status=1; \
 	$(MAKE) midamble-gap-bad || status=1; \
 	$(MAKE) one-cell || status=1; \
+	$(MAKE) one-cell-bad || status=1; \
+	$(MAKE) -j2 fe-reset || status=1; \
+	$(MAKE) fe-reset-bad || status=1; \
+	$(MAKE) -j2 init-again || status=1; \
+	$(MAKE) init-again-bad || status=1; \
+	$(MAKE) -j2 sample-drop || status=1; \
+	$(MAKE) sample-drop-bad || status=1; \
 	$(MAKE) GRADE=fast b0-src || status=1; \
 	signoff run signoff/chest_fast_b0.toml --only lock,design --out build/signoff/ci_fast_b0 || status=1; \
 	exit $$status

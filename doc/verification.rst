@@ -343,6 +343,14 @@ midamble-gap-bad`` its broken copy. ``make one-cell`` runs the bench on the
 ``one_cell`` case in that simulator. ``make fe-reset``, ``make init-again``
 and ``make sample-drop`` run the directed tests of the front-end reset, the
 init command and ``SAMPLE_DROP`` in both grades, also in that simulator.
+``make one-cell-bad``, ``make fe-reset-bad``, ``make init-again-bad`` and
+``make sample-drop-bad`` run the same test, in the 140 MHz part, on a broken
+copy of the RTL that brings back one fault of release 1.4 each: ``w``
+scaled with ``es`` in place of ``ew``, the slot cut in the cycle in which the
+front-end reset is seen, ``init_done`` clearing ``CTRL.INIT``, and
+``SAMPLE_DROP`` loaded in every cycle. Each copy must fail, and its target
+also requires the test's fail line and a failing trial or check line of that
+fault.
 
 Results
 =======
@@ -853,6 +861,14 @@ Results
      - 38 or 42
      - 1 s
      - Fails. A read returns 15 in three phases (two in the fast grade).
+
+The broken copies fail as follows. The ``one_cell`` copy fails 1,344 of
+1,408 tap checks. The front-end reset copy answers X as dropped in the
+``LAST_CHIP`` trials up to 1.40 periods, but passes every ``MARK`` trial,
+because a mark that arrives after the cut still opens slot A, which B's mark
+then cuts. The init copy fails all five trials, each starting from 0x1234,
+and the ``SAMPLE_DROP`` copy reads 15 in one phase (phase 10). The copies
+take about 3, 20, 8 and 1 s.
 
 The tests leave out metastability other than the one torn count, other
 reset points, cases and configurations, resets of the core during these
