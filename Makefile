@@ -11,7 +11,6 @@ export CORE_BOUND_NS := 6.0
 export FLOW_GRADE := fast
 B0 := build/fast_b0
 B0_SIGNOFF_CONFIG := signoff/chest_fast_b0.toml
-B0_ROUTE_FIXES := eco/chest_fast_b0_route_fixes.txt
 B0_DRIVER_BUFFER_UM := 250
 B0_CONES_INVERTERS := 1
 else ifneq ($(GRADE),)

@@ -1,3 +1,4 @@
+# release 1.4 only: these fixes belong to the layout fast_2, at commit 9a57ebb; the fast B0 of release 1.5 routes without them
 # fixes of the 160 MHz grade's B0 for what the patch and its held route alone left
 # a long net from a lane's site over the antenna limit: a spare diode at its farthest load
 diode eco_b0_isolate_2
