@@ -47,7 +47,10 @@ proc flow_hook {name args} {
       # it 0.44 to 0.48 ns below the stage's own figure on the sample buffer's read path in two runs;
       # at the fast corner it reads 12% less, which left hold 0.09 ns below the stage's figure on scan data pins
       # in route 4, so hold is repaired with 0.1 ns in hand
+      # the repair stops where its gain costs more area than it is worth, which left the 160 MHz grade 0.17 ns
+      # short of its margin and sign-off 13 ps short of the period; the core has room, so area is held cheap
       lassign $args rules
+      set_opt_config -area_per_period 10
       repair_routed_timing -rounds 3 -setup_margin 0.5 -hold_margin 0.1 -extract_args [list -ext_model_file $rules] \
         -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -design_args {-cap_margin 15 -slew_margin 15}
     }
