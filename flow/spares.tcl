@@ -213,11 +213,13 @@ proc make_group {site mix anchor span} {
 }
 
 # floor sites: beside each lane's write data and between the lanes, the crossbar in each covariance channel, KALMAN_CFG
-# and its slot copy
+# and its slot copy. A lane's site stands by the real half of its write data, which the floor reads and replaces,
+# since the placer can put the imaginary half far off and its centroid would then pull the site away from both.
 set floor_sites {}
 set lane_anchors {}
+set real_half {\\?\[([0-9]|1[0-5])\\?\]}
 foreach lane {0 1} {
-  set anchor [centroid [insts_matching "^u_core\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.cp_wr_data"]]
+  set anchor [centroid [insts_matching "^u_core\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.cp_wr_data$real_half"]]
   dict set floor_sites lane$lane [list [set lane${lane}_mix] $anchor [um 90]]
   lappend lane_anchors $anchor
 }
