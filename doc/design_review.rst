@@ -537,3 +537,78 @@ and the whole plan before work on it began.
      - ``make midamble-gap`` in CI, with ``make midamble-gap-bad``. Both
        grades pass at 16 in every phase; the least gaps are 10 and 11
        cycles, so no correction was needed.
+
+Release 1.5
+===========
+
+Four faults of release 1.4 were each shown by a failing case, and their
+mends changed the specification. The changed text was then reviewed once
+against the requirements and the plan alone, which found R30 and R31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covering test or run
+   * - R26
+     - One active cell with all 16 codes, ``NOISE_VAR`` = 25 and ``P0`` =
+       0x4000: ``w_j = scale(conj(g_j))`` reached about 15.9 ``g_j`` and
+       saturated each part on its own, so the subtracted matrix lost its
+       Hermitian symmetry, the covariance turned indefinite and the taps
+       ended 38 to 41 dB further from the channel than the midamble
+       estimate.
+     - high
+     - ``w`` takes its own exponent ``ew``, the smallest from ``es`` up at
+       which no part of any ``w_j`` saturates (Update of one symbol, step 4).
+     - The model tests of one cell, the ``one_cell`` case (``make
+       one-cell``) and its broken copy; the workload case is unchanged.
+   * - R27
+     - A front-end reset within about 1.3 ``clk_fe`` periods of a chip's
+       edge lost that chip, in the capture registers or in the FIFO's write
+       pointer. A lost slot mark paired every later midamble with the next
+       slot's samples; a lost 864th chip turned a complete slot into a
+       dropped one.
+     - high
+     - The front-end reset clears neither FIFO pointer nor the capture
+       flag, and ends the slot 12 cycles after the core sees it (Slot
+       pairing; Resets).
+     - ``make fe-reset`` in both grades, with ``make fe-reset-bad``.
+   * - R28
+     - ``CTRL.INIT`` written while the init serving an earlier command ran
+       was cleared by that init's end, so the second command never ran.
+     - medium
+     - One more init runs after the serving one (slot-level behaviour;
+       interface, Contention).
+     - ``make init-again`` in both grades, with ``make init-again-bad``.
+   * - R29
+     - ``SAMPLE_DROP`` at 12 read 15 when a core edge caught the count's
+       bits half cleared by ``fe_rst_n``.
+     - medium
+     - The register that a read takes holds while the front-end reset is
+       seen in ``clk_core`` (Clocks).
+     - ``make sample-drop`` in both grades, with ``make sample-drop-bad``.
+   * - R30
+     - With the slot cut 12 cycles after the reset is seen, a slot that
+       the front-end reset ends has its record up to 17 cycles after
+       ``fe_rst_n`` falls, while the midamble bound counted 16 cycles from
+       the slot's last chip, which can lie just before the fall. A first
+       beat sent at the bound then found the queue empty.
+     - medium
+     - For a slot that the reset ends, the bound counts 20 cycles from the
+       fall of ``fe_rst_n`` (Slot pairing).
+     - Not covered by a test: the front-end reset test sends the midamble
+       after the reset ends.
+   * - R31
+     - A command kept during a command init, and a slot's first beat
+       waiting when that init ends, had no stated order; nor had a command
+       written in the init's last cycle.
+     - low
+     - The slot runs first and the kept init after it, as after the
+       automatic init; a command written up to the cycle in which the
+       init ends is kept (interface, Contention).
+     - Not covered by a directed test; the order follows from the
+       sequencer's priority of a first beat over a pending init.

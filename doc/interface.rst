@@ -234,12 +234,12 @@ Contention
    * - init command during a slot
      - ``CTRL.INIT`` reads 1 until the command has run, after the slot's last
        update and before the next slot's midamble load
-   * - init command while the init of an earlier command runs
+   * - init command while the init of an earlier command runs, up to the
+       cycle in which that init ends
      - ``CTRL.INIT`` reads 1 until one more init has run after it, with the
        value that ``P0`` holds when that init starts
    * - init command that meets a slot's first midamble beat while the
-       tracker waits (in one cycle, or both waiting when the automatic init
-       ends)
+       tracker waits (in one cycle, or both waiting when an init ends)
      - the slot runs first, and the init after it
    * - ``tap_ready`` low across an update or slot boundary
      - the next tap update of each vector waits for its previous beats; the

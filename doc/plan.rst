@@ -179,7 +179,7 @@ this order of data dependence. All sums are exact.
       ew   = max(es, (bit length of peak) - 25)
 
    So ``w`` keeps its proportion to ``conj(g)``, and the matrix that step 6
-   subtracts stays Hermitian. Where ``ew`` exceeds ``es``, that matrix is
+   subtracts stays Hermitian but for the rounding of each entry (1 LSB). Where ``ew`` exceeds ``es``, that matrix is
    ``2^(es - ew)`` of the Kalman step, which takes less from the covariance
    and keeps it positive semidefinite. Since ``rm`` is at least 2^15, a shift
    left (``es < -10``) saturates every nonzero product of ``u``, and ``ew`` is
@@ -266,7 +266,10 @@ found no free buffer, or ended early, is *dropped*. A chip taken before
 ``fe_rst_n`` falls is stored like any other, because the front-end reset ends
 the slot 12 ``clk_core`` cycles after the core sees it, once the last chip
 taken before it has crossed. A slot whose 864th chip was taken is therefore
-complete, and one whose mark was taken leaves a dropped record.
+complete, and one whose mark was taken leaves a dropped record. The record of
+a slot that the reset ends is in the queue at most 17 ``clk_core`` cycles
+after ``fe_rst_n`` falls, a synchronizer that resolves late included, so for
+such a slot the midamble bound below counts 20 cycles from that fall.
 
 A ``mid_first`` beat during a midamble load restarts the load of the same
 slot, with the same slot record and configuration.
@@ -317,7 +320,8 @@ buffer for each of its slots (three at ``LANES = 2``, two at ``LANES = 3``),
 so a vector's gain stays in place from its gain pass to the end of its
 covariance pass. The lane computes each ``w_j`` from ``g_j`` and the
 antenna's reciprocal while it runs the covariance pass, and so needs no w
-buffer.
+buffer. It keeps, from each gain pass, the largest part of the slot's gains,
+from which it finds ``ew`` in the cycles before the pass's first product.
 
 A lane has two engines that run side by side on different matrices: the gain
 engine (complex 16x6 MAC) and the covariance engine (complex 16x16 MAC). The
@@ -428,9 +432,11 @@ reaches the far side before a pointer or toggle that it has cleared, and
 requests and acknowledges are also masked while the far side's reset is
 seen. The front-end reset clears neither FIFO pointer, so that the chips
 written before it are still read: the write pointer is cleared only while the
-core reset is seen in ``clk_fe``. The dropped-sample count is held in
-``clk_core`` while the front-end reset is seen there, because that reset
-clears the count's bits at slightly different times.
+core reset is seen in ``clk_fe``, by a view that the front-end reset leaves
+alone. The register that a read of ``SAMPLE_DROP`` takes is loaded from the
+count's third stage and holds its value while the front-end reset is seen in
+``clk_core``, because that reset clears the count's bits at slightly
+different times.
 
 Speed grades
 ------------
@@ -453,8 +459,8 @@ Each domain has its own active-low reset, asserted asynchronously.
 in their domains. ``hresetn`` is released by the AHB system in step with
 ``hclk`` and is used directly in that domain. In test mode the synchronizers
 are bypassed. Every reset must stay asserted for at least 200 ns, which is six
-``clk_fe`` periods, long enough for every synchronizer of the far sides to
-see it.
+``clk_fe`` periods, with all three clocks running, long enough for every
+synchronizer of the far sides to see it.
 
 .. list-table::
    :header-rows: 1

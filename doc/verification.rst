@@ -845,7 +845,7 @@ Results
    * - Target, each grade
      - Trials
      - Time
-     - RTL of this revision
+     - Release 1.4's RTL
    * - ``fe-reset``
      - 12
      - about 20 s
@@ -862,7 +862,8 @@ Results
      - 1 s
      - Fails. A read returns 15 in three phases (two in the fast grade).
 
-The broken copies fail as follows. The ``one_cell`` copy fails 1,344 of
+On the RTL of this revision every trial of the three tests passes in both
+grades. The broken copies fail as follows. The ``one_cell`` copy fails 1,344 of
 1,408 tap checks. The front-end reset copy answers X as dropped in the
 ``LAST_CHIP`` trials up to 1.40 periods, but passes every ``MARK`` trial,
 because a mark that arrives after the cut still opens slot A, which B's mark
