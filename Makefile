@@ -282,6 +282,7 @@ ci:
 	$(MAKE) one-cell-bad || status=1; \
 	$(MAKE) -j2 fe-reset || status=1; \
 	$(MAKE) fe-reset-bad || status=1; \
+	$(MAKE) fe-reset-cut-bad || status=1; \
 	$(MAKE) -j2 init-again || status=1; \
 	$(MAKE) init-again-bad || status=1; \
 	$(MAKE) -j2 sample-drop || status=1; \

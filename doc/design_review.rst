@@ -600,8 +600,8 @@ against the requirements and the plan alone, which found R30 and R31.
      - medium
      - For a slot that the reset ends, the bound counts 20 cycles from the
        fall of ``fe_rst_n`` (Slot pairing).
-     - Not covered by a test: the front-end reset test sends the midamble
-       after the reset ends.
+     - The ``CUT`` trials of ``make fe-reset`` in both grades, with
+       ``make fe-reset-cut-bad``.
    * - R31
      - A command kept during a command init, and a slot's first beat
        waiting when that init ends, had no stated order; nor had a command

@@ -348,9 +348,10 @@ init command and ``SAMPLE_DROP`` in both grades, also in that simulator.
 copy of the RTL that brings back one fault of release 1.4 each: ``w``
 scaled with ``es`` in place of ``ew``, the slot cut in the cycle in which the
 front-end reset is seen, ``init_done`` clearing ``CTRL.INIT``, and
-``SAMPLE_DROP`` loaded in every cycle. Each copy must fail, and its target
-also requires the test's fail line and a failing trial or check line of that
-fault.
+``SAMPLE_DROP`` loaded in every cycle. ``make fe-reset-cut-bad`` runs the
+front-end reset test on a copy that ends a slot cut by the front-end reset 6
+cycles late. Each copy must fail, and its target also requires the test's
+fail line and a failing trial or check line of that fault.
 
 Results
 =======
@@ -760,8 +761,8 @@ where it would meet the edge, and ``clk_fe`` starts at an odd number of
 femtoseconds, so that no clock or reset edge of the front end meets a
 ``clk_core`` or ``hclk`` edge.
 
-Slot marks and last chips
--------------------------
+Slot marks, last chips and cut slots
+------------------------------------
 
 ``tb/fe_reset_tb.sv`` uses the ``workload`` case, with job 0's registers and
 init written at the start of every trial. Job 0 answers slot P or X, job 2
@@ -793,10 +794,41 @@ slot A and job 1 slot B, so that each slot has midamble taps of its own.
        edge 16 cycles or more after the release.
      - X is tracked on all 44 updates, and at the end ``SLOT_COUNT`` reads
        1, ``DROP_COUNT`` 0 and ``STATUS`` 0.
+   * - ``CUT``, reset k/16 of a ``clk_core`` period after a ``clk_core``
+       edge, k = 0 to 15, within 15 chips after A's chip 432
+     - A's chips are sent with the tracker idle and ``tap_ready`` high,
+       and ``fe_rst_n`` falls for 200 ns, about a quarter to three quarters of a
+       ``clk_fe`` period after the edge that takes A's last chip (later as
+       k grows). A's first midamble beat is taken at the first ``clk_core``
+       edge 20 cycles or more after the fall (``+cut_bound``). X's 864
+       chips start at the fourth ``clk_fe`` edge after the release, and its
+       midamble follows 16 cycles after its last chip.
+     - A is dropped and X tracked, each on all 44 updates. ``DROP_COUNT``
+       reads 1 once A has sent its last beat, and at the end ``SLOT_COUNT``
+       reads 2, ``DROP_COUNT`` 1 and ``STATUS`` 0.
 
 A slot is tracked when every tap beat equals the case's expected taps, and
 dropped when every beat is its own midamble taps. The last point of each
 kind of trial lies well after the chip has crossed into ``clk_core``.
+
+The ``CUT`` trials hold the design to the midamble bound of a slot that the
+front-end reset ends, 20 cycles from the fall of ``fe_rst_n`` (block
+specification, section Slot pairing). A is dropped whether or not its first
+beat finds the record, since a beat that finds the queue empty also drops
+the slot. A late record shows in X instead: X's first beat takes A's record,
+X is answered as dropped and ``DROP_COUNT`` reads 2. At k = 0 the fall lies
+1 fs after the ``clk_core`` edge. A trial whose first beat of A is not taken
+at the planned edge cannot be run.
+
+The core sees the fall at the second ``clk_core`` edge after it, the sample
+buffer starts its drain of 12 cycles at the third, and A's record enters the
+queue at the fifteenth. In RTL the phase of the fall changes none of this:
+with ``+cut_bound=15`` every ``CUT`` trial passes in both grades, and with
+14 every one fails with X dropped. A synchronizer that resolves late adds one
+cycle, so the margin at 20 is 4 cycles. A copy with a drain of 15, or of 17
+with the count widened to five bits, passes the ``CUT`` trials, and one of
+18 fails them. A drain of 16 does not fit the four-bit count, which then
+loads 0, so that the reset never ends the slot and X's mark cuts it.
 
 Init command
 ------------
@@ -847,11 +879,13 @@ Results
      - Time
      - Release 1.4's RTL
    * - ``fe-reset``
-     - 12
-     - about 20 s
+     - 28
+     - 40 to 52 s
      - Fails in ten trials. Up to 1.30 periods after the mark, A is
        tracked from B's samples and B is answered as dropped. Up to 1.40
-       periods after the last chip, X is answered as dropped.
+       periods after the last chip, X is answered as dropped. The ``CUT``
+       trials pass, because that RTL cut the slot as soon as it saw the
+       reset.
    * - ``init-again``
      - 5
      - 7 s
@@ -867,13 +901,22 @@ grades. The broken copies fail as follows. The ``one_cell`` copy fails 1,344 of
 1,408 tap checks. The front-end reset copy answers X as dropped in the
 ``LAST_CHIP`` trials up to 1.40 periods, but passes every ``MARK`` trial,
 because a mark that arrives after the cut still opens slot A, which B's mark
-then cuts. The init copy fails all five trials, each starting from 0x1234,
-and the ``SAMPLE_DROP`` copy reads 15 in one phase (phase 10). The copies
-take about 3, 20, 8 and 1 s.
+then cuts, and every ``CUT`` trial, since it queues the record early. The
+cut copy, with a drain of 18 cycles, fails all 16 ``CUT``
+trials with A and X dropped and ``DROP_COUNT`` 2, and passes the ``MARK``
+and ``LAST_CHIP`` trials. The init copy fails all five trials, each
+starting from 0x1234, and the ``SAMPLE_DROP`` copy reads 15 in one phase
+(phase 10). The ``one_cell``, init and ``SAMPLE_DROP`` copies take about 3, 8
+and 1 s, and the two front-end reset copies 40 s and 23 to 30 s. ``make
+-j2 fe-reset`` takes 45 to 58 s for both grades. These times were taken on
+two cores of a machine loaded by other jobs.
 
 The tests leave out metastability other than the one torn count, other
 reset points, cases and configurations, resets of the core during these
-trials, and a backlog of more than one slot.
+trials, a backlog of more than one slot, and a slot cut by the front-end
+reset while the tracker runs another. Without metastability the ``CUT``
+trials see the record at the same edge in every phase, so their sweep
+guards only against a cut that follows ``clk_fe``.
 
 Covariance floor of B0
 ======================

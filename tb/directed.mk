@@ -7,7 +7,7 @@ DIRECTED_PERIOD_base := 7.142
 DIRECTED_PERIOD_fast := 6.25
 
 .PHONY: fe-reset fe-reset-base fe-reset-fast init-again init-again-base init-again-fast init-again-case
-.PHONY: sample-drop sample-drop-base sample-drop-fast fe-reset-bad init-again-bad sample-drop-bad
+.PHONY: sample-drop sample-drop-base sample-drop-fast fe-reset-bad fe-reset-cut-bad init-again-bad sample-drop-bad
 
 fe-reset: fe-reset-base fe-reset-fast
 init-again: init-again-base init-again-fast
@@ -41,6 +41,18 @@ fe-reset-bad:
 	  echo "the front-end reset test passed the copy that cuts the slot at once"; false; fi
 	grep -q '^LAST_CHIP grade=base reset_after_last=[0-9.]* slot_x=dropped .*result=fail$$' $(DIRECTED)/fe_reset/bad/fe_reset_tb.log
 	grep -q '^FE_RESET FAIL grade=base failed=[1-9][0-9]* run_errors=0$$' $(DIRECTED)/fe_reset/bad/fe_reset_tb.log
+
+# a copy that cuts the slot 6 cycles late, its drain count widened to hold 18, so that the record of a slot that the
+# front-end reset ends is not yet in the queue at the first beat 20 cycles after the fall
+fe-reset-cut-bad:
+	$(call directed_copy,$(DIRECTED)/fe_reset_cut)
+	sed -i -e 's/^  localparam int FE_DRAIN = 12;$$/  localparam int FE_DRAIN = 18;/' -e 's/^  logic \[3:0\]  fe_wait;$$/  logic [4:0]  fe_wait;/' \
+	  -e "s/^        fe_wait <= 4'(FE_DRAIN);$$/        fe_wait <= 5'(FE_DRAIN);/" $(DIRECTED)/fe_reset_cut/bad_rtl/chest_samplebuf.sv
+	test $$(diff rtl/chest_samplebuf.sv $(DIRECTED)/fe_reset_cut/bad_rtl/chest_samplebuf.sv | grep -c '^>') -eq 3
+	if $(call directed_sim,fe_reset_tb,$(DIRECTED)/fe_reset_cut/bad,$(DIRECTED)/fe_reset_cut/bad_rtl,+grade=base +core_period_ns=$(DIRECTED_PERIOD_base),FE_RESET); then \
+	  echo "the front-end reset test passed the copy that cuts the slot 6 cycles late"; false; fi
+	grep -q '^CUT grade=base phase=[0-9]* .* slot_a=dropped slot_x=dropped .*result=fail$$' $(DIRECTED)/fe_reset_cut/bad/fe_reset_tb.log
+	grep -q '^FE_RESET FAIL grade=base failed=[1-9][0-9]* run_errors=0$$' $(DIRECTED)/fe_reset_cut/bad/fe_reset_tb.log
 
 init-again-bad:
 	$(call directed_copy,$(DIRECTED)/init_again)

@@ -334,6 +334,8 @@
 
   // midamble and decision ports
 
+  longint midamble_taken;
+
   // the first beat is driven after edge first_edge - 1, so that edge first_edge takes it
   task automatic send_midamble(input longint first_edge, input int job);
     wait_core_edge(first_edge - 1);
@@ -342,6 +344,7 @@
     mid_first = 1'b1;
     mid_data = mid[job * BEATS];
     do @(posedge clk_core); while (!mid_ready);
+    midamble_taken = core_edge;
     for (int b = 1; b < BEATS; b++) begin
       #(DRIVE_DELAY);
       mid_first = 1'b0;

@@ -11,6 +11,9 @@ module fe_reset_tb;
   localparam int A_MIDAMBLE_CHIP = 400;
   localparam int MARK_TRIALS = 6;
   localparam int LAST_CHIP_TRIALS = 6;
+  localparam int CUT_TRIALS = 16;
+  localparam int CUT_CHIP = 432;
+  localparam int CUT_SEARCH = 64;
   localparam longint RUN_LIMIT = 100_000_000_000_000;
 
   // reset fall after the mark or the last chip, in clk_fe periods, the last
@@ -19,6 +22,7 @@ module fe_reset_tb;
   real last_chip_offsets [LAST_CHIP_TRIALS] = '{0.15, 0.50, 0.85, 1.15, 1.40, 3.05};
 
   string case_dir = "tests/cases/workload";
+  int cut_bound = 20;
   int run_errors = 0;
   int failed = 0;
 
@@ -187,17 +191,120 @@ module fe_reset_tb;
     end
   endtask
 
+  // fe_rst_n falls phase / CUT_TRIALS of a clk_core period after a clk_core edge, on an odd
+  // femtosecond, so that it meets no clock edge. Of the CUT_SEARCH clk_core edges after start,
+  // the one taken puts the fall nearest the fraction target of a clk_fe period after a clk_fe edge.
+  function automatic longint cut_fall(input longint start, input int phase, input real target);
+    longint first = first_core_edge_after(start);
+    longint best = -1;
+    real best_distance = 2.0;
+    for (longint n = first; n < first + CUT_SEARCH; n++) begin
+      longint t = n * core_period + phase * core_period / CUT_TRIALS;
+      real distance;
+      if (t % 2 == 0) t++;
+      distance = real'((t - FE_ORIGIN) % FE_PERIOD) / FE_PERIOD - target;
+      if (distance < 0) distance = -distance;
+      if (distance < best_distance) begin
+        best = t;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  // the tracker is idle while slot A's chips run, and a front-end reset ends A
+  // in mid-slot. A's first midamble beat is taken at the first clk_core edge
+  // cut_bound periods after the fall, so it must find A's dropped record. Slot
+  // X, with job 0, follows the release and must be tracked from its own samples.
+  task automatic cut_trial(input int phase);
+    bit ok;
+    int slot_beats;
+    longint a_edge;
+    longint fall;
+    real fe_fraction;
+    int a_chips;
+    longint x_edge;
+    longint a_midamble;
+    longint x_midamble;
+    longint a_taken;
+    logic [31:0] drop_after_a;
+    logic [31:0] slot_count;
+    logic [31:0] drop_count;
+    logic [31:0] status;
+    string result_a;
+    string result_x;
+    bit passed;
+
+    reset_design();
+    configure(P_JOB, ok);
+    if (!ok) begin
+      $display("CUT grade=%s phase=%0d result=config_failed", grade, phase);
+      run_errors++;
+      return;
+    end
+
+    slot_beats = SYMBOLS * update_beats(P_JOB);
+    a_edge = first_fe_edge_after($time) + 4;
+    fall = cut_fall(fe_time(a_edge + CUT_CHIP), phase, 0.25 + 0.5 * phase / CUT_TRIALS);
+    fe_fraction = real'((fall - FE_ORIGIN) % FE_PERIOD) / FE_PERIOD;
+    a_chips = int'(ceil_div(fall - fe_time(a_edge), FE_PERIOD));
+    x_edge = first_fe_edge_after(fall + RESET_HOLD) + 3;
+    a_midamble = first_core_edge_after(fall + cut_bound * core_period);
+    x_midamble = first_core_edge_after(fe_time(x_edge + CHIPS - 1) + MIDAMBLE_GAP * core_period);
+    a_taken = -1;
+
+    fork
+      begin
+        send_chips(A_JOB, 0, a_chips, a_edge);
+        send_chips(P_JOB, 0, CHIPS, x_edge);
+      end
+      pulse_fe_reset(fall);
+      begin
+        send_midamble(a_midamble, A_JOB);
+        a_taken = midamble_taken;
+        send_midamble(x_midamble, P_JOB);
+      end
+      begin
+        wait_core_edge(a_midamble - 1);
+        send_decisions(A_JOB);
+        send_decisions(P_JOB);
+      end
+    join
+
+    wait_beats(slot_beats, ok);
+    read_register(DROP_COUNT_ADDR, drop_after_a);
+    wait_beats(2 * slot_beats, ok);
+    read_counters(slot_count, drop_count, status);
+
+    result_a = slot_result(0, slot_beats, A_JOB);
+    result_x = slot_result(slot_beats, slot_beats, P_JOB);
+    passed = result_a == "dropped" && result_x == "tracked" && drop_after_a == 1 && slot_count == 2
+             && drop_count == 1 && status == 0 && ahb_ok;
+    $display("CUT grade=%s phase=%0d fall_after_core=%0.4f fall_after_fe=%0.3f chips_of_a=%0d beat_after_fall=%0.3f slot_a=%s slot_x=%s drop_after_a=%0d slot_count=%0d drop_count=%0d status=0x%0h result=%s",
+             grade, phase, real'(fall % core_period) / core_period, fe_fraction, a_chips,
+             real'(a_taken * core_period - fall) / core_period, result_a, result_x, drop_after_a, slot_count,
+             drop_count, status, passed ? "pass" : "fail");
+    if (!ok || late || !ahb_ok || a_taken != a_midamble) begin
+      $display("CUT grade=%s phase=%0d could not be run: beats=%0d late=%b ahb=%b first_beat_edge=%0d planned=%0d",
+               grade, phase, received.size(), late, ahb_ok, a_taken, a_midamble);
+      run_errors++;
+    end else if (!passed) begin
+      failed++;
+    end
+  endtask
+
   initial begin
     bit ok;
 
     void'($value$plusargs("case=%s", case_dir));
-    if (!read_options() || !load_case(case_dir, 3) || update_beats(P_JOB) != update_beats(B_JOB)
-        || update_beats(P_JOB) != update_beats(A_JOB)) begin
+    void'($value$plusargs("cut_bound=%d", cut_bound));
+    if (!read_options() || cut_bound < 1 || cut_bound > 64 || !load_case(case_dir, 3)
+        || update_beats(P_JOB) != update_beats(B_JOB) || update_beats(P_JOB) != update_beats(A_JOB)) begin
       $error("options or case");
       $display("FE_RESET FAIL grade=%s run_errors=1", grade);
       $finish;
     end
-    $display("RUN grade=%s core_period_ns=%0.3f case=%s", grade, core_period_ns, case_dir);
+    $display("RUN grade=%s core_period_ns=%0.3f cut_bound=%0d case=%s", grade, core_period_ns, cut_bound, case_dir);
 
     start_bench(ok);
     if (!ok) begin
@@ -210,12 +317,14 @@ module fe_reset_tb;
       mark_trial(mark_offsets[i]);
     foreach (last_chip_offsets[i])
       last_chip_trial(last_chip_offsets[i]);
+    for (int phase = 0; phase < CUT_TRIALS; phase++)
+      cut_trial(phase);
 
     if (run_errors != 0 || failed != 0) begin
       $error("%0d trials failed, %0d could not be run", failed, run_errors);
       $display("FE_RESET FAIL grade=%s failed=%0d run_errors=%0d", grade, failed, run_errors);
     end else begin
-      $display("FE_RESET PASS grade=%s trials=%0d", grade, MARK_TRIALS + LAST_CHIP_TRIALS);
+      $display("FE_RESET PASS grade=%s trials=%0d", grade, MARK_TRIALS + LAST_CHIP_TRIALS + CUT_TRIALS);
     end
     $finish;
   end
