@@ -14,11 +14,11 @@ set grid_mix {
   sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 1 sg13g2_sdfrbp_1 2
 }
 set lane0_mix {
-  sg13g2_inv_1 20 sg13g2_nand2_1 20 sg13g2_nor2_1 20 sg13g2_a21oi_1 40 sg13g2_mux2_1 30 sg13g2_xor2_1 2
+  sg13g2_inv_1 20 sg13g2_nand2_1 20 sg13g2_nor2_1 32 sg13g2_a21oi_1 40 sg13g2_mux2_1 32 sg13g2_xor2_1 2
   sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
 }
 set lane1_mix {
-  sg13g2_inv_1 20 sg13g2_nand2_1 28 sg13g2_nor2_1 40 sg13g2_a21oi_1 40 sg13g2_mux2_1 30 sg13g2_xor2_1 2
+  sg13g2_inv_1 22 sg13g2_nand2_1 30 sg13g2_nor2_1 40 sg13g2_a21oi_1 40 sg13g2_mux2_1 32 sg13g2_xor2_1 2
   sg13g2_buf_2 12 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4 sg13g2_sdfrbp_1 4
 }
 set decode_mix {
@@ -34,7 +34,7 @@ set config_mix {
   sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 10
 }
 set slot_copy_mix {
-  sg13g2_inv_1 28 sg13g2_nand2_1 30 sg13g2_nor2_1 24 sg13g2_a21oi_1 20 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+  sg13g2_inv_1 28 sg13g2_nand2_1 30 sg13g2_nor2_1 36 sg13g2_a21oi_1 20 sg13g2_mux2_1 2 sg13g2_xor2_1 1
   sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2 sg13g2_sdfrbp_1 10
 }
 
