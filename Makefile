@@ -13,6 +13,9 @@ B0 := build/fast_b0
 B0_SIGNOFF_CONFIG := signoff/chest_fast_b0.toml
 B0_DRIVER_BUFFER_UM := 250
 B0_CONES_INVERTERS := 1
+B0_READER_BUFFER := 1
+B0_LIFT_INVERTERS := 1
+B0_KEEP_SPARE := 1
 else ifneq ($(GRADE),)
 $(error GRADE is fast or left unset)
 endif

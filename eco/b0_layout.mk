@@ -14,6 +14,11 @@ B0_SITE_REACH_UM ?=
 B0_NO_LIFT ?=
 B0_DRIVER_BUFFER_UM ?=
 B0_TIGHT_NS ?=
+# buffers for the new readers of old nets chosen on their way, moved loads lifted through A0's inverter pairs, and
+# spares kept by their cells while no free one is nearer (the fast grade's; see flow/eco_b0.tcl)
+B0_READER_BUFFER ?=
+B0_LIFT_INVERTERS ?=
+B0_KEEP_SPARE ?=
 # the census walks through A0's inverter pairs to the logic loads behind them (the fast grade's; see scripts/eco_cones.py)
 B0_CONES_INVERTERS ?=
 
@@ -43,7 +48,9 @@ $(B0_FLOW)/cones.key: FORCE $(B0_SYNTH)/synth.v | $(B0_FLOW)
 	@{ sha256sum $(KEY_b0_cones) && if [ -n "$(B0_CONES_INVERTERS)" ]; then echo "through inverters"; fi; } > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(B0_FLOW)/eco_b0.key: FORCE $(B0_FLOW)/cones_spare.txt | $(B0_FLOW)
-	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM), no lift $(B0_NO_LIFT), driver buffer $(B0_DRIVER_BUFFER_UM), tight $(B0_TIGHT_NS)"; } > $@.$$$$ && \
+	@{ sha256sum $(KEY_b0_eco) && echo "site reach $(B0_SITE_REACH_UM), no lift $(B0_NO_LIFT), driver buffer $(B0_DRIVER_BUFFER_UM), tight $(B0_TIGHT_NS)"; \
+	  if [ -n "$(B0_READER_BUFFER)$(B0_LIFT_INVERTERS)$(B0_KEEP_SPARE)" ]; then \
+	    echo "reader buffer $(B0_READER_BUFFER), lift inverters $(B0_LIFT_INVERTERS), keep spare $(B0_KEEP_SPARE)"; fi; } > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(B0_FLOW)/route.key: FORCE $(B0_FLOW)/patched.def $(B0_FLOW)/layers.txt | $(B0_FLOW)
 	@$(call stage_key,$(KEY_b0_route))
@@ -78,6 +85,7 @@ $(B0_FLOW)/layers.txt: FORCE | $(B0_FLOW)
 $(B0_FLOW)/patched.def: $(B0_FLOW)/eco_b0.key
 	ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(B0_FLOW)/cones_spare.txt) ECO_ROUTE_FIXES=$(if $(B0_ROUTE_FIXES),$(abspath $(B0_ROUTE_FIXES))) \
 	  ECO_SITE_REACH_UM=$(B0_SITE_REACH_UM) ECO_NO_LIFT=$(B0_NO_LIFT) ECO_DRIVER_BUFFER_UM=$(B0_DRIVER_BUFFER_UM) ECO_TIGHT_NS=$(B0_TIGHT_NS) \
+	  ECO_READER_BUFFER=$(B0_READER_BUFFER) ECO_LIFT_INVERTERS=$(B0_LIFT_INVERTERS) ECO_KEEP_SPARE=$(B0_KEEP_SPARE) \
 	  $(call run_stage,eco_b0,$(B0_FLOW),$(SDC_FUNC))
 	grep -E '^eco b0:' $(B0_FLOW)/eco_b0.log
 

@@ -99,6 +99,26 @@ foreach {name pin value} $pins {
 }
 set lifted 0
 set lift [expr {![info exists ::env(ECO_NO_LIFT)] || $::env(ECO_NO_LIFT) eq ""}]
+# with ECO_LIFT_INVERTERS set, a move also passes a pair of A0's inverters whose middle net feeds nothing else, so that
+# the floored bits keep the inverter chains that repair laid to the crossbar too
+set lift_inverters [expr {[info exists ::env(ECO_LIFT_INVERTERS)] && $::env(ECO_LIFT_INVERTERS) ne ""}]
+proc inverter_pair {driver} {
+  global read_by_patch
+  set inst [$driver getInst]
+  if {![regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  set middle [[$inst findITerm A] getNet]
+  if {$middle eq "NULL" || [llength [$middle getBTerms]] || [llength [$middle getITerms]] != 2 ||
+      [dict exists $read_by_patch [$middle getName]] || [set first [driver_of $middle]] eq ""} {
+    return ""
+  }
+  set first [$first getInst]
+  if {![regexp {^sg13g2_inv_\d+$} [[$first getMaster] getName]] || [$first isDoNotTouch]} {
+    return ""
+  }
+  return $first
+}
 while {$lift} {
   set by_net {}
   foreach {name pin value} $moves {
@@ -112,10 +132,13 @@ while {$lift} {
     set values [lsort -unique [lmap entry $entries { lindex $entry 2 }]]
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]]
     set driver [driver_of $net]
-    if {[llength $values] == 1 && $loads == [llength $entries] && ![llength [$net getBTerms]] && $driver ne "" &&
-        ![dict exists $read_by_patch $name] &&
-        [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]] && ![[$driver getInst] isDoNotTouch]} {
+    set whole [expr {[llength $values] == 1 && $loads == [llength $entries] && ![llength [$net getBTerms]] && $driver ne "" &&
+      ![dict exists $read_by_patch $name]}]
+    if {$whole && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]] && ![[$driver getInst] isDoNotTouch]} {
       lappend next [[$driver getInst] getName] A [lindex $values 0]
+      incr lifted [llength $entries]
+    } elseif {$whole && $lift_inverters && [set first [inverter_pair $driver]] ne ""} {
+      lappend next [$first getName] A [lindex $values 0]
       incr lifted [llength $entries]
     } else {
       foreach entry $entries {
@@ -352,13 +375,19 @@ dict for {site points} $site_points {
     [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
 }
 
+# with ECO_KEEP_SPARE set, a cell keeps its spare in the rounds unless a free one is nearer; without it, the cell
+# takes the nearest free spare and leaves its own, so that cells of a crowded type pass the spares round
+set keep_spare [expr {[info exists ::env(ECO_KEEP_SPARE)] && $::env(ECO_KEEP_SPARE) ne ""}]
 proc take {name} {
-  global cells free want spare_of group_of feeds_old site_reach site_anchor
+  global cells free want spare_of group_of feeds_old site_reach site_anchor keep_spare
   set master [dict get $cells $name]
-  if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+  set candidates [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+  if {$keep_spare && [dict exists $spare_of $name]} {
+    lappend candidates [dict get $spare_of $name]
+  }
+  if {![llength $candidates]} {
     error "eco b0: no free spare $master for $name"
   }
-  set candidates [dict get $free $master]
   set site [expr {[dict exists $group_of $name] && ![dict exists $feeds_old $name] ? [dict get $group_of $name] : [register_site $name]}]
   global pinned
   if {[dict exists $pinned $name]} {
@@ -571,36 +600,76 @@ set new_cells {}
 foreach inst [dict values $spare_of] {
   dict set new_cells [$inst getName] 1
 }
+# with ECO_READER_BUFFER set, nets over the fanout limit take their buffers first. The buffer is the free spare with the
+# shortest way from the driver through it to the readers, its step from the driver counted twice, and it takes the far
+# readers alone while the fanout allows, then the old loads nearest to it. The nearest buffer to the driver can stand
+# far off that way, and the farthest old loads can be those with the least slack (a decode's read path).
+set reader_buffer [expr {[info exists ::env(ECO_READER_BUFFER)] && $::env(ECO_READER_BUFFER) ne ""}]
+proc way_buffer {origin target limit} {
+  global free dbu
+  set best ""
+  foreach inst [dict get $free sg13g2_buf_2] {
+    set gap [distance [center $inst] $origin]
+    set cost [expr {2 * $gap + [distance [center $inst] $target]}]
+    if {$gap < $limit * $dbu && ($best eq "" || $cost < [lindex $best 0])} {
+      set best [list $cost $inst]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set inst [lindex $best 1]
+  dict set free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_2] $inst]
+  return $inst
+}
+proc load_pins {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }
+}
+set candidates [dict keys $touched]
+if {$reader_buffer} {
+  set bound [lmap name $candidates { expr {[set net [$block findNet $name]] ne "NULL" && [llength [load_pins $net]] > 8 ? $name : [continue]} }]
+  set candidates [concat $bound [lmap name $candidates { expr {$name in $bound ? [continue] : $name} }]]
+}
 set isolated {}
 set repeaters {}
-dict for {name -} $touched {
+foreach name $candidates {
   set net [$block findNet $name]
   if {$net eq "NULL" || ([dict exists $nets $name] && ![dict exists $renamed $name]) || [set driver [driver_of $net]] eq ""} continue
   set origin [center [$driver getInst]]
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set loads [load_pins $net]
   set readers [lmap iterm $loads {
     expr {[dict exists $attached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ? $iterm : [continue]}
   }]
   if {![llength $readers]} continue
   set far [lmap iterm $readers { expr {[distance [center [$iterm getInst]] $origin] > 150 * $dbu ? $iterm : [continue]} }]
   if {[llength $loads] <= 8 && ![llength $far]} continue
-  set buffer [nearest_free_buffer $origin 250]
-  # the fanout limit binds, so a net over it takes the nearest free buffer wherever it stands
-  if {$buffer eq "" && [llength $loads] > 8} {
-    set buffer [nearest_free_buffer $origin 1000]
+  if {$reader_buffer} {
+    set readers [expr {[llength $loads] > 8 ? $readers : $far}]
+    set points [lmap iterm $readers { center [$iterm getInst] }]
+    set target [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    set buffer [way_buffer $origin $target [expr {[llength $loads] > 8 ? 1000 : 250}]]
+  } else {
+    set buffer [nearest_free_buffer $origin 250]
+    # the fanout limit binds, so a net over it takes the nearest free buffer wherever it stands
+    if {$buffer eq "" && [llength $loads] > 8} {
+      set buffer [nearest_free_buffer $origin 1000]
+    }
   }
   if {$buffer eq ""} {
     puts "eco b0: no spare buffer beside the driver of $name for its [llength $readers] new readers"
     continue
   }
-  # where the old loads fill the net already, the farthest of them go behind the buffer too
+  # where the old loads fill the net already, the farthest of them go behind the buffer too (the nearest to the
+  # buffer with ECO_READER_BUFFER)
   set kept [lmap iterm $loads { expr {[lsearch -exact $readers $iterm] >= 0 ? [continue] : $iterm} }]
+  set from [expr {$reader_buffer ? [center $buffer] : $origin}]
   set kept [lsort -command [list apply {{origin a b} {
     expr {[distance [center [$a getInst]] $origin] - [distance [center [$b getInst]] $origin]}
-  }} $origin] $kept]
+  }} $from] $kept]
   set over [expr {[llength $kept] + 1 - 8}]
   if {$over > 0} {
-    lappend readers {*}[lrange $kept end-[expr {$over - 1}] end]
+    lappend readers {*}[expr {$reader_buffer ? [lrange $kept 0 [expr {$over - 1}]] : [lrange $kept end-[expr {$over - 1}] end]}]
   }
   set next [odb::dbNet_create $block "eco_b0_isolate_[llength $isolated]"]
   attach [$buffer findITerm A] $net
@@ -610,6 +679,10 @@ dict for {name -} $touched {
   }
   lappend repeaters $buffer
   lappend isolated [$next getName]
+  if {$reader_buffer} {
+    puts [format "eco b0: %d loads of %s behind %s, %.1f um from its driver" [llength $readers] $name [$buffer getName] \
+      [expr {double([distance [center $buffer] $origin]) / $dbu}]]
+  }
 }
 puts "eco b0: [llength $isolated] old nets keep their load, their new readers behind a spare buffer"
 

@@ -93,3 +93,9 @@ the 16 SRAMs.
        floor cone sits on the crossbar's write-back paths with under 1 ns
        of slack; six placements of the ECO, the best -1.232 ns at sign-off,
        SIGNOFF OPEN with the miss on the pending list
+   * - ``fast_b0_eco.rst``
+     - the fast B0 on the mended layout: buffers for new readers on their
+       way, lifts through inverter pairs and kept spares take setup from
+       -5.311 to -2.348 ns and 55 endpoints to 5; the read data of
+       ``KALMAN_CFG``'s floor fields needs spares beside the register
+       file's read data in A0

@@ -42,3 +42,7 @@ fast_grade,"62,829 cells, release 1.2's RTL synthesized at 6.25 ns, 11,240 regis
 fast_base0,"62,829 cells, the fast grade's first routed layout",sign-off,0.496,0.000,-0.008,-,0,-,"slack, electrical and clocks only: removal of fe_rst_n at the front-end synchronizer in shift mode at the fast corner missed by 8 ps"
 fast_2,"62,829 cells, the fast grade with delay cells before fe_rst_n's reset pins",sign-off,0.376,0.000,0.090,-,0,"2,663,295","SIGNOFF PASS with 30 passed at 6.25 ns; power 99.53 mW; 735 delay cells; real write data of the lanes keeps 3.48 ns of room (fast_1 was the same layout without committed views and record)"
 release_13,"A0, B0 and the 160 MHz grade (62,829 cells)",sign-off,0.376,0.000,0.090,-,0,"2,663,295","make signoff from an empty build folder at 09e0c3d: A0 SIGNOFF PASS with 31 passed, B0 with 32, chest_fast with 31; final DEFs equal full_17, full_b0_6 and fast_2"
+base0,"fast B0 on the mended fast A0 (188 spares), as first built",sign-off,-5.311,-66.25,0.096,-,0,-,"slack and electrical only: 55 endpoints miss behind the decode _021561_, whose fanout buffer stood 386 um off; slew over the limit on 9 pins"
+r1,"base0 with reader buffers and lifts through inverter pairs",sign-off,-2.974,-8.913,0.105,-,0,-,"slack and electrical only: only ack_rdata[16..20] miss; floor paths and floor registers meet; slew over the limit on 2 read-back pins"
+r3,"r1 with spares kept and the read-back a21oi gates beside the read data",sign-off,-1.930,-5.82,0.127,-,0,-,"slack and electrical only: ack_rdata[16..20] still miss; 321 fF on floor_k[0]; not kept"
+r4,"r1 with spares kept (the fast grade's settings)",sign-off,-2.348,-6.689,0.102,-,0,-,"slack and electrical only: ack_rdata[16..20] miss by 0.300 to 2.348 ns, every other path meets (worst +0.284 ns, A0's); the read side needs spares beside the register file's read data in A0"

@@ -1,0 +1,159 @@
+=====================================================
+Fast B0 on the mended layout: buffers, lifts, spares
+=====================================================
+
+The fast B0 is rebuilt by the same metal-only ECO on the fast A0 of the
+mended RTL (``build/fast/flow``, commit 980df42). As first built, its quick
+sign-off run (slack and electrical limits) missed setup at the slow corner
+by 5.311 ns on 55 endpoints and broke the slew limit on nine pins. Three
+causes were found, all in the patch stage (``flow/eco_b0.tcl``), and a
+fourth that the ECO cannot mend.
+
+Causes
+======
+
+The decode net ``_021561_`` (``_073761_``, ``nor2b_1``, "address equals
+``KALMAN_CFG``") had eight loads in A0 and gained one reader. Over the
+fanout limit, it took the nearest free spare buffer within 1,000 um,
+``spare_crossbar45_buf_2_4``, 386 um away, and the farthest old load,
+``rebuffer11286``, went behind that buffer. That load starts the read data
+of most other bits and the enables of the register file's clock gates, so
+the slow decode (263 fF, 3.34 ns of slew) and the detour set the misses of
+``ack_rdata[0..31]`` and of ``clockgate$_33..36``. Other nets took buffers
+just as blindly: ``_021628_`` one 424 um from its driver on the side away
+from its readers, ``net7824`` one 269 um off while its readers stood beside
+its driver, which failed the floor registers' inputs by up to 0.10 ns.
+
+On the lanes, a buffer beside ``cp_wr_data[15]``'s driver carried a new
+reader 509 um away together with the floor compare's first gate (347 fF),
+and the floor multiplexers drove the crossbar's write data over about
+500 um through a ``buf_2`` spare (440 fF, 1.8 ns). A0 drives those loads
+through repair's chains of ``buf_8`` and ``inv_16`` pairs, which the patch
+stage lifted the moved loads onto only through buffers.
+
+The spare choice itself is unstable: in every round after the first, a
+cell takes the nearest free spare and leaves its own, which it cannot pick
+again. Cells of a crowded type pass the spares round, and the last round
+can leave the best one free.
+
+Fixes
+=====
+
+Three fast-grade settings of ``eco/b0_layout.mk``, set in the Makefile
+under ``GRADE=fast``. Unset, the patch stage wrote the same patched DEF,
+byte for byte, as before the change (checked on the fast census), so the
+140 MHz B0 is unaffected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Effect
+   * - ``B0_READER_BUFFER``
+     - nets over the fanout limit take their buffers first; the buffer is
+       the one with the shortest way from the driver to the readers, the
+       step from the driver counted twice; it takes only the far readers
+       where the fanout allows, and then the old loads nearest to it
+   * - ``B0_LIFT_INVERTERS``
+     - a move that takes every load of an inverter pair's output lifts onto
+       the pair's input, so that the floor multiplexer drives A0's chain to
+       the crossbar (192 loads lifted in place of 144)
+   * - ``B0_KEEP_SPARE``
+     - a cell keeps its spare in the rounds unless a free one is nearer
+
+The held route stays clean (no router or antenna violation on 411 nets).
+
+Quick sign-off runs
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup, slow (ns)
+     - Endpoints missing
+     - Hold (ns)
+     - Electrical limits
+   * - ``a0ref``
+     - fast A0
+     - +0.267
+     - 0
+     - +0.109
+     - pass
+   * - ``base0``
+     - fast B0 as first built
+     - -5.311
+     - 55
+     - +0.096
+     - slew on 9 pins (``_021561_``)
+   * - ``r1``
+     - reader buffers, lifts through inverter pairs
+     - -2.974
+     - 5
+     - +0.105
+     - slew on 2 pins
+   * - ``r3``
+     - ``r1``, spares kept, read-back gates placed beside the read data
+     - -1.930
+     - 5
+     - +0.127
+     - slew on 2 pins, 321 fF on ``floor_k[0]``
+   * - ``r4``
+     - ``r1`` and spares kept (committed)
+     - -2.348
+     - 5
+     - +0.102
+     - slew on 2 pins
+
+In ``r4`` every other path meets: the worst is A0's own (``write_macro``
+into the sample SRAM's ``A_MEN``, +0.284 ns), the floor paths into the
+crossbar keep +0.562 ns, the floor registers +0.516 ns and the register
+file's clock gates +0.703 ns. The typical corner meets (+1.119 ns).
+
+What remains
+============
+
+The five misses are ``ack_rdata[16..20]``, the read data of
+``KALMAN_CFG``'s floor fields. Each bit is a new ``a21oi_1`` that reads the
+decode ``_021628_``, a floor register and A0's read data of that bit
+(``_027978_`` and four others), a ``nand2_1`` on a second decode, and a
+final ``nand2_1`` into ``ack_rdata``. A0's read data nets keep 2.15 to
+2.55 ns at sign-off. Within 250 um of the read data (y about 1,690 um)
+there are only two grid groups, ``grid67`` and ``grid68``: 2 ``a21oi_1``,
+4 ``nand2_1`` and 2 ``buf_2`` for 5, 10 and at least 2. The other gates
+stand at the configuration site, whose anchor is the centroid of
+``u_regs.ar_shift`` at (1306, 1407) um, about 290 um south. A bit that goes
+there and back pays its old gate's drive over 290 um, the spare gate and
+the way back:
+
+.. code-block:: text
+
+   ack_rdata[19], r4, the best such bit (read data slack 2.547 ns in A0)
+     _086219_/Y (nand3_1)               1.513   136 fF, to the site
+     spare_config_a21oi_1_7/Y           0.724
+     spare_config_nand2_1_43/Y          1.179   123 fF, back    slack -0.300
+   ack_rdata[20], r4 (2.376 ns in A0)
+     _080182_/Y (o21ai_1)               1.576   131 fF, to the site
+     spare_config_a21oi_1_8/Y           1.923   199 fF, back
+     spare_grid67_nand2_1_1/Y           1.079                   slack -2.348
+
+Every placement tried leaves at least three bits at the site, and even the
+bit with the most room misses. ``B0_TIGHT_NS`` = 1.0 pinned one lane gate
+(``_021628_`` reads 1.076 ns at the patch stage), and placing the five
+``a21oi_1`` beside their read data gates (``r3``) gave two of them the grid
+spares but left three misses and put 321 fF on ``floor_k[0]``, so neither
+is set. Closing the read path needs a change of A0: spares for the read
+side beside ``u_regs.ack_rdata`` (at least 5 ``a21oi_1``, 10 ``nand2_1``
+and 4 buffers, the stronger the better), or the configuration site
+anchored there, in the fast grade's ``flow/spares.tcl``. The write side
+(``_073830_``, ``net7824``) stays by ``ar_shift``, where the floor
+registers and their input gates meet timing now.
+
+The check stage of ``r4``'s layout finds A0's scan chains and no antenna
+violation, and the second equivalence proof (B0's synthesis netlist against
+the routed netlist, which holds the lifts through inverter pairs) passes.
+Not checked: the quick runs cover slack and the electrical limits only, so
+DRC, LVS and the frozen items of the new B0 were not run, nor the first
+equivalence proof, which the change does not touch. The 140 MHz B0 was not
+rebuilt.
