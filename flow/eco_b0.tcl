@@ -503,8 +503,11 @@ foreach {kind name pin value} $pending {
       }
     }
     tie {
+      # a tie cell that A0 left without a net counts as a new cell in the frozen comparison, so the nearest tie
+      # that already drives a net is taken first, and an unconnected one only where no such tie has room
       set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
       set best ""
+      set best_unconnected ""
       foreach tie [$block getInsts] {
         if {![string match spare_* [$tie getName]] || [[$tie getMaster] getName] ne $master} continue
         set net [[lindex [$tie getITerms] 0] getNet]
@@ -517,9 +520,16 @@ foreach {kind name pin value} $pending {
         set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
         if {$loads >= 8} continue
         set span [distance [center $tie] [center $inst]]
-        if {$best eq "" || $span < [lindex $best 0]} {
+        if {[$output getNet] eq "NULL"} {
+          if {$best_unconnected eq "" || $span < [lindex $best_unconnected 0]} {
+            set best_unconnected [list $span $tie $output]
+          }
+        } elseif {$best eq "" || $span < [lindex $best 0]} {
           set best [list $span $tie $output]
         }
+      }
+      if {$best eq ""} {
+        set best $best_unconnected
       }
       if {$best eq ""} {
         error "eco b0: no spare $master with room for $name"
