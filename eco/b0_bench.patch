@@ -4,9 +4,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 @@ -1,3 +1,4 @@
 +import copy
  import os
- import random
  import sys
-@@ -19,10 +20,11 @@
+ 
+@@ -18,10 +19,11 @@
  
  
  class Job:
@@ -19,8 +19,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def reset_config():
-@@ -286,6 +288,279 @@
-     return words
+@@ -356,6 +358,279 @@
+     return best[1]
  
  
 +# covariance floor of B0
@@ -299,7 +299,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = (
      ("workload", lambda: case_workload(101, 3)),
      ("latency", lambda: case_workload(102, 1)),
-@@ -302,22 +577,36 @@
+@@ -373,22 +648,36 @@
  )
  
  
@@ -548,8 +548,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
         0 on the covariance this leaves; then three slots of cell 0 alone
         with AR shift 0, ``NOISE_VAR`` 0 and ``P0`` and ``CELL0_Q`` 0xffff,
         whose decisions are orthogonal to one spread symbol until the last
--       word, which sends it and drives the gain sum past 16 bits
-+       word, which sends it and drives the gain sum past 16 bits; then
+-       word, the one that drives most parts of g past 16 bits
++       word, the one that drives most parts of g past 16 bits; then
 +       the first corner again with all 16 codes and the floor at k = 15
 +       and at k = 12
     * - ``one_cell``

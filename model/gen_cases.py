@@ -1,5 +1,4 @@
 import os
-import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -277,33 +276,84 @@ def case_corners(seed):
     jobs.append(Job(0, exact, air.slot(exact)))
 
     # gains beyond 16 bits: decisions orthogonal to one spread symbol, with the diagonal held at
-    # 0xffff, leave the covariance coherent along that symbol, which the last word then sends
+    # 0xffff, leave the covariance coherent along that symbol
     air = channel.Air(seed + 3, shifts=(0, 11, 11))
     coherent = air.registers(cell_en=0b001)
     coherent.noise_var = 0
     coherent.p0 = 0xFFFF
     coherent.kalman_cfg = 0
     coherent.q = [0xFFFF, 0xFFFF, 0xFFFF]
-    words = coherent_decisions(random.Random(seed), 3 * model.SYMBOLS)
+    words = coherent_decisions(3 * model.SYMBOLS)
+    slots = []
     for n in range(3):
         slot = air.slot(coherent)
-        slot.decisions = [d & ~0xFFFFFFFF | w for d, w in
-                          zip(slot.decisions, words[n * model.SYMBOLS:(n + 1) * model.SYMBOLS])]
-        jobs.append(Job(INIT if n == 0 else 0, coherent, slot))
-    return jobs
+        slot.decisions = [d & ~0xFFFFFFFF | w for d, w in zip(slot.decisions, words[n * model.SYMBOLS:])]
+        slots.append(slot)
+
+    # the last word takes that covariance past 16 bits of g
+    last = loudest_word(coherent, coherent_covariance(coherent, slots))
+    slots[-1].decisions[-1] = slots[-1].decisions[-1] & ~0xFFFFFFFF | last
+    return jobs + [Job(INIT if n == 0 else 0, coherent, slot) for n, slot in enumerate(slots)]
 
 
-def coherent_decisions(rng, count):
-    # bent I and Q patterns spread over all 16 chips; each word but the last flips 8 codes of both,
-    # which makes it orthogonal to the unflipped pattern
+def coherent_decisions(count):
+    # bent I and Q patterns spread over all 16 chips. Each word flips both on the 8 codes that one Walsh
+    # code other than code 0 marks, taken in turn, which keeps the word orthogonal to the unflipped
+    # pattern and its chips at equal magnitude.
     pattern_i = [(k & k >> 1 ^ k >> 2 & k >> 3) & 1 for k in range(16)]
     pattern_q = [pattern_i[k ^ 5] for k in range(16)]
     words = []
     for n in range(count):
-        flips = set(rng.sample(range(16), 8)) if n < count - 1 else set()
-        words.append(sum((pattern_i[k] ^ (k in flips)) << (2 * k) | (pattern_q[k] ^ (k in flips)) << (2 * k + 1)
+        flips = [bin(k & (1 + n % 15)).count("1") & 1 for k in range(16)]
+        words.append(sum((pattern_i[k] ^ flips[k]) << (2 * k) | (pattern_q[k] ^ flips[k]) << (2 * k + 1)
                          for k in range(16)))
     return words
+
+
+def coherent_covariance(cfg, slots):
+    # cell 0 ahead of the last update, the same for both antennas
+    tracker = model.Tracker(cfg.p0)
+    for slot in slots:
+        taps = [(list(hr), list(hi)) for hr, hi in slot.midamble]
+        for m in range(model.SYMBOLS - (slot is slots[-1])):
+            tracker.update(cfg, taps, slot.samples[model.measurement_chip(m)], slot.decisions[m])
+    return tracker.cov[model.vector(0, 0)]
+
+
+def gain_parts(pr, pi, xr, xi):
+    parts = []
+    for i in range(model.TAPS):
+        row = 16 * i
+        parts.append(sum(pr[row + j] * xr[j] + pi[row + j] * xi[j] for j in range(model.TAPS)))
+        parts.append(sum(pi[row + j] * xr[j] - pr[row + j] * xi[j] for j in range(model.TAPS)))
+    return parts
+
+
+def loudest_word(cfg, covariance):
+    # G is linear in the codes, so the word that drives one part of G highest takes the best bits of
+    # each code alone. Of the 32 such words the last word is the one that takes most parts of g past
+    # 16 bits, real and imaginary, of both signs.
+    pr, pi = covariance
+    code_parts = {}
+    for k in range(16):
+        for bits in range(4):
+            cr, ci = model.cell_chips(bits << (2 * k), 1 << k, cfg.scramble(0))
+            code_parts[k, bits] = gain_parts(pr, pi, cr[::-1], ci[::-1])
+
+    best = None
+    for p in range(2 * model.TAPS):
+        word = sum(max(range(4), key=lambda bits: code_parts[k, bits][p]) << (2 * k) for k in range(16))
+        g = [z >> 6 for z in gain_parts(pr, pi, *model.remodulate(word, cfg)[0])]
+        over = []
+        for part in (g[0::2], g[1::2]):
+            over += [sum(z > 32767 for z in part), sum(z < -32768 for z in part)]
+        score = (sum(n > 0 for n in over), sum(over))
+        if best is None or score > best[0]:
+            best = (score, word, over)
+    if best[0][0] < 4:
+        raise AssertionError("corners: the last word takes g past 16 bits in only %s (real +, real -, imaginary +, "
+                             "imaginary -)" % best[2])
+    return best[1]
 
 
 CASES = (
