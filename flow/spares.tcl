@@ -248,6 +248,25 @@ foreach region [$block getRegions] {
 dict set floor_sites config [list $config_mix [centroid [insts_matching {^u_regs\.ar_shift}]] [um 90]]
 dict set floor_sites slot_copy [list $slot_copy_mix [centroid [insts_matching {^u_core\.u_seq\.ar_shift}]] [um 90]]
 
+# the 160 MHz grade only: a group for the read-back of KALMAN_CFG's floor fields, between their read data and the
+# read registers. Its name starts with the configuration site's, so that a gate of that site takes whichever of the
+# two is nearer.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"} {
+  set config_read_mix {
+    sg13g2_inv_1 4 sg13g2_nand2_1 16 sg13g2_nor2_1 4 sg13g2_a21oi_1 8 sg13g2_mux2_1 2 sg13g2_buf_2 6 sg13g2_antennanp 2
+  }
+  set read_side {}
+  foreach flop [insts_matching {^u_regs\.ack_rdata\\?\[(1[6-9]|20)\\?\]}] {
+    lappend read_side $flop
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend read_side [$iterm getInst]
+      }
+    }
+  }
+  dict set floor_sites config_read [list $config_read_mix [centroid $read_side] [um 60]]
+}
+
 set floor_cells 0
 dict for {site entry} $floor_sites {
   lassign $entry mix anchor span
