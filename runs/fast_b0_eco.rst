@@ -157,3 +157,133 @@ Not checked: the quick runs cover slack and the electrical limits only, so
 DRC, LVS and the frozen items of the new B0 were not run, nor the first
 equivalence proof, which the change does not touch. The 140 MHz B0 was not
 rebuilt.
+
+Read-back spares for the fast A0
+================================
+
+On the fast A0 of commit 3eafc07 the held route of the fast B0 failed with
+two router shorts on Metal2 at (663, 1076-1087) um, where the floor
+multiplexers of lane 1 reach A0's chain buffers ``max_length19603``,
+``max_length19604`` and ``max_length19612``, and two antenna violations on
+``_034019_`` and ``_027980_``, read data of ``KALMAN_CFG``'s floor fields
+that run about 280 um south to the configuration site. A route-fix list
+of the fast grade, ``eco/chest_fast_b0_route_fixes_15.txt``, is named by
+``B0_ROUTE_FIXES`` under ``GRADE=fast``. With two spare diodes and the three
+lane nets under the shorts routed again, the held route was clean, and run
+``fast_b0_15a`` still missed the read-back by 2.776 ns. One of the nets
+routed again, ``_020270_``, went from 621 um in A0 to 2,168 um and took
+``_072470_`` to 398 fF. No such net is on the list now.
+
+The configuration site anchored at the read data instead (the trial in
+``fast_readdata_anchor``) gave an A0 that passes its quick run (+0.267 ns,
++0.128 ns), but its B0 held route left 130 router violations among the new
+nets into a cluster of ten chain buffers at (663-701, 1077-1126) um. Six
+nets of A0 routed again there raised the count to 164, so that layout was
+left.
+
+The fast grade's ``flow/spares.tcl`` now adds a group of 53 cells
+(``config_read``: 8 ``a21oi_1``, 16 ``nand2_1``, 6 ``buf_2`` and a few
+others) at the centroid of ``u_regs.ack_rdata[16..20]`` and their read data
+drivers, with the configuration site left at ``u_regs.ar_shift``. Its
+names start with ``spare_config_``, so the patch stage offers a gate of the
+configuration site both groups and the gate takes the nearer spare. The
+140 MHz grade makes no such group. In ``fast_b0_15c`` the read-back kept
++1.52 to +1.85 ns at sign-off, against -2.78 ns before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Held route (router, antenna)
+     - Setup, slow (ns)
+     - Endpoints missing
+     - Hold (ns)
+     - Electrical limits
+   * - ``fast_b0_15a``
+     - B0 on A0 of 3eafc07, two diodes, three nets routed again
+     - 0, 0
+     - -2.776
+     - 13
+     - +0.126
+     - slew on 7 pins, 398 fF on ``_072470_``
+   * - ``fast_rd_a0``
+     - A0 with the configuration site at the read data
+     - 130, 0 for its B0
+     - +0.267
+     - 0
+     - +0.128
+     - pass
+   * - ``fast_c1``
+     - A0 with ``config_read`` at the read registers
+     - -
+     - -0.202
+     - 2
+     - +0.127
+     - pass
+   * - ``fast_b0_15c``
+     - B0 on ``fast_c1``, ``net13659`` routed again
+     - 0, 0
+     - -1.012
+     - 14
+     - +0.127
+     - 397 fF on ``spare_lane1_mux2_1_30/X``
+   * - ``fast_c2``
+     - A0 with ``config_read`` between read data and registers
+     - -
+     - +0.076
+     - 0
+     - +0.024
+     - pass
+   * - ``fast_b0_15e``
+     - B0 on ``fast_c2``, four nets routed again (committed)
+     - 0, 0
+     - -2.347
+     - 12
+     - +0.014
+     - slew on 4 pins, 309 fF on ``spare_lane1_mux2_1_31/X``
+
+The first ``config_read`` anchor, the read registers alone, gave an A0
+(``fast_c1``) that missed its own setup on ``init_busy`` to
+``b_wdata[0][15]`` through weak chain buffers (293 fF on
+``max_length21181``). With the read data drivers in the centroid the group
+moved 5 um, and the rebuilt A0 (``fast_c2``) passes. Its held route first
+left one short on Metal3 at (670.6, 1079.8) um, between the new nets into
+``max_length19296`` and ``max_length21202``. The fix list routes again the
+three short nets of A0 on the tracks beside it (``net20502``,
+``_016930_``, ``net16807``) and the capture bit ``u_sample_in.cap_data[45]``,
+which ``net16807`` met next. Routing two of them alone moved the short
+onto ``net20502``.
+
+What remains
+============
+
+In ``fast_b0_15e`` the read-back keeps +1.49 ns or more, and every miss is
+a write of the crossbar, ``b_wdata[*][10,11,13,14]``, fed by lane 1's floor
+logic. The held route takes the new nets into A0's chain buffers the long
+way round, mostly on Metal5: ``eco_b0_patch_net_16`` (291 um from driver to
+load) is 1,802 um long, ``eco_b0_patch_net_15`` 1,749 um.
+
+.. code-block:: text
+
+   b_wdata[0][14], fast_b0_15e
+     spare_lane1_inv_1_0/Y                  1.164   305 fF
+     spare_lane1_a21oi_1_28/Y               3.370   289 fF, slew 3.73 ns
+     max_length19296/X (buf_2)              1.252
+     max_length21257/X                      0.306            slack -2.347
+
+The same detours set the misses of ``fast_b0_15c`` (``eco_b0_patch_net_15``
+at 1,902 um). The length is in the route, not in the span, so repeaters
+placed by span are not expected to help (not tried). The next step is to give these nets a way in, either A0's chain
+buffers of the crossbar write data placed with room around their inputs, or
+the lifted loads moved to a buffer of the chain that stands in free tracks.
+
+The hold margin of ``fast_c2`` (+0.024 ns, removal of ``u_core_reset`` in
+shift mode at the fast corner) and its setup margin (+0.076 ns,
+``u_ram7``'s ``A_MEN``) are slimmer than those of the A0 before (+0.126 ns,
++0.429 ns). The 140 MHz A0 and B0 were not rebuilt. ``flow/spares.tcl``
+changed, so their spares stage runs again, and the group is made only under
+``FLOW_GRADE=fast``. The fast A0's final DEF no longer matches the fast_2
+entry of ``flow/released_defs.sha256``, which the A0 at 3eafc07 did not
+match either. DRC, LVS, equivalence and the other sign-off items of the new
+A0 and B0 were not run.
