@@ -7,3 +7,14 @@ reroute _016930_
 reroute net16807
 # net16807, routed again, then met the sample capture's bit 45 on Metal2 at (656.6, 1084.0) um, which goes too
 reroute u_sample_in.cap_data\[45\]
+# the held route takes lane 1's floor nets into A0's chain buffers of the crossbar write data round u_ram4 by the east,
+# about 1,800 um for spans of 300 to 510 um, because A0 fills the vertical tracks of the channel beside u_ram3. A spare
+# buffer beside each weak driver takes the loads beyond 100 um, since the few free tracks go to a different net in every
+# route.
+repeat eco_b0_net_015817
+repeat eco_b0_patch_net_12
+repeat eco_b0_patch_net_13
+repeat eco_b0_patch_net_15
+repeat eco_b0_patch_net_16
+repeat eco_b0_patch_net_24
+repeat eco_b0_patch_net_25

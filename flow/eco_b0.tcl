@@ -296,9 +296,10 @@ proc settle {rounds} {
   }
 }
 # fixes of the layout, from a list: a gate placed beside the driver of an old net that it reads, a spare diode on a
-# net, or a net of A0 routed again
+# net, a net of A0 routed again, or a spare buffer beside the driver of a new net for its far loads
 set fixes {}
 set beside {}
+set repeat_nets {}
 if {[info exists ::env(ECO_ROUTE_FIXES)] && $::env(ECO_ROUTE_FIXES) ne ""} {
   set list [open $::env(ECO_ROUTE_FIXES)]
   foreach line [split [string trim [read $list]] \n] {
@@ -307,6 +308,8 @@ if {[info exists ::env(ECO_ROUTE_FIXES)] && $::env(ECO_ROUTE_FIXES) ne ""} {
       lappend beside $cell $name
     } elseif {[regexp {^(diode|reroute) (\S+)$} $line -> kind name]} {
       lappend fixes $kind $name
+    } elseif {[regexp {^repeat (\S+)$} $line -> name]} {
+      lappend repeat_nets $name
     } else {
       error "eco b0: cannot read the fix '$line'"
     }
@@ -695,6 +698,33 @@ foreach name $candidates {
   }
 }
 puts "eco b0: [llength $isolated] old nets keep their load, their new readers behind a spare buffer"
+
+# a listed new net gives its loads beyond 100 um to the free spare buffer nearest its driver: where the held route takes
+# such a net the long way round A0's wiring, the weak gate then drives only its near loads and the buffer the detour
+foreach name $repeat_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+    error "eco b0: no driven net $name for a repeater"
+  }
+  set origin [center [$driver getInst]]
+  set far [lmap iterm [load_pins $net] { expr {[distance [center [$iterm getInst]] $origin] > 100 * $dbu ? $iterm : [continue]} }]
+  if {![llength $far]} {
+    error "eco b0: $name has no load beyond 100 um of its driver"
+  }
+  set buffer [nearest_free_buffer $origin 150]
+  if {$buffer eq ""} {
+    error "eco b0: no free spare buffer within 150 um of the driver of $name"
+  }
+  set next [odb::dbNet_create $block "eco_b0_repeat_[llength $repeaters]"]
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $next
+  foreach iterm $far {
+    attach $iterm $next
+  }
+  lappend repeaters $buffer
+  puts [format "eco b0: %d far loads of %s behind %s, %.1f um from its driver" [llength $far] $name [$buffer getName] \
+    [expr {double([distance [center $buffer] $origin]) / $dbu}]]
+}
 
 # a long new net takes free spare buffers in series, each about 350 um on from the last towards the far loads
 set reach [expr {350 * $dbu}]
