@@ -287,3 +287,117 @@ changed, so their spares stage runs again, and the group is made only under
 entry of ``flow/released_defs.sha256``, which the A0 at 3eafc07 did not
 match either. DRC, LVS, equivalence and the other sign-off items of the new
 A0 and B0 were not run.
+
+Spare buffers on lane 1's floor nets
+====================================
+
+The fast B0 of commit 8f320ad has a clean held route, but its quick run
+``wt33i_base`` missed setup by 0.718 ns on nine crossbar writes
+(``b_wdata[*][6,11,13,14]``) and put 321 fF on ``spare_lane1_mux2_1_31/X``
+and 305 fF on ``spare_lane1_inv_1_0/Y``. Nine new nets run from lane 1's
+site, at about (770-810, 1285) um, to A0's chain buffers west of
+``u_ram3`` (``max_length19294`` to ``max_length21202`` at x 665-681 um,
+y 1073-1081 um). The held route takes them round ``u_ram4`` by the east,
+1,700 to 2,100 um for spans of 300 to 580 um, nearly all of it on Metal5.
+
+The channel between the sample SRAMs and ``u_ram3`` (x 606.6 to 706.6 um)
+is full. At y 1,095 um A0's held wires cross it on 205 of the 208 Metal4
+tracks and on 142 Metal2 tracks, and on the west these tracks are the only
+way down past ``u_ram4`` and ``u_ram3``. The first global route overflowed
+523 tracks on 453 gcell edges, and the router cleared that by sending nets
+round. Routing more of A0's nets again does not help. With 13 short nets of
+A0 that cross the channel on Metal4 added to the list, those nets went
+round as well (``_015950_``, a 28 um span, became 1,527 um), the new wiring
+grew from 55,491 to 65,056 um and a min-area violation was left on
+``_047947_``. Seven tie nets routed again only moved the short routes onto
+other nets, and ``tie_1326_net`` went from a 177 um span to 1,723 um.
+Neither trial was signed off.
+
+Because the B0 cannot remove the detours, the weak gates no longer drive
+them. The fix list takes a new entry, ``repeat NET``: the free spare buffer
+nearest the driver of a new net takes the loads more than 100 um from that
+driver. The fast list names seven nets (``eco_b0_net_015817`` and
+``eco_b0_patch_net_12``, ``13``, ``15``, ``16``, ``24`` and ``25``), which
+take ``spare_lane1_buf_2_*`` cells 4.5 to 34 um from their drivers. A
+different net gets the channel's few free tracks in every route. With three
+buffers (``wt33i_r1``), ``eco_b0_patch_net_16`` went round in their place
+(1,800 um, 3.72 ns of slew at ``max_length19296/A``), so every lane 1 net
+into the chain buffers is listed. At 150 um (``wt33i_r2``)
+``spare_lane1_mux2_1_31`` kept two crossbar loads 145 um away. At 100 um
+they go behind the buffer too.
+
+The 140 MHz B0 names no list. With every fast setting off, the patch stage
+wrote the same patched DEF, netlist, changed nets and spare report, byte for
+byte, as before the change (checked on the fast census). A ``repeat`` on a
+net with no far load stops the stage, as was seen with
+``u_core.u_seq.floor_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Held route (router, antenna)
+     - Setup, slow (ns)
+     - Endpoints missing
+     - Hold (ns)
+     - Electrical limits
+   * - ``wt33i_base``
+     - B0 of 8f320ad
+     - 0, 0
+     - -0.718
+     - 9
+     - +0.014
+     - 321 fF on ``spare_lane1_mux2_1_31/X``, 305 fF on
+       ``spare_lane1_inv_1_0/Y``
+   * - ``wt33i_r1``
+     - three nets behind buffers
+     - 0, 0
+     - -0.736
+     - 10
+     - +0.016
+     - slew on 4 pins, 321 fF on ``spare_lane1_mux2_1_18/X``
+   * - ``wt33i_r2``
+     - seven nets, loads beyond 150 um
+     - 0, 0
+     - -0.144
+     - 3
+     - +0.012
+     - pass
+   * - ``wt33i_r3``
+     - seven nets, loads beyond 100 um (committed)
+     - 0, 0
+     - -0.050
+     - 1
+     - +0.016
+     - 302.4 fF on ``max_length19160/X``
+
+What remains
+============
+
+In ``wt33i_r3`` one write misses. Its buffer is the one that the patch
+stage already puts beside the weak driver of a long net:
+
+.. code-block:: text
+
+   b_wdata[1][6], wt33i_r3
+     spare_lane1_mux2_1_0/X (mux2_1)        0.401    22 fF
+     spare_lane1_buf_2_5/X (buf_2)          0.862   399 fF, eco_b0_repeat_27,
+                                                    2,070 um for a 463 um span
+     _059124_/Y (a22oi_1)                   0.847
+     max_length21251/X                      0.567            slack -0.050
+
+No spare buffer stands on the detour where a second one would split the
+wire usefully. The ``crossbar45`` spares at (1005-1058, 1330) um are only
+250 um along it. The capacitance miss is on A0's ``net19160``
+(``max_length19160``, 1,772 um), which now runs for 745 um on Metal5
+beside lane 0's ``eco_b0_repeat_29``. That net went round in
+``wt33i_r3`` (1,610 um for a 419 um span) but not in ``wt33i_r2``
+(611 um). Both misses depend on which nets the router sends round. To close
+them for good, the channel needs room that only A0 can give: in the fast
+grade's flow, either lane 1's chain buffers for the crossbar write data
+placed with free vertical tracks between them and lane 1's site, or lane
+1's floor site placed nearer to those buffers.
+
+Only quick runs were made. DRC, LVS, the equivalence proofs and the frozen
+items of the new B0 were not run, and the 140 MHz B0 was not rebuilt.
