@@ -18,3 +18,6 @@ repeat eco_b0_patch_net_15
 repeat eco_b0_patch_net_16
 repeat eco_b0_patch_net_24
 repeat eco_b0_patch_net_25
+# A0's crossbar write-data net19160 (1,772 um) runs beside a lane 0 floor net that the held route sends round, and
+# sign-off read 302 fF on it against the limit of 300; no spare buffer stands near its driver, so it is routed again
+reroute net19160
