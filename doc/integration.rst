@@ -216,12 +216,12 @@ Clock insertion delay
 
 The top's tree must allow for the block's insertion delay, which the
 timing views carry as the clock tree path of each clock pin. The table gives
-the figures of A0's views of release 1.2 at an input transition of 0.1 ns. The
+the figures of A0's views of release 1.5 at an input transition of 0.1 ns. The
 least path of ``clk_core`` is that to the SRAMs' clock pins, which the tree
 reaches about 1 ns ahead of the registers. The mean is the mean arrival at
 the block's registers in the same sessions, from which the port budgets
 count, and the last column is the figure that the whole sign-off run
-``full_17`` of release 1.2 gives for that mean. ``scripts/insertion_table.py``
+``full_18`` of release 1.5 gives for that mean. ``scripts/insertion_table.py``
 prints the table from the views' folder (``build/views/raw/a0``) and the
 run's report.
 
@@ -236,63 +236,70 @@ run's report.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.903
-     - 2.209
-     - 1.961
-     - 2.058
+     - 0.877
+     - 2.183
+     - 1.912
+     - 2.022
    * - ``clk_core``
      - typical
-     - 0.614
-     - 1.507
-     - 1.272
+     - 0.594
+     - 1.412
+     - 1.238
+     - 1.303
+   * - ``clk_core``
+     - fast
+     - 0.426
+     - 0.981
+     - 0.850
+     - 0.886
+   * - ``hclk``
+     - slow
+     - 2.074
+     - 2.154
+     - 2.059
+     - 2.154
+   * - ``hclk``
+     - typical
      - 1.330
-   * - ``clk_core``
-     - fast
-     - 0.442
-     - 1.096
-     - 0.883
-     - 0.917
-   * - ``hclk``
-     - slow
-     - 2.052
-     - 2.129
-     - 2.029
-     - 2.077
-   * - ``hclk``
-     - typical
-     - 1.309
-     - 1.367
-     - 1.286
-     - 1.314
+     - 1.387
+     - 1.310
+     - 1.362
    * - ``hclk``
      - fast
+     - 0.923
+     - 0.966
      - 0.907
-     - 0.948
-     - 0.887
-     - 0.903
+     - 0.935
    * - ``clk_fe``
      - slow
-     - 2.073
-     - 2.265
-     - 2.091
-     - 2.132
+     - 1.993
+     - 2.184
+     - 1.977
+     - 2.046
    * - ``clk_fe``
      - typical
-     - 1.342
-     - 1.483
-     - 1.345
-     - 1.368
+     - 1.280
+     - 1.416
+     - 1.268
+     - 1.307
    * - ``clk_fe``
      - fast
-     - 0.943
-     - 1.052
-     - 0.936
-     - 0.950
+     - 0.887
+     - 0.988
+     - 0.876
+     - 0.898
 
 B0's tree is A0's: the metal-only change adds no cell to it, and its twelve
 new registers are spare flip-flops that were sinks of A0's tree from the
 start. B0's views give the same figures within 3 ps, and sign-off's mean
-within 4 ps (``full_b0_6``).
+within 4 ps (``full_b0_6``, release 1.2).
+
+Release 1.2's views gave ``clk_core`` a mean of 1.961, 1.272 and 0.883 ns
+at the slow, typical and fast corners. In release 1.5, laid out again from
+synthesis, the mean of ``clk_core`` is 33 to 49 ps earlier and its most
+path up to 115 ps shorter, ``hclk`` arrives 20 to 30 ps later and ``clk_fe``
+60 to 114 ps earlier. A top balanced to release 1.2's views must be
+balanced again to these.
 
 Release 1.1's views gave ``clk_core`` a mean of 1.990, 1.295 and 0.899 ns
 and a most path of 2.404, 1.599 and 1.121 ns at the slow, typical and fast
@@ -380,7 +387,7 @@ tester period in both modes. The tester must hold ``core_rst_n`` and
 Spare cells
 ===========
 
-A0 holds 2,060 spare cells (2.6% of its cells), so that a later change can
+A0 holds 2,145 spare cells (2.7% of its cells), so that a later change can
 be made in the metal and via masks alone. They stand in groups. A group's
 gate inputs and diodes are tied low, at most eight to a tie-low cell, the
 last few to the group's tie-high cell, and its outputs are open. The spare
@@ -396,8 +403,8 @@ twelve scan chains like any other register. The instance names begin with
      - Place
      - Cells
    * - ``lane0``, ``lane1``
-     - beside each lane's write data registers
-     - 199, 234
+     - beside the real half of each lane's write data registers
+     - 217, 241
    * - ``decode``
      - between the two lanes
      - 114
@@ -409,8 +416,8 @@ twelve scan chains like any other register. The instance names begin with
      - 119
    * - ``slot_copy``
      - beside the sequencer's copy of ``KALMAN_CFG``
-     - 149
-   * - ``grid0`` to ``grid69``
+     - 164
+   * - ``grid0`` to ``grid72``
      - one each 200 um by 200 um outside the SRAMs
      - 15 each
 
@@ -420,27 +427,27 @@ twelve scan chains like any other register. The instance names begin with
    * - Cell
      - Count
    * - ``sg13g2_inv_1``
-     - 176
+     - 181
    * - ``sg13g2_nand2_1``
-     - 318
+     - 326
    * - ``sg13g2_nor2_1``
-     - 200
+     - 227
    * - ``sg13g2_a21oi_1``
-     - 218
+     - 221
    * - ``sg13g2_mux2_1``
-     - 150
+     - 157
    * - ``sg13g2_xor2_1``
-     - 80
+     - 83
    * - ``sg13g2_buf_2``
-     - 146
+     - 149
    * - ``sg13g2_dlygate4sd3_1``
-     - 90
+     - 93
    * - ``sg13g2_antennanp``
-     - 90
+     - 93
    * - ``sg13g2_sdfrbp_1``
-     - 180
+     - 186
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 334, 78
+     - 348, 81
 
 A change uses a spare by taking its inputs off the tie net and wiring them
 and its output to the logic. A spare flip-flop keeps its clock, reset, scan
@@ -452,8 +459,10 @@ masks from Metal1 to Metal5 and their vias, and keeps A0's base layers,
 TopMetal1 and TopMetal2.
 
 Each floor site holds at least twice what B0's change needs of each type
-from its group, and B0 uses 243 spares (190 gates, 12 flip-flops and 41
+from its group, and B0 uses 243 spares (181 gates, 12 flip-flops and 50
 buffers), so the sites keep room for a later change of about B0's size.
+The figures are those of release 1.5; the fast grade's spares are given
+with its views below.
 
 Register changes in B0
 ======================
@@ -506,9 +515,9 @@ under ``views/fast``. Its constraints for the top are the same SDC files,
 whose copies in the views hold 6.25 and 6.0 ns.
 
 The insertion delays below come from the fast grade's views, and the last
-column from its whole sign-off run ``fast_2``. Against A0 of release 1.2,
-``clk_core``'s mean is 50 to 57 ps earlier, ``hclk``'s within 10 ps and
-``clk_fe``'s 42 to 74 ps earlier, so a top that takes both parts must
+column from its whole sign-off run ``fast_3``. Against A0 of release 1.5,
+``clk_core``'s mean is 48 to 92 ps later, ``hclk``'s within 15 ps and
+``clk_fe``'s 98 to 171 ps later, so a top that takes both parts must
 balance its tree to the part that it places.
 
 .. list-table::
@@ -522,65 +531,64 @@ balance its tree to the part that it places.
      - Sign-off mean (ns)
    * - ``clk_core``
      - slow
-     - 0.893
-     - 2.281
-     - 1.908
-     - 2.019
+     - 0.877
+     - 2.391
+     - 2.004
+     - 2.125
    * - ``clk_core``
      - typical
-     - 0.594
-     - 1.491
-     - 1.222
-     - 1.287
+     - 0.582
+     - 1.611
+     - 1.301
+     - 1.371
    * - ``clk_core``
      - fast
-     - 0.420
-     - 1.043
-     - 0.826
-     - 0.864
+     - 0.407
+     - 1.142
+     - 0.898
+     - 0.939
    * - ``hclk``
      - slow
-     - 2.058
-     - 2.126
-     - 2.037
-     - 2.106
+     - 2.064
+     - 2.133
+     - 2.044
+     - 2.145
    * - ``hclk``
      - typical
-     - 1.315
-     - 1.366
-     - 1.294
-     - 1.333
+     - 1.322
+     - 1.372
+     - 1.300
+     - 1.356
    * - ``hclk``
      - fast
-     - 0.912
-     - 0.950
-     - 0.894
-     - 0.916
+     - 0.919
+     - 0.954
+     - 0.899
+     - 0.929
    * - ``clk_fe``
      - slow
-     - 2.025
-     - 2.138
-     - 2.017
-     - 2.081
+     - 2.160
+     - 2.271
+     - 2.148
+     - 2.186
    * - ``clk_fe``
      - typical
-     - 1.309
-     - 1.382
-     - 1.293
-     - 1.330
+     - 1.412
+     - 1.490
+     - 1.394
+     - 1.416
    * - ``clk_fe``
      - fast
-     - 0.910
-     - 0.965
-     - 0.894
-     - 0.914
+     - 0.988
+     - 1.059
+     - 0.974
+     - 0.986
 
-Power at the testbench's workload is 99.53 mW at the typical corner
-(``fast_2``), against 89.13 mW for A0 at 140 MHz. The fast grade holds 2,090
-spare cells, 1,010 of them in A0's eight floor sites and the rest in a grid
-of 72 groups. The real half of the lanes' write data keeps 3.48 ns of setup
-slack at the slow corner, more than the 3.0 ns of room that A0's layout
-keeps there for B0's covariance floor.
+Power at the testbench's workload is 101.08 mW at the typical corner
+(``fast_3``), against 87.96 mW for A0 at 140 MHz (``full_18``). The fast
+grade holds 2,168 spare cells: 1,050 in A0's eight floor sites, 53 in a
+read-back group of its own beside the register file's read data of
+``KALMAN_CFG``, and 1,065 in a grid of 71 groups.
 
 B0 of the 160 MHz grade
 -----------------------
@@ -595,12 +603,15 @@ written by ``make GRADE=fast views-update-fast-b0``) equal the fast A0's
 but for their first comment line, and its insertion delays are the fast
 A0's above. Its timing views differ from the fast A0's where rerouted
 nets changed the load on port paths, by up to 0.10 ns in a port arc
-(``hrdata[15]`` at the typical corner). The slow
-view's ``minimum_period`` of ``clk_core`` is 6.245 ns (5.970 ns in the fast
-A0's): the view's own timing of the block's internal paths, which reads
-about 0.2 ns more than sign-off does, against the grade's 6.25 ns. Power at
-the testbench's workload is 99.77 mW at the typical corner.
+(``hrdata[15]`` at the typical corner, release 1.4). The slow view's
+``minimum_period`` of ``clk_core`` is 6.533 ns (6.308 ns in the fast A0's):
+the view's own timing of the block's internal paths, which reads about
+0.2 ns more than sign-off does. Power at the testbench's workload is
+101.34 mW at the typical corner.
 
-The fast B0 meets the 160 MHz grade's period: its sign-off run
-``fast_b0_4`` reads +0.216 ns of setup at the slow corner and +0.087 ns of
-hold at the fast corner. Its port timing is that of its views above.
+The fast B0 of release 1.5 does not yet meet the 160 MHz grade's period:
+its sign-off run ``fast_b0_5`` reads -0.088 ns of setup at the slow
+corner on two endpoints, lane 1's floor paths into the covariance
+crossbar, and +0.015 ns of hold at the fast corner. The miss stands
+on the pending list, so the part is not signed off (*Release 1.5*, run
+record). Its port timing is that of its views above.

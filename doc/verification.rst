@@ -539,10 +539,10 @@ the specification:
 Coverage
 ========
 
-All twelve runs together reach 99.8% of the RTL's lines (1,387 of 1,390) and
-99.5% of its branches (624 of 627). The saturation of the gain in the lanes
-is reached by the last slots of ``corners`` and the reset bypass of test mode
-by ``saturate``. The three points left are reached by no input:
+The saturation of the gain in the lanes, with a part of exactly -32768 and
+the shift of ``w`` that such a part sets, is reached by the last slots of
+``corners``, and the reset bypass of test mode by ``saturate``. Three points
+are reached by no input and are excluded:
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,25 @@ by ``saturate``. The three points left are reached by no input:
    * - ``chest_seq``, the default of the state machine
      - no input leads to the three unused state codes
 
-With these three excluded, lines and branches are at 100%.
+With these three excluded, the twelve runs together reach 99.9% of the
+RTL's lines (1,429 of 1,431) and 99.7% of its branches (650 of 652) in the
+sign-off run ``full_18``. The two lines and two branches left are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Why the bench does not reach it
+   * - ``chest_regs``, an init command that arrives while the init serving
+       an earlier one runs (two lines, one branch)
+     - no run writes ``CTRL.INIT`` during a commanded init; ``make
+       init-again`` does, in both grades
+   * - ``chest_lane``, the shift of ``w`` where the largest part has the
+       magnitude 2^15, is negative and ``rm`` is exactly 2^15 (one branch)
+     - ``rm`` is 2^15 only where the variance's top 16 bits are all ones,
+       which no case sets together with a gain of -32768; no test of the
+       project reaches it
 
 Four-state check after reset
 ============================

@@ -13,6 +13,7 @@ the layout of placement 3, ``route_01.png``, ``route_03.png`` and
 ``release_11.png`` and ``release_12.png`` those of releases 1.1 and 1.2,
 ``release_13.png`` that of release 1.3's 160 MHz grade,
 ``release_14.png`` that of release 1.4's B0 of the 160 MHz grade,
+``release_15.png`` that of release 1.5's A0,
 ``release_12_spares.png`` release 1.2's spare cells, and the
 ``_congestion.png`` files the congestion maps of their global routing.
 ``signoff.csv`` holds, for A0 (``chest``), B0 (``chest_b0``), the 160 MHz
@@ -93,6 +94,12 @@ the 16 SRAMs.
        floor cone sits on the crossbar's write-back paths with under 1 ns
        of slack; six placements of the ECO, the best -1.232 ns at sign-off,
        SIGNOFF OPEN with the miss on the pending list
+   * - ``release_15.rst``
+     - release 1.5: four faults of release 1.4 mended, each with a test that
+       fails on release 1.4's RTL; ``w``'s own exponent costs 824 cells
+       (63,057); all four parts laid out again; floor sites by the real half
+       of the lanes' write data and resized to twice the census; A0 and B0
+       SIGNOFF PASS
    * - ``fast_b0_eco.rst``
      - the fast B0 on the mended layout: buffers for new readers on their
        way, lifts through inverter pairs and kept spares take setup from
